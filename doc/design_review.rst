@@ -1,0 +1,176 @@
+Design review
+=============
+
+Before design work the plan was worked through case by case against the
+requirements: area and pins against the floorplan, budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Rows R1 to R11 are the faults found then. Rows C1 to C5 were
+found later, when changes to the architecture went through the same
+review. Each row gives the failing case, the fix now in the plan and the
+interface specification, and the run that covers it.
+
+A serious fault loses data, hangs the cluster or makes a sign-off figure
+wrong. A minor one leaves a budget or a plan short without a functional
+failure. The bench runs are those of the cluster's testbench. The layout
+runs are recorded in ``runs/``, and the table says where one has not been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R1
+     - With one next-node address register, a popping ray's pointer and
+       another ray's child address were due in it in the same cycle. One
+       was lost, that ray never issued again, and after 32 lost slots the
+       partition hung.
+     - Serious
+     - A next-node address table beside the banks, one 10-bit entry and a
+       ready bit per slot, written by DECIDE. The scheduler issues only
+       ready slots.
+     - ``+test=random``, with descends and pops mixed at full rate and
+       every ray checked for its last record in every partition
+   * - R2
+     - At one step per cycle, WRITE used the ray-state write port in
+       every cycle while setup and popped entries needed it too. The step
+       rate fell to about 0.73, and under backpressure a popped entry held
+       in a register was overwritten and its subtree lost.
+     - Serious
+     - One ray-state write per step, in WRITE. The stack top is read in
+       SLAB_A of every step, so the popped entry is written by the same
+       step's WRITE and the separate pop stage is gone. Setup's write is
+       settled in C2.
+     - ``step_rate`` of ``+test=workload``, and ``+test=backpressure``
+       with deep octrees compared record by record
+   * - R3
+     - Ten stepping rays sharing one issue per cycle each stepped every
+       ten cycles, over the nine-cycle limit, and with 32 stepping, every
+       32.
+     - Serious
+     - At most eight rays in the step rotation, oldest first, while the
+       others wait. The five-cycle loop fits the rotation, so one step per
+       cycle holds. Only cycles held by output backpressure are exempt.
+     - RTL assertion of the nine-cycle rule, live in every run, and
+       ``+test=workload``
+   * - R4
+     - A fifth push dropped the oldest entry, the root's, so a later
+       restart had no root distances. The slot state has no room for
+       them, and recomputing them on the shared multiplier would break the
+       nine-cycle rule.
+     - Serious
+     - Stack row 0 keeps each ray's root entry for its whole life. Rows 1
+       to 3 form a circular stack, and a restart pops row 0. No memory is
+       added.
+     - ``+test=overflow``, with one and two restarts of one ray and a leaf
+       that ends at the resume distance
+   * - R5
+     - A legal load of addresses 0, 4, 8 and so on wrote bank 0 in each
+       of 256 cycles, and every step that needed bank 0 held issue
+       meanwhile.
+     - Serious
+     - Node loads are taken only while no ray is resident. A pending load
+       stops ray intake, the cluster drains, and the writes follow. The
+       end of a load is marked as in C1.
+     - ``+test=node_load``, with a load offered in mid-traffic
+   * - R6
+     - The top opened its ports before partition 0 had left reset, so a
+       ray reaching that partition's pins was dropped and its credit lost
+       for good. A one-cycle reset pulse also cleared the credit counters
+       before a returning credit arrived.
+     - Serious
+     - One reset tree of equal register depth to every partition and to
+       the top's own logic, a reset stretched over many cycles, and ports
+       that open only when every partition reports ``reset_done``.
+     - ``+test=core_reset``, with a ray and a node write in the first
+       cycle after the reset and a one-cycle pulse
+   * - R7
+     - ``presetn`` alone reset the control registers on ``pclk``, and the
+       core took their reset values across the crossing, disabled intake
+       and stopped.
+     - Serious
+     - The core's copy of ``CTRL`` is held in ``clk`` registers that only
+       ``rst_n`` resets. It is loaded only by a completed write
+       handshake, and the ``clk`` side realigns on an APB reset without
+       loading.
+     - ``+test=apb_reset``, with the record stream checked unchanged and
+       an access in the first cycle after the reset
+   * - R8
+     - With a synchronous reset, ``ray_ready`` was still high at the edge
+       that cleared the input register, so the ray handed over at that
+       edge was lost.
+     - Serious
+     - The reset synchronizer captures ``rst_n`` at once, and the three
+       handshakes close before the logic behind them is reset. C5 changed
+       how they close.
+     - ``+test=core_reset``
+   * - R9
+     - Interval outputs timed from an ideal clock at the pin seemed to
+       miss by 75 ps.
+     - None
+     - No fault. Port budgets count from the mean clock arrival at the
+       port registers, which the neighbours on the chip spine share, so
+       the launch latency cancels. The plan now says so.
+     - Sign-off timing of the top in ``func`` (not yet run)
+   * - R10
+     - The spine kept 30% of its tracks free only when M2 was counted,
+       and M2 carries the rails and pin access.
+     - Minor
+     - Count M4 and M6 only, send the events as running sums, and address
+       the down-bus by a 3-bit target and a broadcast bit (165 wires).
+     - Global-route congestion map of the spine (not yet run)
+   * - R11
+     - SRAM inputs need about 50 ps of hold at every corner, more than a
+       flop's clock-to-output gives at the fast corner. One or two hold
+       buffers on each of about 1,250 inputs had no place in the cell
+       budget.
+     - Minor
+     - About 2,000 cells per partition are reserved in the cell count and
+       the outline.
+     - Hold-repair cell count of the routed partition (not yet run)
+   * - C1
+     - A gap in a node load let rays into a half-written octree. With the
+       old node 5 still pointing to 9 and the new node 9 pointing to 5, a
+       ray looped for ever and the cluster never drained.
+     - Serious
+     - Bit 63 of the node word marks the last write of a load. From the
+       first write until that write has reached every partition,
+       ``ray_ready`` stays low whatever ``nld_valid`` does.
+     - ``+test=node_load``, with a load that has gaps and a ray offered
+       in a gap
+   * - C2
+     - A new ray waiting for a seat had nowhere to keep its state.
+     - Serious
+     - Setup writes the new ray's state and stack row 0 in a cycle in
+       which no step writes, and holds issue for one cycle when none comes
+       within eight. The ray then waits resident.
+     - ``+test=workload`` (32 rays resident, ``step_rate``) and
+       ``+test=random``
+   * - C3
+     - A core reset during a node load left the partitions with
+       different octrees, because the down-bus has one stage per column
+       while the reset reaches every partition at once.
+     - Serious
+     - A core reset invalidates the octree, and ``ray_ready`` stays low
+       until a complete new load.
+     - ``+test=core_reset``
+   * - C4
+     - The top's IR analysis had no current for the partitions.
+     - Serious
+     - Each partition's own sign-off run gives its power, which sign-off
+       adds to each instance of the hardened block at the top by default.
+       The partition's SRAM power stands in its own limits.
+     - The top's IR run (not yet run)
+   * - C5
+     - Gating by the reset drove asynchronous edges into the neighbours'
+       logic through ``ray_ready``, ``nld_ready`` and ``ivl_valid``.
+     - Serious
+     - The reset is captured asynchronously but synchronized on assertion
+       too. The handshakes fall from ``clk`` registers first, and the
+       logic is reset one cycle later.
+     - ``+test=core_reset``, with no handshake from the third edge after
+       ``rst_n`` falls

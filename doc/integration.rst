@@ -1,0 +1,143 @@
+Integration notes
+=================
+
+``svot_cluster`` is one hard block with eight partitions inside. The chip
+places four of them on its clock spine, each beside neighbours that share
+the same clock. This note lists what the block needs from the chip and
+what it gives at its boundary. The figures it refers to stand in the plan
+and in the interface specification.
+
+Clocks
+------
+
+The block has two clocks, both asynchronous to each other.
+
+- ``clk`` enters at the southwest corner from the chip's clock spine.
+  Inside, a designed trunk and an H-tree take it to every register and
+  macro clock pin. Its insertion is built to the figure in the plan
+  (section Clocking), so that the block matches the neighbours on the
+  same spine.
+- ``pclk`` drives the APB slave alone and enters on the west edge.
+- In the ``shift`` mode both clocks run at the scan shift period.
+
+The port budgets of each interface are given in the plan (section Timing
+budgets). They count from the mean clock arrival at our port registers,
+not from the ``clk`` pin. A neighbour built to the same insertion sees
+them as written, and its launch latency and ours cancel.
+
+Resets and power-up
+-------------------
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins.
+The block captures even a short pulse and synchronizes it, so either
+reset may be asserted at any time. Each one alone later in operation
+behaves as the interface specification states (section Resets).
+
+At power-up:
+
+1. Bring up the supplies and start both clocks, with ``scan_mode`` and
+   ``scan_en`` low.
+2. Hold ``rst_n`` and ``presetn`` low for at least 3 cycles of their own
+   clock with the clocks running, so that the synchronizers fill with the
+   reset level.
+3. Release both, in either order.
+4. Wait for ``nld_ready``, then send a complete node load whose last word
+   has ``load_end`` set.
+5. Send rays once ``ray_ready`` rises, and take intervals at ``ivl_*``.
+
+``ray_ready`` stays low until the node load of step 4 has been written.
+The same holds after every later core reset, because a core reset
+invalidates the octree.
+
+Boundary
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Side
+     - Clock
+   * - Rays in
+     - ``ray_valid``, ``ray_ready``, ``ray_data``
+     - West, centred on the spine
+     - ``clk``
+   * - Node load
+     - ``nld_valid``, ``nld_ready``, ``nld_addr``, ``nld_data``
+     - West, centred on the spine
+     - ``clk``
+   * - APB3
+     - ``apb_*``
+     - West
+     - ``pclk``
+   * - Clocks and resets
+     - ``clk`` (southwest corner), ``rst_n``, ``pclk``, ``presetn``
+     - West
+     -
+   * - Scan in
+     - ``scan_en``, ``scan_mode``, ``scan_in``
+     - West
+     - Shift period
+   * - Intervals out
+     - ``ivl_valid``, ``ivl_ready``, ``ivl_data``
+     - East, centred on the spine
+     - ``clk``
+   * - Scan out
+     - ``scan_out``
+     - East
+     - Shift period
+
+Pins are on M4 and M6. The ray generator abuts the west edge and the
+sampler sits across the east channel, which is what the port budgets
+assume. The block routes signals on M1 to M7 and uses M8 and M9 for its
+power mesh, so chip signals can't cross it and must route around.
+
+Scan
+----
+
+The block has ten chains. Chains 0 to 7 run on ``clk`` through the
+partitions ``u_partition_0``, 4, 1, 5, 2, 6, 3 and 7 in that order, chain
+8 holds the top's own ``clk`` flops, and chain 9 the ``pclk`` flops.
+
+- ``scan_mode`` high holds every clock gate open and lets ``rst_n`` and
+  ``presetn`` reach the flops directly, so the tester controls the
+  resets during test.
+- ``scan_en`` high selects shift.
+- Both are low in functional use.
+
+Chain lengths follow from the stitched netlist.
+
+Supplies and bumps
+------------------
+
+The block has one supply pair, VDD and VSS. It is fed from bumps on a
+50 um checkerboard at positions fixed to the die origin, listed in the
+plan (section Power). The block's share of the IR drop runs from its bumps
+to its cells. The drop above the bumps, in the package and the chip's own
+distribution, is not part of it.
+
+Hand-off views
+--------------
+
+``make`` builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The merged layout of the top with its eight partitions and 96 SRAMs
+   * - LEF
+     - The abstract, with pins, obstructions on M1 to M9 and the supply
+       pins
+   * - Liberty
+     - A timing model of the boundary, one file per corner (slow, typical
+       and fast)
+   * - Netlist
+     - The final netlist with the scan chains stitched
+   * - SPEF
+     - Parasitics extracted from the final layout
+   * - SDC
+     - The constraints of the ``func`` and ``shift`` modes

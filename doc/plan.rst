@@ -1,0 +1,984 @@
+Plan
+====
+
+Varazzene-SVOT is the sparse voxel octree traversal cluster of a
+neural-rendering accelerator, and the chip carries four of them. The
+cluster takes rays on its west edge, walks each one through a coarse
+occupancy octree of 1,024 nodes and sends the occupied leaf intervals
+along the ray to the sampling stage on its east edge. What is seen at the
+ports and registers is in the interface specification. This plan covers
+how the cluster is built, floorplanned, clocked, powered, timed and
+verified.
+
+The cluster is eight identical partitions in two rows of four around a
+central spine. Each partition keeps its own copy of the octree and steps
+its rays independently. The spine carries the top logic: a ray
+distributor and the node-load broadcast on one down-bus, an interval merge
+chain, and the registers. We build it in ASAP7 for 900 MHz at the slow
+corner and sign it off for static IR drop under a power-virus load.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``svot_cluster``
+   * - Partition module and sign-off level, hardened once and placed eight
+       times
+     - ``svot_partition``
+   * - Partition instances
+     - ``u_partition_0`` to ``u_partition_3`` in the north row and
+       ``u_partition_4`` to ``u_partition_7`` in the south row, both west
+       to east
+   * - Core clock port and SDC clock
+     - ``clk``, 1.111 ns
+   * - APB clock port and SDC clock
+     - ``pclk``, 10 ns, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n`` (core) and ``presetn`` (APB), active low, asynchronous at
+       the pins
+   * - Timing modes
+     - ``func``, and ``shift`` with ``clk`` and ``pclk`` both at 10 ns
+   * - Sizing parameter
+     - ``CHILDREN_PER_STEP``, see `Planned figures`_
+
+Each level has its own sign-off limits in ``signoff/``, named after the
+level.
+
+Partition
+---------
+
+A partition holds up to 32 rays. At most eight of them are seated in the
+step rotation at a time, taken oldest first, and the others wait resident
+for a seat. With eight seated rays the partition does one traversal step
+per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``ray_setup``
+     - Input queue, slot allocation, and the root entry and
+       exit per axis from the reciprocal direction. One shared pipelined
+       multiplier forms the six products, so setup takes one new ray per
+       eight cycles.
+   * - ``ray_state_store``
+     - 32 slots of 230 bits in five ``fakeregfile_32x46``.
+   * - ``step_scheduler``
+     - The eight-seat rotation, oldest ray first, and the next-node address
+       table (32 entries of 10 bits with a ready bit each) beside the node
+       banks, written by DECIDE.
+   * - ``node_fetch``
+     - Four ``fakeram_256x64`` node banks selected by node address bits
+       [1:0], the bank mux, and node writes from the down-bus.
+   * - ``slab_test``
+     - Entry and exit of all eight children from the parent's per-axis
+       distances by halving, the hit mask, the visiting order (child index
+       XOR the direction sign bits) and the first hit at or after the
+       ray's cursor.
+   * - ``step_control``
+     - Leaf (emit an interval), inner child (push and descend), none left
+       (pop, restart or finish), and the next-node address.
+   * - ``restart_stack``
+     - Four 192-bit rows per ray in three ``fakeregfile_128x64``. Row 0
+       holds the root entry for the ray's whole life. Rows 1 to 3 are a
+       circular stack whose oldest entry is dropped on overflow.
+   * - ``interval_queue``
+     - Output queue toward the merge, with space reserved when a step
+       issues.
+
+Step pipeline
+~~~~~~~~~~~~~
+
+The pipeline below is the reference. Work may move between stages, but
+two latencies are fixed:
+
+- A ray's next step issues at most nine cycles after its previous one,
+  apart from cycles held by output backpressure.
+- The next-node address (child base plus the population count of the
+  masked child mask, with bank decode) is computed and registered at the
+  node banks in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - ISSUE
+     - The scheduler picks the next seated ray whose table entry is ready.
+       The entry drives the addressed bank, and the ray state of the slot
+       is read.
+   * - 1
+     - FETCH
+     - Bank read, 4:1 bank mux, node register. Ray state register.
+   * - 2
+     - SLAB_A
+     - Per-axis midpoints, each child's per-axis bounds, maximum of three
+       entries and minimum of three exits. The stack-top read is issued.
+   * - 3
+     - SLAB_B
+     - Hit mask (child present, entry below exit, exit beyond the resume
+       distance), visiting order, first hit from the cursor. The stack top
+       returns.
+   * - 4
+     - DECIDE
+     - Leaf, descend, pop, restart or finish. The next address, or the
+       popped entry's pointer, is registered in the slot's table entry.
+   * - 5
+     - WRITE
+     - Ray-state write of the new current node, stack push, interval into
+       the queue.
+
+Every kind of step can issue again at cycle 5, so a ray's loop is five
+cycles. The rotation visits each of the eight seats once every eight
+cycles, which covers the loop with three cycles to spare and gives each
+seated ray a step every eighth cycle. The one cycle that setup may hold
+issue (below) stretches a gap to nine, which is still within the rule. An
+RTL assertion checks the rule in every bench run.
+
+Because the stack top is read in SLAB_A of every step, a pop needs no
+extra cycle. Its entry becomes the ray state written by the same step's
+WRITE. The next step of the same ray reads the stack two cycles after the
+push at the earliest, so the macros' same-address behaviour is never
+relied on. A ray-state read of the slot that WRITE is writing in the same
+cycle takes the write data through a bypass.
+
+New rays
+~~~~~~~~
+
+Setup writes a new ray's state and its stack row 0 in a cycle in which no
+step writes. When no such cycle comes within eight cycles, setup holds
+issue for one cycle to make one. The ray then waits resident until a seat
+frees. Each partition therefore steps once per cycle while eight rays are
+seated, except in cycles held by output backpressure and the cycle that
+setup may hold for each new ray. Note that at full load every new ray
+costs one step, so the step-rate goal (see `Verification`_) needs rays of
+about 50 steps on average.
+
+A ray that arrives while all 32 slots are busy stays in the input queue,
+and its credit is returned only when it leaves the queue.
+
+Node writes reach the banks only while the cluster holds no rays, so they
+never meet a step's read.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+All ports are on the south edge (the spine side) and registered at the
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Note
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous, from the top's reset tree
+   * - ``reset_done``
+     - out
+     - 1
+     -
+   * - ``down_valid``, ``down_node``
+     - in
+     - 1
+     - Node write when ``down_node`` is 1, else ray
+   * - ``down_data``
+     - in
+     - 160
+     - Ray, or node write with the word in [63:0] and the address in
+       [73:64]
+   * - ``ray_credit``
+     - out
+     - 1
+     - One pulse per freed input-queue entry (depth 4)
+   * - ``ivl_valid``
+     - out
+     - 1
+     -
+   * - ``ivl_data``
+     - out
+     - 88
+     -
+   * - ``ivl_credit``
+     - in
+     - 1
+     - One pulse per freed entry at the next merge hop (4 credits)
+   * - ``count_steps``, ``count_restarts``, ``count_rays_done``
+     - out
+     - 4 each
+     - Running sums modulo 16
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``node_bank_ram``, ``ray_state_ram``,
+``stack_ram``). The two-port register files have write masks, which the
+wrappers tie high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Per partition
+     - Holds
+     - Organization
+     - Size (um)
+     - Area each (um²)
+     - Power each (mW)
+   * - ``fakeram_256x64``
+     - 4
+     - Node banks
+     - Bank is node address [1:0], row is [9:2], one 64-bit node word a
+       row
+     - 16.72 x 42.0
+     - 702.24
+     - 1.6
+   * - ``fakeregfile_128x64``
+     - 3
+     - Restart stack
+     - Row is slot x 4 + entry, one 192-bit row across the three
+     - 8.36 x 33.6
+     - 280.90
+     - 0.9
+   * - ``fakeregfile_32x46``
+     - 5
+     - Ray state
+     - Row is slot, one 230-bit slot across the five
+     - 6.08 x 16.8
+     - 102.14
+     - 0.6
+
+The twelve macros of a partition cover 4,162.37 um², and the cluster holds
+96. The powers are estimates.
+
+.. list-table:: Slot state, 230 bits
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - Distances of the current node (6 x 28)
+     - 168
+   * - Current node
+     - 10
+   * - Cursor (0 to 8)
+     - 4
+   * - Resume distance
+     - 24
+   * - Ray id
+     - 16
+   * - Direction signs
+     - 3
+   * - Stack control (depth 2, dropped 1, top row 2)
+     - 5
+
+.. list-table:: Stack row, 192 bits
+   :header-rows: 1
+
+   * - Row
+     - Contents
+   * - 0
+     - Root distances (168 bits), rest zero
+   * - 1 to 3
+     - Node (10), distances (168), cursor (4), 10 bits unused
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Place
+   * - ``ray_distributor``
+     - Ray input register at the west edge, one credit counter per
+       partition input queue, round robin over the partitions that have
+       credit
+     - West margin
+   * - ``node_load_broadcast``
+     - Node writes onto the down-bus, sent to all eight partitions, and
+       the load-end and octree-valid tracking
+     - West margin
+   * - ``cluster_registers``
+     - APB3 slave on ``pclk``, control and status, the counters and their
+       snapshot handshake, the core's copy of ``CTRL``
+     - West margin
+   * - ``spine_down_bus``
+     - One register stage per column
+     - Spine
+   * - ``interval_merge``
+     - A merge stage per column with credits at every hop, and the output
+       register
+     - Spine, east end
+   * - ``reset_sync``, ``sync_cell``, ``clock_gate``
+     - Wrappers, also used in the partitions
+     - Where used
+
+The spine
+~~~~~~~~~
+
+Rays and node writes share one pipelined down-bus of 165 wires from west
+to east: 160 payload bits, the kind bit, a 3-bit target and a broadcast
+bit. Each column stage registers the bus and drives the down-bus ports of
+its two partitions.
+
+The interval merge is a chain along the spine from west to east too.
+Each column merges its two partitions and the stream arriving from the
+west through round-robin 2:1 arbiters into one hop register toward the
+next column. Every hop holds four entries per input and returns a credit
+per freed entry. The east end holds the output register toward
+``ivl_ready``.
+
+Going west, the spine carries the ray credits, the event sums, the
+combined ``reset_done`` and a pulse per accepted interval for the
+``INTERVALS_OUT`` counter. Each column stage adds its two partitions'
+event sums to the sum arriving from the east, modulo 16. The partitions
+together raise at most eight of each event in a cycle, fewer than 16, so
+the running sum that reaches the west margin still gives each cycle's
+increment.
+
+Every functional signal along the spine is registered once per column.
+The longest ray-credit loop (column 3) is then about eleven cycles, and
+four credits carry about 0.36 rays per cycle into a partition, well above the
+one ray per eight cycles that its setup takes.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner from the chip's clock spine. A
+designed trunk runs north through the west margin to the spine and east
+along it to the middle of the spine, between columns 1 and 2. There it
+splits as an H-tree to four column taps. Each tap sits in the spine at its
+column's centre and feeds the two partition clock pins that face each
+other across the spine, and the top's local trees of that column. The
+west margin's registers hang off the tap of column 0, and the output
+stage off the tap of column 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at the slow corner
+     - Figure
+   * - Insertion, ``clk`` pin to any register or macro clock pin
+     - 595 ps at most: 340 ps to the partition clock pins, 215 ps inside a
+       partition, 40 ps in reserve
+   * - Skew inside a partition
+     - 80 ps, built to 55 ps
+   * - Skew across the cluster, all sinks, flat
+     - 100 ps, with the partition clock pins within 20 ps of each other
+
+The trunk is about 392 um from the corner to the middle of the spine, and
+each branch adds about 124 um and 62 um to a tap and 6 um to the partition
+pin. The budget to the partition pins therefore covers about 585 um of
+buffered wire. The trunk and the tree are on M7 (vertical legs) and M6
+(along the spine), with a free track on each side.
+
+The top's local trees are built from each tap to the same insertion as the
+partition's own tree, so that the top's registers on the spine and the
+partitions' registers share one mean arrival. Insertion and skew count
+flop and macro clock pins at every corner and are measured by our own
+scripts on flat timing.
+
+``pclk`` has a small tree of its own in the west margin. In ``shift`` both
+clocks run at the shift period and never meet in a chain.
+
+Reset
+-----
+
+Each domain has its own ``reset_sync`` in the west margin. It captures
+the pin asynchronously, so a short pulse is seen, and synchronizes both
+the assertion and the release into its clock. The port enable falls first
+and closes ``ray_ready``, ``nld_ready`` and ``ivl_valid`` from ``clk``
+registers. The logic reset follows one cycle later and is stretched as the
+interface specification requires (section Resets).
+
+The core reset then reaches the top's own logic and every partition
+through a tree of four register stages to each destination, with padding
+registers in the nearer columns. All logic therefore leaves reset in the
+same cycle, at least one cycle after the ports closed. Each partition
+raises ``reset_done`` when its logic is out of reset, the spine ANDs these
+westward, and the ports reopen only when all eight have reported. After a
+core reset the octree is invalid, so ``ray_ready`` stays low until a
+complete node load has been written.
+
+``rst_n`` alone resets the core and leaves the APB slave answering.
+``presetn`` alone resets the APB slave and the count registers. The core's
+copy of ``CTRL`` lives in ``clk`` registers that only ``rst_n`` resets,
+and it is loaded only by a completed write handshake, so an APB reset
+can't change the core's settings.
+
+Test
+----
+
+The design is full scan, with clock gates (``ICGx*`` behind
+``clock_gate``) and no chain crossing a clock domain. ``scan_mode`` holds
+the clock gates open and lets ``rst_n`` and ``presetn`` bypass the reset
+synchronizers, whose capture flops are the only non-scan flops.
+``scan_en`` selects shift and gets its own buffer tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[k]``, then segment ``k`` of ``u_partition_0``, 4, 1, 5,
+       2, 6, 3 and 7 in that order, then ``scan_out[k]``
+   * - 8
+     - ``clk``
+     - The top's own ``clk`` flops, west to east
+   * - 9
+     - ``pclk``
+     - The top's ``pclk`` flops in the west margin
+
+The partition order zigzags across the spine column by column, so each
+chain moves east once and a column boundary carries each chain once.
+Inside a partition the eight segments are stitched by location after the
+first global placement and balanced to within one flop. The SRAMs are
+outside the chains.
+
+Floorplan
+---------
+
+Planned figures
+~~~~~~~~~~~~~~~
+
+These figures will be measured later. They stand here alone, and the
+derivations below use them by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned value
+     - Replaced by
+   * - Partition cells, with scan flops and the hold reserve
+     - 26,000, of which 2,000 are hold buffers
+     - First synthesis, and the hold repair of the routed partition
+   * - Top cells of its own
+     - 15,000, of which 4,000 in the west margin
+     - First synthesis of the top
+   * - Mean standard-cell area
+     - 0.14 um²
+     - First synthesis
+   * - ``CHILDREN_PER_STEP``
+     - 8 (4 is accepted, where a node step takes two cycles and the step
+       rate halves)
+     - First synthesis, set to come nearest the partition cells
+   * - Partition outline
+     - Core 120.15 um square, die 122.31 um square
+     - Measured cell area at RTL freeze
+   * - Top die
+     - 516.24 x 256.62 um
+     - Partition outline at RTL freeze
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is near square at 54% utilization, counting standard cells
+and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um²)
+   * - Twelve macros, from the memories table
+     - 4,162.37
+   * - Standard cells, planned cells times planned mean area
+     - 3,640.00
+   * - Cells and macros
+     - 7,802.37
+   * - Core at 54%
+     - 14,448.83
+
+The square root is 120.20 um. On the row height (0.27 um) and the site
+width (0.054 um) the nearest core is 445 rows by 2,225 sites, 120.15 um
+square, at 54.05%. An inset of 1.08 um on each side keeps cells and macros
+off the boundary where the top's wires land on the pins. The die is then
+122.31 um, or 453 rows.
+
+Inside the partition (spine side south):
+
+- The four node banks stand in two columns of two, 24 um apart, facing a
+  central channel that holds ``slab_test``, ``step_control`` and the
+  next-node address table. The west column is mirrored (MY) so that all
+  bank pins face the channel, which keeps the bank mux and the
+  next-address loop short.
+- The banks start 16.2 um above the south edge. That band holds setup, the
+  input queue and the interval queue, next to the pins.
+- The five ray-state macros sit along the north edge near the scheduler,
+  in two back-to-back pairs and one single macro, so that every pin edge
+  faces a cell region.
+- The stack macros stand on the flanks against the core edge, two on the
+  west (mirrored) and one on the east, pins facing the logic.
+- Each macro has a 1.08 um halo. Any row segment left beside a halo is at
+  least 14 um long, because shorter rows get no tap cells and the cells
+  there would sit farther than the kit's tap distance.
+
+The macros are placed by a script that finds them by query and applies
+these rules.
+
+All signal pins, the clock pin (centred) and the scan pins are on the
+south edge, on M5. West of the clock pin stand the scan inputs, reset,
+credit and event pins and the down-bus, and east of it the interval port,
+its credit and the scan outputs.
+
+Top die
+~~~~~~~
+
+The north row is placed R0 and the south row MX, so that every
+partition's south edge faces the spine. The top keeps a 1.08 um halo
+around each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+     - Reason
+   * - West margin
+     - 16.20
+     - Holds the distributor, the node-load broadcast and the registers.
+       Its rows must be at least 14 um long for taps, which with the halo
+       needs 15.08 um. We take 300 sites, which also holds the trunk's
+       vertical leg and the turn of the 238 ray and node-load wires into
+       the spine (about 6.5 um of M5 and M7 tracks).
+   * - Four columns
+     - 489.24
+     - Four partition dies
+   * - Three channels
+     - 6.48
+     - Two halos each. They carry no cells, because their rows would get
+       no taps, and no signals.
+   * - East margin
+     - 4.32
+     - No cells for the same reason. The halo and the turn of the 100
+       interval and scan-out wires from the spine to the edge (about
+       2.75 um of M5 and M7 tracks).
+   * - Die width
+     - 516.24
+     -
+
+The height is two partition dies and a 12.00 um spine, 256.62 um. The die
+is 2.01:1 and 132,478 um². The output stage of the merge sits at the east
+end of the spine's rows, which run the full width.
+
+Spine tracks
+~~~~~~~~~~~~
+
+The spine's horizontal track budget counts M4 and M6 only, because M2
+carries the rails and pin access. Across 12.00 um, M4 at 48 nm gives 250
+tracks and M6 at 64 nm gives 187, 437 in all. The top's grid puts one VDD
+and one VSS strap of 0.288 um on M6 along the spine, and each covers about
+six tracks with its spacing, which leaves 425.
+
+The worst cut lies at the channel between columns 0 and 1. It is counted
+for wires that pass the column boundary, since each partition's own wiring
+to its column stage stays inside the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Tracks
+     - Direction
+   * - Down-bus
+     - 165
+     - East
+   * - Merge hop (valid and interval)
+     - 89
+     - East
+   * - Merge hop credit
+     - 1
+     - West
+   * - Ray credits of the six partitions east of the cut
+     - 6
+     - West
+   * - Event sums
+     - 12
+     - West
+   * - Core reset tree
+     - 1
+     - East
+   * - Combined ``reset_done``
+     - 1
+     - West
+   * - Accepted-interval pulse
+     - 1
+     - West
+   * - Scan chains
+     - 10
+     - East
+   * - ``scan_en``, ``scan_mode``
+     - 2
+     - East
+   * - Clock trunk and two tree branches, with free tracks between
+     - 7
+     -
+   * - Total
+     - 295
+     -
+
+That leaves 130 of the 425 tracks, 30.6%, for the local wiring of each
+column and for pin access. The other cuts carry fewer. The global-route
+congestion map of the spine will be recorded in ``runs/`` and has not been
+run yet.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The ray, node-load and APB ports, ``rst_n``, ``pclk``, ``presetn`` and
+the scan inputs are on the west edge, and the interval port and the scan
+outputs on the east edge, on M4 and M6. The ray and node-load pins are
+centred on the spine, with APB, resets and scan above and below them.
+``clk`` is the southernmost pin of the west edge.
+
+Partitions route on M1 to M6 and the top's signals reach M7. M8 and M9
+carry power only.
+
+Power
+-----
+
+Grids
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width and pitch (planned)
+     - Role
+   * - Partition
+     - M1, M2
+     - Horizontal
+     - Rails on every row
+     - Cell rails
+   * - Partition
+     - M5
+     - Vertical
+     - 0.12 um pairs every 2.16 um, every 1.08 um over the central channel
+     - Rails to M6, and over the macros to their M4 rails
+   * - Partition
+     - M6
+     - Horizontal
+     - 0.288 um pairs every 4.32 um
+     - Straps, and the partition's supply pins
+   * - Top
+     - M1, M2, M5
+     - As in the partition
+     - As in the partition
+     - Top cells in the spine and the west margin
+   * - Top
+     - M6
+     - Horizontal
+     - 0.288 um pairs every 4.32 um in the west margin, one pair along
+       the spine
+     - Top cells to M7
+   * - Top
+     - M7
+     - Vertical
+     - 0.288 um pairs every 4.32 um over everything
+     - Partitions' M6 straps and the top's M6 to M8
+   * - Top
+     - M8, M9
+     - Horizontal, vertical
+     - 1.0 um pairs every 10 um, with a pair under every bump row and
+       column
+     - Mesh to the bumps
+
+The pitches are set again after the first IR run. The denser M5 over the
+central channel answers the slab test beside the banks, which we expect
+to be the partition's hot spot. The other hot spot is the trunk's
+buffers near the southwest corner, which sit next to the first VDD bump.
+
+Bumps
+~~~~~
+
+Bumps sit on a 50 um array fixed to the die origin, at x = 25 + 50i and
+y = 25 + 50j um (i from 0 to 9, j from 0 to 4). VDD is where i + j is
+even and VSS where it is odd, a checkerboard of 25 bumps each. The IR
+analysis feeds each rail at its bumps on M9.
+
+IR share
+~~~~~~~~
+
+Static drop is linear in current, so 3% at 1.25 times the virus power is
+2.4% at the virus power. The levels share it because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the supply, at the virus power
+     - Drop
+     - Where it stands
+   * - Inside a partition, from its M6 supply pins
+     - 0.8%
+     - Partition limits
+   * - Top, from the bumps to the partition pins and the top's cells
+     - 1.6%
+     - Top limits
+   * - Total
+     - 2.4%
+     -
+
+The SRAM power is added per instance as the memories table gives it, and
+those figures stand in the partition's own limits. A partition's macros
+add 12.1 mW and the cluster's 96.8 mW. Each partition's power comes from its own
+sign-off run and is added to each of its eight instances at the top.
+
+Power virus
+~~~~~~~~~~~
+
+The power virus is the bench run ``+test=workload``. Every partition keeps
+all 32 slots full and steps each cycle, rays are offered every cycle,
+intervals are taken every cycle, and the data toggles at random. Its
+octree and rays are chosen so that each partition steps every cycle and
+the cluster emits a little under one interval per cycle. At one or more,
+the round-robin hops would starve the western columns and their step rate
+would fall. The run's window of activity drives the power and IR analysis
+of both levels.
+
+We take it as the worst case for the static drop for these reasons:
+
+- A clock-gated unit draws little when it is idle and its full current
+  when it is enabled, so demand peaks when every unit works in the same
+  cycle and every stage of a pipeline is busy (Architectural and Physical
+  Planning against Current Surge in Clock-Gated Processors, sections 2 and
+  3.1). In the virus every step stage, setup, the down-bus and the merge
+  work in every cycle, and no clock gate closes.
+- The supply must be sized for the worst case however rarely it occurs
+  (the same paper, section 3.2). Designers plan a block's supply for a
+  step from no current to its maximum (Pipeline Muffling and A Priori
+  Current Ramping: Architectural Techniques to Reduce High-Frequency
+  Inductive Noise, section 2.2). The SRAMs follow this, since their power
+  counts as if each were accessed every cycle, while a step reads only
+  one of the four banks.
+- Clock power dominates, but the data still add current (Pipeline
+  Muffling and A Priori Current Ramping, section 3.1), so the virus
+  drives random data on both streams rather than constants.
+- The drop depends on where current is drawn as well as on its total
+  (Architectural and Physical Planning against Current Surge in
+  Clock-Gated Processors, sections 1 and 3.3). All eight partitions run
+  the same load at once, so every column draws its peak together.
+
+Both papers treat dynamic supply noise. We use only their account of
+when and where demand peaks, which carries over to the static drop
+because that drop follows the sustained current. The other operating
+states draw less. A node load writes the banks every cycle but runs no
+step, and scan shift toggles every flop at a ninth of the functional
+clock.
+
+Timing budgets
+--------------
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the
+slow and fast corners, with 5% on-chip variation early and late on cells
+and nets. The SRAM views are typical only, so they take 10%. Clock
+uncertainty is 33 ps for setup and 8 ps for hold, which leaves 1,078 ps of
+each cycle before the capturing register's setup. SLVT cells make up at
+most 32% of the cells. Long paths are fixed in the RTL until placed
+timing at the slow corner, with scan flops, clock gates, variation and
+uncertainty, is within 5% of the period.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets count from the mean clock arrival at the port
+registers, because the neighbours on the chip spine share our insertion.
+The launch latency then cancels. Each figure is the input delay of an
+interface's inputs and the output delay of its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Mode
+     - Budget outside
+     - Left inside
+   * - Rays
+     - ``ray_*``
+     - ``func``
+     - 390 ps
+     - 688 ps
+   * - Node load
+     - ``nld_*``
+     - ``func``
+     - 500 ps
+     - 578 ps
+   * - Intervals
+     - ``ivl_*``
+     - ``func``
+     - 555 ps
+     - 523 ps
+   * - APB
+     - ``apb_*``
+     - ``func``
+     - 4.5 ns of ``pclk``
+     -
+   * - Other ports
+     - ``rst_n``, ``presetn``, ``scan_*``
+     - ``func``
+     - 45% of the period
+     -
+   * - All
+     - All ports
+     - ``shift``
+     - 4.5 ns
+     -
+
+Left inside is the period less the outside budget and the setup
+uncertainty. The minimum delays are zero, so every port register also
+meets hold against an outside register on the same clock. Crossings between ``clk``
+and ``pclk`` and the asynchronous inputs are bounded to one ``clk``
+period.
+
+The partition's own budgets are derived from the top and kept in its
+unlocked sign-off configuration. A boundary path runs from a column
+stage in the spine to a partition port register at the pin, or back, and
+the two sides share a clock arrival. We give each side half the period,
+so the partition's input and output delays are 556 ps. The top's half
+holds the spine register, at most about 70 um of wire and a buffer.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Fixed part
+     - Plan
+   * - Step loop
+     - FETCH, from the bank clock through the 4:1 bank mux to the node
+       register
+     - Bank read 218 ps, 240 ps with the derate (estimate)
+     - Banks face the channel, so the mux wires stay short
+   * - Next address
+     - DECIDE into the table entry, then ISSUE from the entry through the
+       pick to the bank address
+     - Bank setup 50 ps, 55 ps with the derate (estimate)
+     - Table beside the banks
+   * - Slab test
+     - SLAB_A, a 29-bit midpoint sum, then the maximum and minimum of
+       three 28-bit bounds per child
+     - None
+     - The midpoint sums can move into FETCH after the ray-state read
+   * - Merge hop
+     - Hop buffer, two 2:1 arbiters, one column pitch (124.47 um) of
+       wire, next hop register
+     - None
+     - One register per column
+
+The macro figures rest on the typical-only SRAM model and are estimates.
+
+SRAM hold
+~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold at every corner (an estimate from
+the same model), which a flop's clock-to-output at the fast corner does
+not give. A partition has 1,248 macro inputs, of which the 422 write-mask
+pins are tied high, so 826 are driven by logic. One or two hold buffers on
+each of these fit within the hold reserve in `Planned figures`_. The hold
+repair's cell count of the first routed partition will be recorded in
+``runs/``, and that partition has not been routed yet.
+
+Verification
+------------
+
+The interface specification and a bit-exact Python reference model come
+first. For an octree and a ray list the model gives each ray's records and
+the step and restart counts. The self-checking testbench of
+``svot_cluster`` is written from the specification by someone other than
+the RTL's author and compares every record with the model. The
+partitions are tested where they stand, in this bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``+test=workload``
+     - The power virus
+     - Records against the model, ``FIGURE step_rate``, ``FIGURE
+       ray_rate``, and the activity window for power
+   * - ``+test=random``
+     - Random octrees and rays at full rate, descends and pops mixed
+     - Every ray ends with its last record, in every partition
+   * - ``+test=overflow``
+     - Deep octrees that overflow the stack
+     - One and two restarts of one ray, and a leaf that ends exactly at
+       the resume distance
+   * - ``+test=node_load``
+     - A load in mid-traffic, and a load with gaps and a ray offered in a
+       gap
+     - Intake stops, resident rays finish on the old octree, later rays
+       see the new one
+   * - ``+test=backpressure``
+     - ``ivl_ready`` held low for long stretches, with deep octrees
+     - No record is lost, records against the model
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic and during a node load, a one-cycle
+       pulse, a ray and a node write in the first cycle after the reset
+     - No handshake from the third edge after ``rst_n`` falls, ports open
+       only after every ``reset_done``, no ray before a complete load
+   * - ``+test=apb_reset``
+     - ``presetn`` alone in mid-traffic, an access in the first cycle
+       after it
+     - The record stream is unchanged, and the core keeps its settings
+   * - ``+test=registers``
+     - Every register, unlisted addresses, ``CTRL`` writes and snapshots
+     - Reset values, ``apb_pslverr``, the effect of ``intake_enable`` and
+       ``partition_mask``, counter values
+   * - ``+test=extreme``
+     - Largest and zero reciprocal directions, origins outside the root
+       cube, an octree of depth 12, ``child_base`` and payload wrapping
+     - Records against the model
+
+``step_rate`` is steps per cycle per partition, read from the step
+counter over APB while at least eight rays step in every partition, and
+must reach 0.98. ``ray_rate`` is rays accepted per cycle while 256 rays
+fill an empty cluster, and must reach 0.95. The nine-cycle assertion is
+live in every run. The runs together stay under 40 seconds, because
+sign-off repeats them for gate-level simulation and mutants.
+
+Our own scripts cover what sign-off does not measure:
+
+- Scan shift through every chain.
+- A four-state simulation in which no control output is unknown after
+  reset.
+- Flat timing across the hierarchy, with insertion and skew at every
+  corner.
+- Utilization, outline, keep-outs, pin sides, macro orientation, chains
+  and routing layers against this plan.
+- The SLVT share.
