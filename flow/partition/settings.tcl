@@ -1,0 +1,113 @@
+# DESIGN
+set design svot_partition
+set build_dir build/partition
+if {[info exists ::env(PARTITION_BUILD)]} {
+  set build_dir $::env(PARTITION_BUILD)
+}
+set netlist $build_dir/synth/$design.v
+if {[info exists ::env(PARTITION_NETLIST)]} {
+  set netlist $::env(PARTITION_NETLIST)
+}
+set sdc_file constraints/$design/func.sdc
+set thread_count 8
+
+# KIT
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend slow_libs $lib_dir/$master.lib
+}
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# FLOORPLAN
+set utilization 0.54
+# About 2,000 hold buffers go in at the clock tree stage; their room is kept in the outline.
+set hold_reserve_cells 2000
+set hold_buffer BUFx2_ASAP7_75t_R
+set core_margin 2.16
+# Macro origins, die and core edges sit on a 0.432 um by 2.16 um grid, which is a whole
+# number of sites (0.054) and M5 tracks (0.048) across, and of rows (0.27) and M4 tracks
+# (0.048) up, so that the SRAMs' M4 pins land on tracks.
+set grid_x 0.432
+set grid_y 2.16
+set macro_halo 2.16
+# Room for slab_test and step_control between the two bank columns.
+set bank_channel 25.92
+# Room for the scheduler and the next-address table between the banks and the ray-state row.
+set north_channel 6.48
+# Space below the banks: the halo alone, so the pin registers sit beside them.
+set south_channel 2.16
+
+# PINS
+set pin_layer M5
+set pin_pitch 0.288
+set pin_size {0.024 0.192}
+set pin_group_gap 2.592
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_pitch 4.32
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set macro_strap_pitch 2.16
+# This offset keeps the last stripe over the narrowest SRAM (6.08 um) on its M4 bars.
+set macro_strap_offset 0.36
+
+# SCAN
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Registers of the reset synchronizer and the first stage of every sync_cell stay out of
+# the chains: shifting through them would toggle resets or sample a crossing.
+set scan_exclude {*.capture_n* *.meta_n* *.sync_n* *.hold_count* *.held_n* *.held_d1_n* *.meta\[* *.meta$*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set routing_layers M2-M6
+set place_density 0.62
+set place_seed 1
+# Repair uses neither scan flops nor clock gates, and the weak x1p/xp cells stay barred
+# as in the platform.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+
+# STAGES
+proc read_kit {} {
+  global tech_lef cell_lefs macro_lefs slow_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {stage} {
+  global build_dir slow_libs sdc_file platform_dir layout_dont_use thread_count routing_layers
+  set_thread_count $thread_count
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_db $build_dir/$stage.odb
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_dont_use $layout_dont_use
+  set_routing_layers -signal $routing_layers
+}
