@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Runs the CI checks side by side and prints one line per check and a total.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+run() {
+  local name=$1
+  shift
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
+}
+
+# FUNCTION
+run model python3 -m pytest -q tests
+run cases_current bash scripts/check_cases.sh
+run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,design,bench,mutants --out "$out/signoff_partition"
+run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,mutants --out "$out/signoff_cluster"
+
+# FLOW
+run partition_flow make partition-ci partition-equiv THREADS=4
+run cluster_flow make cluster-ci THREADS=2
+
+wait
+
+passed=0
+failed=0
+for rc in "$out"/*.rc; do
+  name=$(basename "$rc" .rc)
+  if [ "$(cat "$rc")" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (log: $out/$name.log)"
+    tail -n 30 "$out/$name.log"
+  fi
+done
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -1,0 +1,36 @@
+include = "signoff/svot_cluster.limits.toml"
+design = "designs/svot_cluster.json"
+
+[files]
+synth = "build/cluster/synth/svot_cluster.v"
+def = "build/cluster/final.def"
+gds = "build/cluster/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/svot_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svot_cluster/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

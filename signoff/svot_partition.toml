@@ -1,0 +1,55 @@
+include = "signoff/svot_partition.limits.toml"
+design = "designs/svot_partition.json"
+
+[files]
+synth = "build/partition/synth/svot_partition.v"
+def = "build/partition/final.def"
+gds = "build/partition/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/svot_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svot_partition/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# PORT BUDGETS
+# Derived from the top in constraints/svot_partition/func.sdc: both sides
+# register at the pins, so the period after uncertainty is split at 500 ps.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
