@@ -426,7 +426,11 @@ waits in the input register, and so does a node load behind it.
 
 A write to ``SNAPSHOT`` completes when the counts have been copied.
 ``STATUS.snapshot_busy`` reads 1 while a handshake (a ``CTRL`` write or
-a snapshot) is in flight. The
+a snapshot) is in flight. ``STATUS.load_active`` reads 1 while the cluster
+takes no rays because of a node load: draining for it, writing it, or
+waiting for the first load after a core reset. ``core_ready`` reads 1 once
+every partition is out of reset, and ``rays_resident`` while any ray is in
+the cluster. The
 ``STATUS`` bits cross into ``pclk`` through synchronizers and may lag the
 core by three ``pclk`` cycles.
 

@@ -302,7 +302,9 @@ module cluster_registers
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (waiting) begin
-      if (acknowledge_sync) begin
+      // Once the port has closed for an APB reset, a late acknowledge must
+      // not complete whatever transfer the master has started since.
+      if (acknowledge_sync && apb_port_enable) begin
         request     <= 1'b0;
         waiting     <= 1'b0;
         apb_pready  <= 1'b1;

@@ -54,7 +54,10 @@ module reset_sync #(
   // ORDER OF PORTS AND LOGIC
   // Only the logic reset is bypassed in scan mode; the port enable stays a
   // function of clocked flops, so no path runs from the reset pin to a port.
-  assign port_enable = held_n & held_d1_n;
+  // sync_n closes the ports one cycle before the stretch starts, so that a
+  // transfer offered just after a short reset pulse waits for the reset
+  // instead of completing ahead of it.
+  assign port_enable = sync_n & held_n & held_d1_n;
   assign logic_rst_n = scan_mode ? rst_n_pin : (held_n | held_d1_n);
 
 endmodule
