@@ -20,8 +20,9 @@ run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,
 run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,mutants --out "$out/signoff_cluster"
 
 # FLOW
-run partition_flow make partition-ci partition-equiv THREADS=4
-run cluster_flow make cluster-ci THREADS=2
+# The top is placed with abstracts of the placed partition, so it follows the
+# partition's flow.
+run flow bash -c "make partition-ci partition-equiv && make cluster-ci"
 
 wait
 
