@@ -1,0 +1,122 @@
+# OWN CHECKS
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_PART_BUILD ?= $(BUILD)/partition
+CHECK_CLUSTER_BUILD ?= $(BUILD)/cluster
+
+# MODELS
+# Gate-level runs use the kit's cell models where they lie and the project's macro models.
+CHECK_STDCELLS = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_MACRO_MODELS := macros/fakeram_256x64.v macros/fakeregfile_32x46.v macros/fakeregfile_128x64.v
+CHECK_GATE_MODELS = $(addprefix --models ,$(wildcard $(CHECK_STDCELLS)/asap7sc7p5t_*_RVT_TT_*.v) \
+  $(CHECK_STDCELLS)/empty.v $(CHECK_MACRO_MODELS))
+CHECK_RTL_MODELS := $(addprefix --models ,$(CHECK_MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.v)
+
+# LIMITS
+SLVT_MAX_PCT := 32
+CLOCK_INSERTION_MAX_PS := 595
+CLOCK_SKEW_MAX_PS := 100
+PARTITION_SKEW_MAX_PS := 80
+PARTITION_PINS_MAX_PS := 20
+# Share of the insertion budget that falls inside a partition, checked on the partition alone.
+PARTITION_INSERTION_MAX_PS := 215
+
+# INPUTS
+# Each check takes the routed level where there is one and the placed one before that.
+SCAN_PARTITION_NETLIST ?= $(firstword $(wildcard $(CHECK_PART_BUILD)/final.v) $(CHECK_PART_BUILD)/placed.v)
+SCAN_CLUSTER_NETLIST ?= $(CHECK_CLUSTER_BUILD)/final.v
+X_PARTITION_NETLIST ?= $(CHECK_PART_BUILD)/synth/svot_partition.v
+SLVT_PARTITION_LAYOUT ?= $(firstword $(wildcard $(CHECK_PART_BUILD)/final.def) $(CHECK_PART_BUILD)/placed.def)
+SLVT_CLUSTER_LAYOUT ?= $(firstword $(wildcard $(CHECK_CLUSTER_BUILD)/final.def) $(CHECK_CLUSTER_BUILD)/place.def)
+
+# Flat timing reads both routed netlists and each level's extracted parasitics. ASAP7 has
+# one set of RC rules, so one file serves every corner; a pattern with {corner} in it reads
+# a file for each.
+FLAT_CLUSTER_NETLIST ?= $(CHECK_CLUSTER_BUILD)/final.v
+FLAT_PARTITION_NETLIST ?= $(CHECK_PART_BUILD)/final.v
+FLAT_CLUSTER_SPEF ?= $(CHECK_CLUSTER_BUILD)/final.spef
+FLAT_PARTITION_SPEF ?= $(CHECK_PART_BUILD)/final.spef
+FLAT_CORNERS := SS TT FF
+PARTITION_INSTANCES := $(addprefix u_partition_,0 1 2 3 4 5 6 7)
+FLAT_DESIGN = --top svot_cluster --netlist $(FLAT_CLUSTER_NETLIST) --netlist $(FLAT_PARTITION_NETLIST) \
+  --spef "top=$(FLAT_CLUSTER_SPEF)" $(foreach instance,$(PARTITION_INSTANCES),--spef "$(instance)=$(FLAT_PARTITION_SPEF)") \
+  $(addprefix --corner ,$(FLAT_CORNERS)) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
+
+.PHONY: checks check-scan check-scan-cluster check-x-reset check-x-reset-partition check-slvt \
+  check-slvt-cluster check-clock-tree check-clock-tree-cluster check-flat-timing check-bad-inputs
+
+checks: check-scan check-scan-cluster check-x-reset check-x-reset-partition check-slvt check-slvt-cluster \
+  check-clock-tree check-clock-tree-cluster check-flat-timing check-bad-inputs
+
+# SCAN SHIFT
+check-scan:
+	python3 scripts/scan_shift.py --netlist $(SCAN_PARTITION_NETLIST) --top svot_partition --chains 8 \
+	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/scan_partition
+
+# Chain 9 is on pclk. Both clocks run together at the shift period, and the resets stay
+# high because scan_mode passes them straight to the logic.
+check-scan-cluster:
+	python3 scripts/scan_shift.py --netlist $(SCAN_CLUSTER_NETLIST) --netlist $(SCAN_PARTITION_NETLIST) \
+	  --top svot_cluster --chains 10 --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 \
+	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/scan_cluster
+
+# X AFTER RESET
+check-x-reset:
+	python3 scripts/x_after_reset.py --bench tests/x_after_reset_tb.sv --top x_after_reset_tb \
+	  --design designs/svot_cluster.json $(CHECK_RTL_MODELS) --simulator '$(CHECK_SIM)' \
+	  --out $(CHECKS_BUILD)/x_reset_cluster
+
+check-x-reset-partition:
+	python3 scripts/x_after_reset.py --bench tests/x_after_reset_partition_tb.sv \
+	  --top x_after_reset_partition_tb --netlist $(X_PARTITION_NETLIST) $(CHECK_GATE_MODELS) \
+	  --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/x_reset_partition
+
+# SLVT SHARE
+check-slvt:
+	python3 scripts/slvt_share.py $(SLVT_PARTITION_LAYOUT) --limit-pct $(SLVT_MAX_PCT)
+
+# The top's layout holds the partitions as blocks, so their cells count eight times.
+check-slvt-cluster:
+	python3 scripts/slvt_share.py $(SLVT_CLUSTER_LAYOUT) $(SLVT_PARTITION_LAYOUT):8 --limit-pct $(SLVT_MAX_PCT)
+
+# CLOCK TREE
+check-clock-tree:
+	python3 scripts/clock_tree_report.py --top svot_partition --netlist $(FLAT_PARTITION_NETLIST) \
+	  --spef "top=$(FLAT_PARTITION_SPEF)" --sdc constraints/svot_partition/func.sdc \
+	  $(addprefix --corner ,$(FLAT_CORNERS)) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS) \
+	  --insertion-ps $(PARTITION_INSERTION_MAX_PS) --block-skew-ps $(PARTITION_SKEW_MAX_PS) \
+	  --out $(CHECKS_BUILD)/clock_partition
+
+check-clock-tree-cluster:
+	python3 scripts/clock_tree_report.py $(FLAT_DESIGN) --sdc constraints/svot_cluster/func.sdc \
+	  --insertion-ps $(CLOCK_INSERTION_MAX_PS) --cluster-skew-ps $(CLOCK_SKEW_MAX_PS) \
+	  --block-skew-ps $(PARTITION_SKEW_MAX_PS) --block-pins-ps $(PARTITION_PINS_MAX_PS) \
+	  --out $(CHECKS_BUILD)/clock_cluster
+
+# FLAT TIMING
+check-flat-timing:
+	python3 scripts/flat_timing.py $(FLAT_DESIGN) --mode func=constraints/svot_cluster/func.sdc \
+	  --mode shift=constraints/svot_cluster/shift.sdc --out $(CHECKS_BUILD)/flat_timing
+
+# BAD INPUTS
+# Each script must fail on its bad input, and for the reason given.
+must_fail = mkdir -p $(CHECKS_BUILD) && if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
+  echo "$(1): the bad input passed"; exit 1; fi; tail -1 $(CHECKS_BUILD)/$(1).log; \
+  grep -q "$(3)" $(CHECKS_BUILD)/$(1).log || { echo "$(1): failed for another reason"; exit 1; }
+
+check-bad-inputs:
+	@$(call must_fail,bad_scan_shift,python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_bad/scan_small.v \
+	  --top scan_small --chains 2 $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' \
+	  --out $(CHECKS_BUILD)/bad_scan_shift,FAIL chain 1 of 2 shifts wrongly)
+	@$(call must_fail,bad_x_after_reset,python3 scripts/x_after_reset.py --bench tests/x_after_reset_partition_tb.sv \
+	  --top x_after_reset_partition_tb --netlist tests/cases/x_after_reset_bad/svot_partition.v \
+	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/bad_x_after_reset,ivl_valid is x)
+	@$(call must_fail,bad_slvt_share,python3 scripts/slvt_share.py tests/cases/slvt_share_bad.def \
+	  --limit-pct $(SLVT_MAX_PCT),FAIL 40.0%)
+	@$(call must_fail,bad_clock_tree,python3 scripts/clock_tree_report.py --out $(CHECKS_BUILD)/bad_clock_tree \
+	  --sinks SS=tests/cases/clock_tree_bad/SS.txt --sinks FF=tests/cases/clock_tree_bad/FF.txt \
+	  --insertion-ps $(CLOCK_INSERTION_MAX_PS) --cluster-skew-ps $(CLOCK_SKEW_MAX_PS) \
+	  --block-skew-ps $(PARTITION_SKEW_MAX_PS) --block-pins-ps $(PARTITION_PINS_MAX_PS),block pins 25.5 ps)
+	@$(call must_fail,bad_flat_timing,python3 scripts/flat_timing.py --top small_top \
+	  --netlist tests/cases/flat_timing_bad/top.v --netlist tests/cases/flat_timing_bad/block.v \
+	  --mode func=tests/cases/flat_timing_bad/top.sdc --corner SS --corner FF --timer '$(CHECK_TIMER)' \
+	  --threads $(CHECK_THREADS) --out $(CHECKS_BUILD)/bad_flat_timing,parasitics missing for 3 of 3)

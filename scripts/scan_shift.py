@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+
+from verilog_netlist import NetlistError, port_bit, read_netlists, remap_pins
+
+BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL)\b")
+
+
+class ChainError(Exception):
+    pass
+
+
+# NETLIST VIEW
+class Design:
+    def __init__(self, modules, top):
+        if top not in modules:
+            raise ChainError(f"no module {top} in the netlists")
+        self.modules = modules
+        self.top = top
+        self.loads = {}
+        self.aliases = {}
+
+    def alias(self, module, net):
+        table = self.aliases.get(module.name)
+        if table is None:
+            table = {}
+            for left, right in module.assigns:
+                table.setdefault(right, []).append(left)
+                table.setdefault(left, []).append(right)
+            self.aliases[module.name] = table
+        group, todo = {net}, [net]
+        while todo:
+            for other in table.get(todo.pop(), []):
+                if other not in group:
+                    group.add(other)
+                    todo.append(other)
+        return group
+
+    def connections(self, module, net):
+        table = self.loads.get(module.name)
+        if table is None:
+            table = {}
+            for instance, (cell, pins) in module.instances.items():
+                for pin, bit in pins.items():
+                    table.setdefault(bit, []).append((instance, cell, pin))
+            self.loads[module.name] = table
+        result = []
+        for bit in self.alias(module, net):
+            result.extend(table.get(bit, []))
+        return result
+
+    def scan_output(self, module, net):
+        outputs = set(module.bits("scan_out"))
+        for bit in self.alias(module, net):
+            if bit in outputs:
+                return bit
+        return None
+
+    def next_stages(self, path, net):
+        """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+        found = {}
+        todo = [(path, net, 0, 0)]
+        seen = set()
+        while todo:
+            path, net, parity, depth = todo.pop()
+            if (path, net) in seen or depth > 64:
+                continue
+            seen.add((path, net))
+            module = self.module_at(path)
+            for instance, cell, pin in self.connections(module, net):
+                if cell in self.modules:
+                    submodule = self.modules[cell]
+                    bit = port_bit(submodule, pin)
+                    if submodule.directions.get(bit.split("[")[0]) == "input":
+                        todo.append((path + (instance,), bit, parity, depth + 1))
+                    continue
+                pins = module.instances[instance][1]
+                if pin == "SI":
+                    found[path + (instance,)] = ("flop", path, instance, parity)
+                elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins:
+                    todo.append((path, pins["Y"], parity ^ bool(INVERTER.match(cell)), depth + 1))
+            port = self.scan_output(module, net)
+            if port is not None:
+                if path:
+                    parent = self.module_at(path[:-1])
+                    pins = remap_pins(parent, path[-1], module)
+                    if port in pins:
+                        todo.append((path[:-1], pins[port], parity, depth + 1))
+                else:
+                    found[("port", port)] = ("port", path, port, parity)
+        return list(found.values())
+
+    def module_at(self, path):
+        module = self.modules[self.top]
+        for instance in path:
+            module = self.modules[module.instances[instance][0]]
+        return module
+
+    def trace(self, chain):
+        """Flops of one chain in shift order and the chain's inversion parity."""
+        net, path = f"scan_in[{chain}]", ()
+        flops, parity, seen = [], 0, set()
+        while True:
+            stages = self.next_stages(path, net)
+            last = ".".join(flops[-1]) if flops else f"scan_in[{chain}]"
+            if not stages:
+                raise ChainError(f"chain {chain} is broken after {last}: no scan input or scan_out follows")
+            if len(stages) > 1:
+                names = ", ".join(".".join(s[1] + (s[2],)) for s in stages[:4])
+                raise ChainError(f"chain {chain} forks after {last} into {names}")
+            kind, path, name, step = stages[0]
+            parity ^= step
+            if kind == "port":
+                if name != f"scan_out[{chain}]":
+                    raise ChainError(f"chain {chain} ends at {name}")
+                return flops, parity
+            flop = path + (name,)
+            if flop in seen:
+                raise ChainError(f"chain {chain} loops at {'.'.join(flop)}")
+            seen.add(flop)
+            flops.append(flop)
+            pins = self.module_at(path).instances[name][1]
+            if "QN" in pins:
+                net, parity = pins["QN"], parity ^ 1
+            elif "Q" in pins:
+                net = pins["Q"]
+            else:
+                raise ChainError(f"scan flop {'.'.join(flop)} drives nothing")
+
+
+# BENCH
+def write_bench(design, folder, chains, cycles, clocks, held):
+    top = design.modules[design.top]
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    connections = []
+    for port in top.ports:
+        direction = top.directions.get(port)
+        width = len(top.bits(port))
+        bus = f"[{width - 1}:0] " if port in top.ranges else ""
+        if direction == "input":
+            lines.append(f"  reg {bus}{port};")
+        else:
+            lines.append(f"  wire {bus}{port};")
+        connections.append(f".{port}({port})")
+    lines += [
+        f"  reg [{chains - 1}:0] stimulus [0:{cycles - 1}];",
+        "  integer cycle;",
+        "",
+        f"  {design.top} dut ({', '.join(connections)});",
+        "",
+        "  initial begin",
+        f'    $readmemb("{folder}/stimulus.mem", stimulus);',
+    ]
+    for port in top.ports:
+        if top.directions.get(port) != "input" or port == "scan_in":
+            continue
+        value = 0 if port in clocks else held.get(port, 0)
+        lines.append(f"    {port} = {value};")
+    lines += [
+        "    scan_in = 0;",
+        f"    for (cycle = 0; cycle <= {cycles}; cycle = cycle + 1) begin",
+        "      #2.5;",
+        '      $display("SHIFT %0d %b", cycle, scan_out);',
+        f"      if (cycle < {cycles}) scan_in = stimulus[cycle];",
+        "      #2.5;",
+    ]
+    lines += [f"      {clock} = 1;" for clock in clocks]
+    lines.append("      #5;")
+    lines += [f"      {clock} = 0;" for clock in clocks]
+    lines += ["    end", "    $finish;", "  end", "", "endmodule"]
+    with open(f"{folder}/scan_shift_tb.sv", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def measured_length(stimulus, observed, chain, cycles):
+    """Latency and polarity at which the pattern does appear, if any."""
+    for length in range(1, cycles):
+        for polarity in (0, 1):
+            if all(observed[j][chain] == str(stimulus[j - length][chain] ^ polarity)
+                   for j in range(length, cycles + 1)):
+                return length, polarity
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift through every chain of a netlist.")
+    parser.add_argument("--netlist", action="append", required=True, help="gate netlist, top first")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--models", action="append", default=[], help="cell and macro models")
+    parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE while shifting")
+    parser.add_argument("--margin", type=int, default=64)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    clocks = args.clock or ["clk"]
+    held = {"scan_en": 1, "scan_mode": 1}
+    for item in args.hold:
+        port, value = item.split("=")
+        held[port] = int(value)
+
+    # TRACE
+    try:
+        modules = read_netlists(args.netlist)
+        design = Design(modules, args.top)
+        top = modules[args.top]
+        for port in ["scan_in", "scan_out", "scan_en", "scan_mode"] + clocks:
+            if port not in top.directions:
+                raise ChainError(f"{args.top} has no port {port}")
+        if len(top.bits("scan_in")) != args.chains or len(top.bits("scan_out")) != args.chains:
+            raise ChainError(f"{args.top} has {len(top.bits('scan_in'))} scan inputs, not {args.chains}")
+        traced = [design.trace(chain) for chain in range(args.chains)]
+    except (NetlistError, ChainError) as error:
+        print(f"scan_shift: FAIL {error}")
+        return 1
+    lengths = [len(flops) for flops, _ in traced]
+    parities = [parity for _, parity in traced]
+    if min(lengths) == 0:
+        print(f"scan_shift: FAIL chain {lengths.index(0)} holds no flop")
+        return 1
+    for chain, (length, parity) in enumerate(zip(lengths, parities)):
+        print(f"chain {chain}: {length} flops, {'inverting' if parity else 'non-inverting'}")
+
+    # STIMULUS
+    os.makedirs(args.out, exist_ok=True)
+    folder = os.path.abspath(args.out)
+    cycles = max(lengths) + args.margin
+    draw = random.Random(args.seed)
+    stimulus = [[draw.randint(0, 1) for _ in range(args.chains)] for _ in range(cycles)]
+    with open(f"{folder}/stimulus.mem", "w") as handle:
+        for row in stimulus:
+            handle.write("".join(str(bit) for bit in reversed(row)) + "\n")
+    write_bench(design, folder, args.chains, cycles, clocks, held)
+
+    # The kit ships RVT models alone, so the other thresholds are mapped onto them in a copy.
+    copies = []
+    for index, path in enumerate(args.netlist):
+        copy = f"{folder}/netlist_{index}.v"
+        with open(path) as source, open(copy, "w") as target:
+            target.write(THRESHOLD.sub("_ASAP7_75t_R", source.read()))
+        copies.append(copy)
+    with open(f"{folder}/files.f", "w") as handle:
+        for path in args.models + copies + [f"{folder}/scan_shift_tb.sv"]:
+            handle.write(os.path.abspath(path) + "\n")
+
+    # SIMULATION
+    command = [part.format(files=f"{folder}/files.f", top="scan_shift_tb")
+               for part in shlex.split(args.simulator)]
+    with open(f"{folder}/sim.log", "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    observed = {}
+    with open(f"{folder}/sim.log") as log:
+        for line in log:
+            match = re.match(r"SHIFT (\d+) ([01xXzZ]+)$", line.strip())
+            if match:
+                observed[int(match.group(1))] = match.group(2)[::-1].lower()
+    if status != 0 or len(observed) != cycles + 1:
+        print(f"scan_shift: FAIL simulation ended with status {status} after {len(observed)} of "
+              f"{cycles + 1} samples (see {folder}/sim.log)")
+        return 1
+
+    # COMPARE
+    failed = []
+    for chain in range(args.chains):
+        length, parity = lengths[chain], parities[chain]
+        wrong = [j for j in range(length, cycles + 1)
+                 if observed[j][chain] != str(stimulus[j - length][chain] ^ parity)]
+        if not wrong:
+            continue
+        found = measured_length(stimulus, observed, chain, cycles)
+        seen = (f"the pattern appears after {found[0]} cycles{' inverted' if found[1] else ''}"
+                if found else f"'{observed[wrong[0]][chain]}' at cycle {wrong[0]}")
+        print(f"chain {chain}: {len(wrong)} of {cycles + 1 - length} bits wrong, {seen}")
+        failed.append(chain)
+    figure = f"{min(lengths)} to {max(lengths)} flops a chain, {sum(lengths)} in all, {cycles} shift cycles"
+    if failed:
+        label, verb = ("chain", "shifts") if len(failed) == 1 else ("chains", "shift")
+        print(f"scan_shift: FAIL {label} {', '.join(map(str, failed))} of {args.chains} {verb} wrongly ({figure})")
+        return 1
+    print(f"scan_shift: PASS {args.chains} chains shift ({figure})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
