@@ -461,6 +461,11 @@ held with ``apb_pready`` low until the slave's own reset has ended (at most
 ``SNAPSHOT`` also waits until the handshake from before the reset has
 settled.
 
+Power-up. Each reset must be held low for at least ten cycles of its
+clock, with the clock running, before it is released for the first time,
+so that the synchronizers and the reset tree leave every output known.
+Later pulses may be of any length.
+
 Scan. With ``scan_mode`` high the clock gates are open and the reset
 synchronizers pass ``rst_n`` and ``presetn`` straight through. ``scan_en``
 selects shift. Chains never cross a clock domain.
