@@ -22,7 +22,9 @@ run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,desi
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
 # partition's flow.
-run flow bash -c "make partition-ci partition-equiv && make cluster-ci"
+run flow bash -c "make partition-ci partition-equiv && make cluster-ci && \
+  signoff run signoff/svot_cluster.toml --early build/cluster/place.def \
+    -D partition_lef=build/cluster/svot_partition.lef --out build/signoff/svot_cluster.early"
 
 wait
 

@@ -15,6 +15,17 @@ sdc = ["constraints/svot_cluster/func.sdc"]
 name = "shift"
 sdc = ["constraints/svot_cluster/shift.sdc"]
 
+# HARDENED PARTITION
+# CI places the top with the abstract of the placed partition
+# (-D partition_lef=build/cluster/svot_partition.lef); sign-off uses the
+# routed partition's views.
+[vars]
+partition_lef = "build/partition/views/svot_partition.lef"
+
+[[macro]]
+name = "svot_partition"
+lef = "$partition_lef"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
