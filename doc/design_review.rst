@@ -42,7 +42,7 @@ made yet.
        in a register was overwritten and its subtree lost.
      - Serious
      - One ray-state write per step, in WRITE. The stack top is read in
-       SLAB_A of every step, so the popped entry is written by the same
+       SLAB_B of every step, so the popped entry is written by the same
        step's WRITE and the separate pop stage is gone. Setup's write is
        settled in C2.
      - ``step_rate`` of ``+test=workload``, and ``+test=backpressure``

@@ -68,7 +68,7 @@ per cycle.
        multiplier forms the six products, so setup takes one new ray per
        eight cycles.
    * - ``ray_state_store``
-     - 32 slots of 230 bits in five ``fakeregfile_32x46``.
+     - 32 slots of 220 bits (of 230) in five ``fakeregfile_32x46``.
    * - ``step_scheduler``
      - The eight-seat rotation, oldest ray first, and the next-node address
        table (32 entries of 10 bits with a ready bit each) beside the node
@@ -112,25 +112,28 @@ two latencies are fixed:
      - Work
    * - 0
      - ISSUE
-     - The scheduler picks the next seated ray whose table entry is ready.
-       The entry drives the addressed bank, and the ray state of the slot
-       is read.
+     - The head of the ready queue (seated rays in the order they became
+       ready) picks the slot. Its table entry drives the bank enable and
+       row, and the ray state of the slot is read.
    * - 1
      - FETCH
-     - Bank read, 4:1 bank mux, node register. Ray state register.
+     - Bank read, 4:1 bank mux, node register. Ray state register, from
+       the macros, the write bypass or a new ray's start values.
    * - 2
      - SLAB_A
-     - Per-axis midpoints, each child's per-axis bounds, maximum of three
-       entries and minimum of three exits. The stack-top read is issued.
+     - Per-axis midpoints and the 24 pairwise order tests between the
+       axes' candidate bounds.
    * - 3
      - SLAB_B
-     - Hit mask (child present, entry below exit, exit beyond the resume
-       distance), visiting order, first hit from the cursor. The stack top
-       returns.
+     - Each child's entry and exit by selection, the hit mask (child
+       present, entry below exit, exit beyond the resume distance),
+       visiting order and the first hit from the cursor. The stack-top
+       read is issued.
    * - 4
      - DECIDE
-     - Leaf, descend, pop, restart or finish. The next address, or the
-       popped entry's pointer, is registered in the slot's table entry.
+     - The stack top returns. Leaf, descend, pop, restart or finish. The
+       next address, or the popped entry's pointer, is registered in the
+       slot's table entry, and the slot goes back on the ready queue.
    * - 5
      - WRITE
      - Ray-state write of the new current node, stack push, interval into
@@ -143,24 +146,28 @@ seated ray a step every eighth cycle. The one cycle that setup may hold
 issue (below) stretches a gap to nine, which is still within the rule. An
 RTL assertion checks the rule in every bench run.
 
-Because the stack top is read in SLAB_A of every step, a pop needs no
+Because the stack top is read in SLAB_B of every step, a pop needs no
 extra cycle. Its entry becomes the ray state written by the same step's
-WRITE. The next step of the same ray reads the stack two cycles after the
-push at the earliest, so the macros' same-address behaviour is never
-relied on. A ray-state read of the slot that WRITE is writing in the same
-cycle takes the write data through a bypass.
+WRITE. A push lands at least three cycles before the same ray's next
+stack read, which an RTL assertion checks, so the macros' same-address
+behaviour is never relied on. A ray-state read of the slot that WRITE is
+writing in the same cycle takes the write data through a bypass on each
+macro port.
 
 New rays
 ~~~~~~~~
 
-Setup writes a new ray's state and its stack row 0 in a cycle in which no
-step writes. When no such cycle comes within eight cycles, setup holds
-issue for one cycle to make one. The ray then waits resident until a seat
-frees. Each partition therefore steps once per cycle while eight rays are
-seated, except in cycles held by output backpressure and the cycle that
-setup may hold for each new ray. Note that at full load every new ray
-costs one step, so the step-rate goal (see `Verification`_) needs rays of
-about 50 steps on average.
+Setup writes a new ray's distances and id and its stack row 0 in a cycle
+in which no step writes them: a leaf step writes only the control slice,
+and a final or empty step writes nothing. When no such cycle comes as the
+ray is ready, setup holds issue for one cycle to make one, at most once
+every nine cycles so that no seated ray misses the nine-cycle rule. The
+ray then waits resident, in a wait queue of 32 slots, until a seat frees.
+Once all 32 slots are full no hold is needed, because the finishing step
+that frees a slot also frees the write port. The shared multiplier can
+start a ray every six cycles, so setup catches up after a wait; the top's
+distributor still limits the average to one ray per eight cycles per
+partition.
 
 A ray that arrives while all 32 slots are busy stays in the input queue,
 and its credit is returned only when it leaves the queue.
@@ -266,7 +273,7 @@ wrappers tie high.
    * - ``fakeregfile_32x46``
      - 5
      - Ray state
-     - Row is slot, one 230-bit slot across the five
+     - Row is slot, one slot across the five (220 of 230 bits used)
      - 6.08 x 16.8
      - 102.14
      - 0.6
@@ -274,25 +281,34 @@ wrappers tie high.
 The twelve macros of a partition cover 4,162.37 um², and the cluster holds
 96. The powers are estimates.
 
-.. list-table:: Slot state, 230 bits
+.. list-table:: Slot state in the five ray-state macros
    :header-rows: 1
 
    * - Field
      - Bits
+     - Macros
    * - Distances of the current node (6 x 28)
      - 168
-   * - Current node
-     - 10
-   * - Cursor (0 to 8)
-     - 4
-   * - Resume distance
-     - 24
+     - slices 0 to 3
    * - Ray id
      - 16
-   * - Direction signs
-     - 3
+     - slices 0 to 3
+   * - Cursor (0 to 8)
+     - 4
+     - slice 4
+   * - Resume distance
+     - 24
+     - slice 4
    * - Stack control (depth 2, dropped 1, top row 2)
      - 5
+     - slice 4
+   * - Direction signs
+     - 3
+     - slice 4
+
+The current node lives in the next-node address table, not in the macros,
+and a new ray's control fields come from a per-slot flag and its sign bits
+in flops until its first step writes them.
 
 .. list-table:: Stack row, 192 bits
    :header-rows: 1
