@@ -55,7 +55,21 @@ module interval_fifo #(
   assign head_data  = entry[read_pointer];
 
   // CHECKS
-  overflow : assert property (@(posedge clk) rst_n !== 1'b1 || (write && !pop && count == COUNT_BITS'(DEPTH)) !== 1'b1);
-  underflow : assert property (@(posedge clk) rst_n !== 1'b1 || (pop && count == '0) !== 1'b1);
+  // The checks open only after a reset has been seen, because the state
+  // powers up at random.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow : assert property (@(posedge clk) rst_n !== 1'b1 || !reset_seen || (write && !pop && count == COUNT_BITS'(DEPTH)) !== 1'b1);
+  underflow : assert property (@(posedge clk) rst_n !== 1'b1 || !reset_seen || (pop && count == '0) !== 1'b1);
 
 endmodule

@@ -97,6 +97,20 @@ module interval_output
   assign record_sent = sent;
 
   // CHECKS
-  no_overflow : assert property (@(posedge clk) rst_n !== 1'b1 || (in_valid && filled[DEPTH-1] && !send) !== 1'b1);
+  // The checks open only after a reset has been seen, because the state
+  // powers up at random.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) rst_n !== 1'b1 || !reset_seen || (in_valid && filled[DEPTH-1] && !send) !== 1'b1);
 
 endmodule
