@@ -18,6 +18,8 @@ synthesize = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -sdc $(2) -netlist $(3) -stat $(
 # $(call layout,SCRIPT,LOG) runs one stage script; the stage fails on an SDC line that
 # names nothing, since the router only warns of those.
 LAYOUT := laypnr
+# Options that only laypnr takes, read by the stage scripts.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout = $(LAYOUT) -exit $(1) > $(2) 2>&1 && $(call layout_sdc_clean,$(2))
 layout_sdc_clean = ! grep -E "STA-[0-9]+\] .*(not found|matches nothing|does nothing)" $(1)
 
@@ -67,3 +69,11 @@ tool-versions:
 	@$(EQUIV) --version
 
 .PHONY: tool-versions
+
+# OWN CHECKS
+# Command templates for the scripts under scripts/, which name no tool. {files} is a file
+# list and {top} the bench module; {script} is a Tcl script for the timer.
+CHECK_THREADS ?= 3
+CHECK_SIM = $(SIM) sim -f {files} --top {top} --threads $(CHECK_THREADS)
+CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify
+CHECK_TIMER = $(LAYOUT) -exit {script}
