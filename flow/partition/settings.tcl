@@ -21,17 +21,25 @@ foreach tag {L R SL} {
 set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
 
+# The SRAM views are typical only, and every corner reads the same file.
 set lib_dir $platform_dir/lib/NLDM
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+proc corner_libs {tag} {
+  global lib_dir macro_masters
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach master $macro_masters {
+    lappend libs $lib_dir/$master.lib
+  }
+  return $libs
 }
-foreach master $macro_masters {
-  lappend slow_libs $lib_dir/$master.lib
-}
+set slow_libs [corner_libs SS]
+set corner_tags {slow SS typical TT fast FF}
+set rc_rules $platform_dir/rcx_patterns.rules
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -78,6 +86,7 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # the chains: shifting through them would toggle resets or sample a crossing.
 set scan_exclude {*.capture_n* *.meta_n* *.sync_n* *.hold_count* *.held_n* *.held_d1_n* *.meta\[* *.meta$*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set routing_layers M2-M6
@@ -99,15 +108,94 @@ proc read_kit {} {
   }
 }
 
-proc read_stage {stage} {
-  global build_dir slow_libs sdc_file platform_dir layout_dont_use thread_count routing_layers
+# From the clock tree on, stages time setup at the slow corner and hold at both.
+proc read_stage {stage {corners slow}} {
+  global build_dir sdc_file platform_dir layout_dont_use thread_count routing_layers corner_tags
   set_thread_count $thread_count
-  foreach lib $slow_libs {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libs [dict get $corner_tags $corner]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libs [dict get $corner_tags $corners]] {
+      read_liberty $lib
+    }
   }
   read_db $build_dir/$stage.odb
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   set_dont_use $layout_dont_use
   set_routing_layers -signal $routing_layers
+}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, nearly three times what the tree gets on M5.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set clock_skew_target 55
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+# Hold is repaired to 10 ps beyond the limit, because flat timing at the top reads hold
+# inside the partition 4 to 6 ps worse than the partition alone.
+set hold_margin 10
+set setup_margin 0
+set hold_buffer_percent 30
+
+# ROUTING
+set clock_routing_layers M4-M6
+set top_routing_layer M6
+set routing_adjustment 0.10
+set routing_iterations 100
+# Detailed routing starts only from a global route without overflow whose setup slack at
+# the slow corner is no worse than this, in ps.
+set route_slack_floor -20
+# Width of the open M4 strip along the register files' pin edge.
+set sram_pin_strip 0.1
+# The platform's fill cells, in each threshold that the rows hold.
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# VIEWS
+set view_dir $build_dir/views
+set view_sdc $view_dir/$design.sdc
+
+# REPORTS
+# Worst slack in ps of one corner, and the summary that the stages write.
+proc slack_ps {corner min_max} {
+  expr {1e12 * [sta::worst_slack_scene [sta::find_corner $corner] $min_max]}
+}
+
+proc timing_summary {file} {
+  set out [open $file w]
+  foreach corner {slow fast} {
+    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_corner $corner] max]}]
+    puts $out [format "%s setup_wns %.1f tns %.1f hold_wns %.1f" $corner [slack_ps $corner max] $tns \
+      [slack_ps $corner min]]
+  }
+  close $out
+}
+
+# TOOL OPTIONS
+# Options that only the installed router takes are kept in a hook file that the make
+# include names, so that the stage scripts hold OpenROAD's own commands alone.
+set tool_option_table [dict create]
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc tool_options {command} {
+  global tool_option_table
+  if {[dict exists $tool_option_table $command]} {
+    return [dict get $tool_option_table $command]
+  }
+  return {}
 }
