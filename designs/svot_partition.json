@@ -56,7 +56,8 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,9 +37,17 @@ module svot_cluster_tb;
   localparam int RESET_CLOSE_EDGE = 4;
   localparam int RESET_STRETCH    = 16;
 
+  // Both resets are first released after twelve pclk cycles, which covers
+  // the ten cycles of its own clock that each one needs at power-up.
+  localparam int POWER_UP_PCLK_CYCLES = 12;
+
   // A partition holds 32 rays in its slots; its input queue and the
   // distributor's input register add a few more.
   localparam int PARTITION_HOLD = 44;
+
+  // THROUGHPUT BOUNDS
+  localparam real STEP_RATE_MIN = 0.98;
+  localparam real RAY_RATE_MIN  = 0.95;
 
   typedef enum int {IVL_ALWAYS, IVL_RANDOM, IVL_BURSTS, IVL_HOLD} ivl_mode_t;
 
@@ -696,8 +704,7 @@ module svot_cluster_tb;
     #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #40;
-    @(posedge pclk);
+    repeat (POWER_UP_PCLK_CYCLES) @(posedge pclk);
     #1.3;
     presetn = 1'b1;
     end_core_reset();
@@ -744,6 +751,9 @@ module svot_cluster_tb;
       if (fill_cycles[k] - fill_cycles[k - 1] > longest_gap) longest_gap = fill_cycles[k] - fill_cycles[k - 1];
     end
     $display("fill: 256 rays accepted in %0d cycles, longest gap %0d cycles", fill_span, longest_gap);
+    if (ray_rate < RAY_RATE_MIN) begin
+      fail($sformatf("ray_rate %0.4f while 256 rays fill the cluster, below %0.2f", ray_rate, RAY_RATE_MIN));
+    end
 
     wait_cycles(600);
     snapshot();
@@ -766,6 +776,9 @@ module svot_cluster_tb;
     while (ray_queue.size() > (ray_valid ? 1 : 0)) void'(ray_queue.pop_back());
 
     step_rate = real'(steps_end - steps_start) / real'(cycles_end - cycles_start) / PARTITIONS;
+    if (step_rate < STEP_RATE_MIN) begin
+      fail($sformatf("step_rate %0.4f in the window, below %0.2f", step_rate, STEP_RATE_MIN));
+    end
     if (window_min_resident < PARTITIONS * 32) begin
       fail($sformatf("only %0d rays resident in the window, so some slots were empty", window_min_resident));
     end
@@ -974,6 +987,12 @@ module svot_cluster_tb;
     send_rays(0, ray_count);
     wait_rays_in(60, 20000);
 
+    // A snapshot is made the last handshake before presetn. A late
+    // acknowledge would then bring its counts back into the cleared registers.
+    snapshot();
+    apb_read(ADDR_RAYS_IN, value);
+    if (value == 0) fail("snapshot before presetn shows no rays");
+
     // presetn alone in mid-traffic, no transfer in flight
     @(posedge pclk);
     #2.1;
@@ -984,8 +1003,7 @@ module svot_cluster_tb;
     apb_transfer(1'b0, ADDR_CTRL, 32'h0, 1'b1, value, error, aborted);
     if (error || value !== CTRL_RESET) fail($sformatf("first read of CTRL after presetn: %08h err %0d", value, error));
     apb_expect(ADDR_ID, ID_VALUE, "ID after presetn");
-    apb_expect(ADDR_RAYS_IN, 32'h0, "count register after presetn");
-    apb_expect(ADDR_STEPS, 32'h0, "count register after presetn");
+    for (logic [11:0] a = ADDR_RAYS_IN; a <= ADDR_CYCLES; a += 4) apb_expect(a, 32'h0, "count register after presetn");
     snapshot();
     apb_expect(ADDR_CTRL, ctrl_value(8'hF0, 1'b1), "core CTRL kept through presetn");
     apb_read(ADDR_RAYS_IN, value);
