@@ -48,8 +48,12 @@ foreach inst $partitions {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# POWER
+source [file dirname [info script]]/pdn.tcl
+
 # PINS
-# The ports stay near the spine, which every stream enters or leaves.
+# The ports stay near the spine, which every stream enters or leaves. They are placed
+# after the grid, so that no M6 pin lands on a strap of the margins.
 set span_low [format %.3f [expr {$die_height / 2 - $port_span / 2}]]
 set span_high [format %.3f [expr {$die_height / 2 + $port_span / 2}]]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$span_low-$span_high
@@ -60,9 +64,6 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 \
   -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# POWER
-source [file dirname [info script]]/pdn.tcl
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

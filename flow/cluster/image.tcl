@@ -8,10 +8,19 @@ read_lef $partition_lef
 read_def $::env(IMAGE_DEF)
 
 # PICTURES
-# Standard cells are drawn only from about 0.15 um a pixel.
 set die [[ord::get_db_block] getDieArea]
-set resolution 0.15
 set prefix $::env(IMAGE_PREFIX)
+
+# A small picture of the whole die, for the README.
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    ${prefix}.png
+  exit
+}
+
+# Standard cells are drawn only from about 0.15 um a pixel.
+set resolution 0.15
 
 save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \

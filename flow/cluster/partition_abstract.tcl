@@ -1,12 +1,16 @@
 source [file dirname [info script]]/settings.tcl
 
-foreach lib [concat $slow_libs $sram_libs] {
+# One corner a session, because with several loaded every model gets the slow corner's
+# clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+foreach lib [concat [corner_libs $corner] $sram_libs] {
   read_liberty $lib
 }
 
 # PARTITION DATABASE
 # The latest stage of the partition that has its grid: outline, pins and supply straps
-# are fixed from then on, and a placed stage gives the model its wires.
+# are fixed from then on, a placed stage gives the model its wires, and a stage with the
+# clock tree gives it the tree's latency.
 set partition_odb [expr {[info exists ::env(PARTITION_ODB)] ? $::env(PARTITION_ODB) : ""}]
 set placed 0
 if {$partition_odb ne "" && [file exists $partition_odb]} {
@@ -69,7 +73,19 @@ if {$partition_odb ne "" && [file exists $partition_odb]} {
 }
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $partition_lef
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/svot_partition.lef
+}
+
+set tree_built 0
+if {$placed} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set tree_built 1
+    }
+  }
+}
 
 # TIMING VIEW
 # The model is written from the partition's constraints less their driving cells, which
@@ -84,9 +100,12 @@ foreach line [split [read $source_file] \n] {
 }
 close $source_file
 close $target_file
+set ::clock_tree_built $tree_built
 read_sdc $model_sdc
 if {$placed} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name svot_partition_slow -cell_name $partition_master $partition_model
+write_timing_model -library_name svot_partition_$corner -cell_name $partition_master \
+  $build_dir/svot_partition_$corner.lib
+puts "abstract: $corner model, clock tree [expr {$tree_built ? "propagated" : "ideal"}]"

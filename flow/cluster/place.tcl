@@ -14,6 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # REPAIR
+# Every port that switches gets a buffer of its own at the pin.
+buffer_ports
 estimate_parasitics -placement
 # Nets under case analysis, scan_en among them, are buffered as well.
 repair_design -case_ports

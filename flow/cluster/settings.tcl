@@ -7,14 +7,27 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
 set cell_lefs {}
-set slow_libs {}
-foreach {vt tag} {LVT L RVT R SLVT SL} {
+foreach tag {L R SL} {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+set cell_gds [lmap tag {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
+
+set corner_tags {slow SS typical TT fast FF}
+proc corner_libs {corner} {
+  global lib_dir corner_tags
+  set tag [dict get $corner_tags $corner]
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    # FF has a second, later RVT SIMPLE library; the platform's own flow reads the first.
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  return $libs
+}
+set slow_libs [corner_libs slow]
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # The SRAMs sit inside the partitions; their views are read only for the partition's model.
 set sram_lefs {}
@@ -25,28 +38,46 @@ foreach master {fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64} {
 }
 
 # PARTITION VIEWS
-# Until the partition hands over views of its own, the top reads the abstract and the
-# timing model made from its latest database.
+# Until the partition hands over its routed views, the top reads the abstract and the
+# timing models made from its latest database. The make include names the views in use.
 set build_dir $::env(CLUSTER_BUILD)
 set partition_master svot_partition
 set partition_lef $build_dir/svot_partition.lef
-set partition_model $build_dir/svot_partition_slow.lib
-set partition_lib $partition_model
-if {[info exists ::env(PARTITION_LIB)] && $::env(PARTITION_LIB) ne ""} {
-  set partition_lib $::env(PARTITION_LIB)
+if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
+  set partition_lef $::env(PARTITION_LEF)
 }
+proc partition_model {corner} {
+  global build_dir
+  set name PARTITION_LIB_[string toupper $corner]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $build_dir/svot_partition_$corner.lib
+}
+set partition_lib [partition_model slow]
 
-proc read_views {} {
-  global tech_lef cell_lefs slow_libs partition_lef partition_lib
+# Stages from the clock tree on time setup at the slow corner and hold at both.
+proc read_views {{corners slow}} {
+  global tech_lef cell_lefs partition_lef
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $partition_lef
-  foreach lib $slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libs $corners] {
+      read_liberty $lib
+    }
+    read_liberty [partition_model $corners]
+    return
   }
-  read_liberty $partition_lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner [partition_model $corner]
+  }
 }
 
 proc partition_instances {} {
@@ -125,3 +156,74 @@ set place_seed 1
 # (shift muxes, clock-gate and reset bypasses) run only in test, at 10 ns, and would else
 # pull the reset bypass muxes to the west pins and scan_en to the far partitions.
 set functional_case {scan_mode 0 scan_en 0}
+
+# CLOCK TREE
+# The trunk runs from the clk pin north up the west margin to the spine, then east to the
+# split between columns 1 and 2; from there an H-tree reaches one tap per column, in the
+# spine at the column's partition clock pins.
+set trunk_leg_x 2.16             ;# vertical leg of the trunk, from the die's west edge
+set trunk_spacing 70.0           ;# longest wire between two trunk buffers, um
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set local_root_buffer BUFx12f_ASAP7_75t_SL
+set padding_buffer BUFx4_ASAP7_75t_SL
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_skew_target 40         ;# ps, the top's own sinks
+# The top's local trees are padded until their mean arrival is the partition's own mean
+# latency after its clock pin, within half a padding buffer.
+set partition_pin_spread 20      ;# ps, all eight partition clock pins
+set hold_margin 10               ;# ps
+set route_hold_margin 3          ;# ps, at global route, where the tree's margin has mostly held
+set setup_margin 0
+set hold_buffer_percent 20
+
+# SCAN ENABLE
+set scan_spacing 135.0           ;# longest wire between two scan_en trunk buffers, um
+set scan_trunk_offset 1.08       ;# rows of the scan_en trunk above the clock trunk, um
+
+# ROUTING
+# The spine holds nearly all of the top's wires, and a global route there is judged by its
+# overflow against these adjusted capacities.
+set routing_adjustment 0.0
+set top_routing_layer M7
+# Detailed routing starts only from a global route with no overflow and a setup slack at
+# the slow corner, scan_en held low, no worse than this, in ps.
+set route_slack_floor -20
+# Fill of every threshold voltage, since a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
+}
+# Cuts across the spine where the tracks are counted: the channels between columns, where
+# the plan's worst cut lies, and the middle of each column. The budget counts M4 and M6;
+# M2 is counted to show what the router put there.
+set spine_cut_layers {M2 M4 M6}
+
+# TOOL OPTIONS
+# Options and settings that only the installed router takes stand in the hook file that
+# the make include names, so that the stage scripts keep to OpenROAD's own commands. An
+# entry stage:NAME is a script that stage NAME runs once its design is read.
+set tool_option_table [dict create]
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc tool_options {command} {
+  global tool_option_table
+  if {[dict exists $tool_option_table $command]} {
+    return [dict get $tool_option_table $command]
+  }
+  return {}
+}
+
+proc stage_hook {stage} {
+  global tool_option_table
+  if {[dict exists $tool_option_table stage:$stage]} {
+    uplevel #0 [dict get $tool_option_table stage:$stage]
+  }
+}
