@@ -83,7 +83,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_32x46",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "svot_partition"
   ],
   "platform": "asap7",
   "flow": {

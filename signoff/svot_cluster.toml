@@ -1,4 +1,4 @@
-include = "signoff/svot_cluster.limits.toml"
+include = ["signoff/svot_cluster.limits.toml", "signoff/svot_cluster_bumps.toml"]
 design = "designs/svot_cluster.json"
 
 [files]
@@ -21,10 +21,13 @@ sdc = ["constraints/svot_cluster/shift.sdc"]
 # routed partition's views.
 [vars]
 partition_lef = "build/partition/views/svot_partition.lef"
+partition_views = "build/partition/views"
 
 [[macro]]
 name = "svot_partition"
 lef = "$partition_lef"
+gds = "build/partition/final.gds"
+lib = { slow = "$partition_views/svot_partition_slow.lib", typical = "$partition_views/svot_partition_typical.lib", fast = "$partition_views/svot_partition_fast.lib" }
 
 # MACROS
 [[macro]]

@@ -8,33 +8,38 @@ is eight hardened partitions (`svot_partition`) in two rows of four around a
 central spine that holds the top logic (`svot_cluster`), built in ASAP7 for
 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed partition](doc/images/partition_placed.png)
+![Routed partition](doc/images/partition_routed.png)
 
-The placed partition: four node banks in two facing columns around the step
+The routed partition: four node banks in two facing columns around the step
 logic, ray-state macros along the north edge, stack macros on the flanks and
 every pin on the south edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and both levels
-through placement are done; clock trees, routing, GDS and the whole sign-off
-runs are open. Figures below come from commit `a2e9cf4` (RTL) and the runs
-named in [runs/](runs/README.rst).
+The design is **not signed off**. `svot_partition` gives SIGNOFF PASS in a
+whole sign-off run (runs/partition-signoff-2.rst). The top is routed to GDS,
+but its whole sign-off run has not been made, and flat timing across the
+hierarchy misses setup at SS. Figures come from the runs named below, on
+commit `1cca8ad` and later; the flat and clock figures of the top come from
+the routed top of the top's first full flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition cells | about 26,000 planned | 16,329 (synthesis) | partition-place-1 |
+| Partition cells | about 26,000 planned | 16,317 (synthesis), 21,728 placed | partition-signoff-2 |
 | Top cells of its own | about 15,000 planned | 17,120 (synthesis) | cluster-place-1 |
 | SRAM macros | 96 | 96 (12 per partition) | cluster-place-1 |
-| Step rate, workload | at least 0.98 per partition | 0.999 | bench workload |
-| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | bench workload |
-| Partition WNS after placement, SS | -56 ps or better | +28.5 ps | partition-place-1 |
-| Top WNS after placement, SS | -56 ps or better | +77.7 ps | cluster-place-1 |
-| Partition utilization | 54% | 54.2% | partition-place-1 |
-| SLVT share | at most 32% | 5.3% (partition) | partition-place-1 |
-| Setup and hold, all modes and corners, routed | met | not run | |
-| Insertion / skew | 595 ps / 100 ps cluster, 80 ps partition | not run | |
-| Static IR drop at the virus load | 0.8% partition, 1.6% top | not run | |
+| Step rate, workload | at least 0.98 per partition | 0.999 | partition-signoff-2 (bench) |
+| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | partition-signoff-2 (bench) |
+| Partition setup / hold, all modes and corners | met | +30.0 ps SS / +11.0 ps FF | partition-signoff-2 |
+| Partition skew / insertion | 80 ps / 215 ps | 24.6 ps / 192 ps (SS) | partition-signoff-2 |
+| Partition static IR drop | 0.8% per rail | 0.743% VDD, 0.717% VSS | partition-signoff-2 |
+| Top placed WNS, SS | -56 ps or better | +77.7 ps | cluster-place-1 |
+| Top setup / hold, top's own paths | met | +17.3 ps / +7.3 ps (scratch slack run) | top flow |
+| Flat setup across the hierarchy, func SS | met | **-138.3 ps** (open) | top flow, scripts/flat_timing.py |
+| Insertion / skew, flat | 595 ps / 100 ps | 510.8 ps / 59.4 ps (SS) | top flow, scripts/clock_tree_report.py |
+| Skew in a partition / partition pins | 80 ps / 20 ps | 35.2 ps / 7.9 ps | same |
+| Top static IR drop | 1.6% per rail | not run | |
+| SLVT share | at most 32% | 6.6% (partition) | partition-route-3 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
