@@ -6,3 +6,8 @@ partition-route-1,svot_partition,detailed route,,,,,301,,,"violations at the eas
 partition-route-2,svot_partition,ECO,23.0,0.0,11.2,5,0,7687,21728,"first extracted timing (SS setup 23.0, FF hold 3.1 before ECO); ECO 611 hold buffers and scan_mode port buffer; overflow kept by the router"
 partition-signoff-1,svot_partition,sign-off,31.6,0.0,10.4,5,0,7687,21718,"whole run on route-2 layout: FAIL on gatesim (ones start, top's interval_output assertion) and record; IR 0.743%; skew 24 ps; power 69.4 mW"
 partition-route-3,svot_partition,ECO,21.7,0.0,10.8,0,0,7692,21728,"overflow gate; adjustment 0.10 and 100 rounds; 3456 hold buffers in all; SLVT 6.6%; sign-off layout checks pass: setup 30.0, hold 11.0 ps, IR 0.743%"
+cluster-cts-1,svot_cluster,clock tree,-280.9,-1631.8,10.0,,,3743,22389,"designed trunk and H-tree; partition pins 316.0-317.6 ps at SS (spread 1.6); cluster skew 41 ps from the views; WNS on scan_en into the far partitions as the router estimates it; 2127 func and 86 shift hold cells"
+cluster-route-1,svot_cluster,detailed route,-115.8,-403.0,10.4,0,0,4105,26858,"adjustment 0 and a full second global route; pins placed after the grid; scan_en low +13.9 ps; flat clock report: insertion 510.8 ps, skew 59.4 ps, partition pins 7.9 ps at SS"
+cluster-spine-1,svot_cluster,global route,,,,0,,,,"M4+M6 tracks across the spine: channel 0-1 217 of 421 used (48.5% free); worst cut middle of column 1, 304 of 421 (27.8% free)"
+cluster-slack-1,svot_cluster,sign-off slack,-122.6,,-74.6,,,,,"first routed top: scan_en to u_partition_7, removal of rst_n in shift, 47 unbuffered ports"
+cluster-slack-2,svot_cluster,sign-off slack,17.3,0.0,7.3,0,0,4105,26858,"slack and electrical PASS with the scan_en trunk, port buffers and shift hold repair; partition timed by its views"

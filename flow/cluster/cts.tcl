@@ -57,7 +57,6 @@ set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 # TAP POINTS
 # Each column's tap stands in the spine halfway between the clock pins of its two
 # partitions, which face each other across it.
-set partitions [partition_instances]
 set tap_points {}
 foreach column {0 1 2 3} {
   set north [$block findInst u_partition_$column]
@@ -101,9 +100,7 @@ foreach iterm [$clock_net getITerms] {
 # TRUNK
 # From the clk pin to the first row, north along the leg, then east along the spine.
 set trunk_buffers {}
-lassign [box_centre [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]] pin_x pin_y
 set start [list $trunk_leg_x $core_y]
-set corner [list $trunk_leg_x $spine_y]
 set split [list $split_x $spine_y]
 set net [place_buffer clock_trunk_0 $trunk_buffer $clock_net {*}$start]
 lappend trunk_buffers clock_trunk_0
@@ -197,6 +194,7 @@ read_sdc $::env(CLUSTER_SDC)
 estimate_parasitics -placement
 report_clock_latency -corner slow -digits 1 > $report_dir/cts_latency_before_padding.rpt
 
+# PARTITION LATENCY
 set clock_pin_slew [get_property [get_pins u_partition_0/clk] slew_max]
 set partition_min [clock_tree_path [partition_model slow] min_clock_tree_path $clock_pin_slew]
 set partition_max [clock_tree_path [partition_model slow] max_clock_tree_path $clock_pin_slew]
@@ -217,7 +215,6 @@ proc local_arrival {column} {
 }
 
 set padding_buffers {}
-set column_report {}
 foreach column {0 1 2 3} {
   set pins [list u_partition_$column/clk u_partition_[expr {$column + 4}]/clk]
   set target [expr {[mean [lmap pin $pins { arrival $pin }]] + $partition_latency}]
@@ -243,7 +240,6 @@ foreach column {0 1 2 3} {
     incr added
   }
   set local [local_arrival $column]
-  dict set column_report $column [list $target $local $added]
   puts [format "cts: column %d local registers at %.1f ps against %.1f, %d padding buffers" \
     $column $local $target $added]
 }
@@ -295,7 +291,7 @@ foreach iterm $scan_sinks {
 }
 
 set scan_buffers {}
-lassign [box_centre [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]] pin_x pin_y
+lassign [box_centre [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]] - pin_y
 set scan_y [expr {$spine_y + $scan_trunk_offset}]
 set net [place_buffer scan_trunk_0 $trunk_buffer $scan_net $trunk_leg_x $pin_y SIGNAL]
 lappend scan_buffers scan_trunk_0

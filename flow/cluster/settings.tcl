@@ -164,17 +164,13 @@ set functional_case {scan_mode 0 scan_en 0}
 set trunk_leg_x 2.16             ;# vertical leg of the trunk, from the die's west edge
 set trunk_spacing 70.0           ;# longest wire between two trunk buffers, um
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set tap_buffer BUFx16f_ASAP7_75t_SL
 set local_root_buffer BUFx12f_ASAP7_75t_SL
 set padding_buffer BUFx4_ASAP7_75t_SL
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 30
-set clock_skew_target 40         ;# ps, the top's own sinks
-# The top's local trees are padded until their mean arrival is the partition's own mean
-# latency after its clock pin, within half a padding buffer.
-set partition_pin_spread 20      ;# ps, all eight partition clock pins
+set clock_skew_target 40         ;# ps, bound on each local tree
 set hold_margin 10               ;# ps
 set route_hold_margin 3          ;# ps, at global route, where the tree's margin has mostly held
 set setup_margin 0
