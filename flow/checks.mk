@@ -41,7 +41,7 @@ FLAT_DESIGN = --top svot_cluster --netlist $(FLAT_CLUSTER_NETLIST) --netlist $(F
   --spef "top=$(FLAT_CLUSTER_SPEF)" $(foreach instance,$(PARTITION_INSTANCES),--spef "$(instance)=$(FLAT_PARTITION_SPEF)") \
   $(addprefix --corner ,$(FLAT_CORNERS)) --timer '$(CHECK_TIMER)' --threads $(CHECK_THREADS)
 
-.PHONY: checks check-scan check-scan-cluster check-x-reset check-x-reset-partition check-slvt \
+.PHONY: checks ir-maps check-scan check-scan-cluster check-x-reset check-x-reset-partition check-slvt \
   check-slvt-cluster check-clock-tree check-clock-tree-cluster check-flat-timing check-bad-inputs
 
 checks: check-scan check-scan-cluster check-x-reset check-x-reset-partition check-slvt check-slvt-cluster \
@@ -93,9 +93,31 @@ check-clock-tree-cluster:
 	  --out $(CHECKS_BUILD)/clock_cluster
 
 # FLAT TIMING
+# In func, scan_en and scan_mode are held at 0 as sign-off holds the scan ports that the
+# configuration lists as inserted; the flow's own SDC leaves scan_en free so that the
+# shift paths are repaired with the rest.
 check-flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_DESIGN) --mode func=constraints/svot_cluster/func.sdc \
-	  --mode shift=constraints/svot_cluster/shift.sdc --out $(CHECKS_BUILD)/flat_timing
+	  --mode shift=constraints/svot_cluster/shift.sdc --case func:scan_en=0 --case func:scan_mode=0 \
+	  --out $(CHECKS_BUILD)/flat_timing
+
+# IR MAPS
+# Maps of both rails at both levels, drawn from a whole sign-off run's voltage tables.
+SIGNOFF_BUILD ?= $(BUILD)/signoff
+SUPPLY_V := 0.7
+IR_PARTITION_MAX_PCT := 0.8
+IR_CLUSTER_MAX_PCT := 1.6
+ir_map = python3 scripts/ir_map.py $(SIGNOFF_BUILD)/$(1)/ir/$(2).voltage.csv --supply $(SUPPLY_V) \
+  $(if $(filter VSS,$(2)),--ground) --limit-pct $(3) --png $(CHECKS_BUILD)/ir/$(1)_$(2).png
+
+ir-maps:
+	mkdir -p $(CHECKS_BUILD)/ir
+	status=0; \
+	$(call ir_map,svot_partition,VDD,$(IR_PARTITION_MAX_PCT)) || status=1; \
+	$(call ir_map,svot_partition,VSS,$(IR_PARTITION_MAX_PCT)) || status=1; \
+	$(call ir_map,svot_cluster,VDD,$(IR_CLUSTER_MAX_PCT)) || status=1; \
+	$(call ir_map,svot_cluster,VSS,$(IR_CLUSTER_MAX_PCT)) || status=1; \
+	exit $$status
 
 # BAD INPUTS
 # Each script must fail on its bad input, and for the reason given.
@@ -120,3 +142,5 @@ check-bad-inputs:
 	  --netlist tests/cases/flat_timing_bad/top.v --netlist tests/cases/flat_timing_bad/block.v \
 	  --mode func=tests/cases/flat_timing_bad/top.sdc --corner SS --corner FF --timer '$(CHECK_TIMER)' \
 	  --threads $(CHECK_THREADS) --out $(CHECKS_BUILD)/bad_flat_timing,parasitics missing for 3 of 3)
+	@$(call must_fail,bad_ir_map,python3 scripts/ir_map.py tests/cases/ir_map_bad/VDD.voltage.csv --supply 0.7 \
+	  --limit-pct 0.8 --png $(CHECKS_BUILD)/bad_ir_map.png,worst drop 10.00 mV)

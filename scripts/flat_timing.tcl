@@ -39,10 +39,6 @@ if {[info exists ::env(TIMING_DB)] && $::env(TIMING_DB) ne ""} {
   link_design $::env(TIMING_TOP)
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # Each entry is INSTANCE=FILE, with "top" for the level that is linked. Every level, the
 # top and each block below it, must have its file. One that is missing is recorded and
@@ -78,6 +74,58 @@ if {[dict size $spef_files] == 0 && [info exists ::env(TIMING_DB)] && $::env(TIM
 } else {
   result parasitics extracted
 }
+
+# PORT REFERENCE
+# Port budgets count from the mean clock arrival at the top's own registers, as at
+# sign-off, where the blocks are macros. Registers inside a block, macros and clock gates
+# are left out; the register whose arrival, midway between early and late, lies nearest
+# the mean is the reference.
+proc flat_reference {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string first / [get_full_name $cell]] >= 0 || [get_property $cell is_macro]} continue
+    set clock_out 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $out is_clock]} { set clock_out 1 }
+    }
+    if {$clock_out} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} continue
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {$arrivals eq ""} {
+    puts "flat_timing: no register of the top on clock $clock"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0] [lindex $entry 1]
+  }]]
+  lassign [lindex $ranked 0] gap pin at
+  result reference_$clock "[get_full_name $pin] [format %.1f $at] mean [format %.1f $mean] over [llength $arrivals]"
+  list -clock $clock -reference_pin $pin
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# Ports held constant in this mode, each PORT=VALUE.
+if {[info exists ::env(TIMING_CASE)]} {
+  foreach entry $::env(TIMING_CASE) {
+    lassign [split $entry =] port value
+    set ports [get_ports -quiet $port]
+    if {$ports eq ""} {
+      puts "flat_timing: no port $port to hold"
+      exit 1
+    }
+    set_case_analysis $value $ports
+    result held "$port=$value"
+  }
+}
+
 
 # SLACK
 result setup_ps [format %.1f [worst_slack -max]]

@@ -1,4 +1,5 @@
 import os
+import re
 import shlex
 import subprocess
 
@@ -13,6 +14,9 @@ def add_design_arguments(parser):
                         help="INSTANCE=FILE, with top for the linked level and {corner} in FILE")
     parser.add_argument("--corner", action="append", default=[])
     parser.add_argument("--timer", help="command with {script}")
+    parser.add_argument("--case", action="append", default=[],
+                        help="MODE:PORT=VALUE, a port held constant in that mode after its SDC, as "
+                             "sign-off holds the scan ports that its configuration lists as inserted")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", required=True)
 
@@ -29,10 +33,28 @@ def missing_inputs(args, sdcs):
     return missing
 
 
+def flat_sdc(sdc, stem):
+    """A copy of the SDC whose port budgets count from the top's own registers.
+
+    The budgets count from the mean clock arrival at the registers. At sign-off the blocks
+    are macros, so that mean is over the top's registers alone; read flat, it would take in
+    every register of every block. The copy calls flat_reference, which the session defines,
+    in place of at_mean_arrival."""
+    with open(sdc) as handle:
+        text = handle.read()
+    if "at_mean_arrival" not in text:
+        return sdc
+    copy = f"{stem}.sdc"
+    with open(copy, "w") as handle:
+        handle.write(re.sub(r"\[at_mean_arrival ", "[flat_reference ", text))
+    return copy
+
+
 def run(args, mode, sdc, corner, sinks=None):
     """One session at one mode and corner; returns its results and the log's path."""
     os.makedirs(args.out, exist_ok=True)
     stem = os.path.join(args.out, f"{mode}_{corner}")
+    sdc = flat_sdc(sdc, stem)
     env = dict(os.environ)
     env.update({
         "TIMING_CORNER": corner,
@@ -44,6 +66,8 @@ def run(args, mode, sdc, corner, sinks=None):
         "TIMING_RESULT": f"{stem}.txt",
         "TIMING_SINKS": sinks or "",
         "TIMING_THREADS": str(args.threads),
+        "TIMING_CASE": " ".join(item.split(":", 1)[1] for item in getattr(args, "case", [])
+                                if item.split(":", 1)[0] == mode),
     })
     if os.path.exists(f"{stem}.txt"):
         os.remove(f"{stem}.txt")
