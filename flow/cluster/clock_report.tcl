@@ -44,7 +44,7 @@ lappend lines [format "partition_latency_ps %.1f %.1f" $inner_min $inner_max]
 # LOCAL TREES
 set top_arrivals {}
 foreach column {0 1 2 3} {
-  set arrivals [lmap pin [tree_sinks [$block findNet clock_local_$column]] { arrival $pin }]
+  set arrivals [lmap pin [tree_sinks [$block findNet clock_local_${column}_out]] { arrival $pin }]
   lappend lines [format "local_%d_ps %.1f %.1f %.1f (%d registers)" $column \
     [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
   lappend top_arrivals {*}$arrivals

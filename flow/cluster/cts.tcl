@@ -20,7 +20,8 @@ source [file dirname [info script]]/reports.tcl
 proc place_buffer {name master_name input_net x y {use CLOCK}} {
   global block db site_width row_height core_y
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  set output_net [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a cell and a net of one name break netlist readers.
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType $use
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
@@ -207,7 +208,7 @@ puts [format "cts: partition latency %.1f to %.1f ps after its pin at SS" $parti
 # brings them closer.
 set local_sink_pins {}
 foreach column {0 1 2 3} {
-  dict set local_sink_pins $column [tree_sinks [$block findNet clock_local_$column]]
+  dict set local_sink_pins $column [tree_sinks [$block findNet clock_local_${column}_out]]
 }
 proc local_arrival {column} {
   global local_sink_pins
@@ -319,7 +320,7 @@ puts "cts: scan_en trunk of [llength $scan_buffers] buffers to [llength $scan_si
 # The designed parts of both trees stay as built through the repairs.
 set designed [concat $trunk_buffers $padding_buffers]
 set_dont_touch [get_cells [concat $designed $scan_buffers]]
-set_dont_touch [get_nets [concat [$clock_net getName] $designed $scan_buffers]]
+set_dont_touch [get_nets [concat [$clock_net getName] [lmap name [concat $designed $scan_buffers] { set name ${name}_out }]]]
 
 detailed_placement
 foreach name [concat $padding_buffers $scan_buffers] {
