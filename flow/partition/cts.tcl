@@ -64,7 +64,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 puts "cts: hold repair added $hold_cells cells"
 detailed_placement

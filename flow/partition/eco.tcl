@@ -22,17 +22,18 @@ timing_summary $report_dir/eco_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_limits_before.rpt
 
 # REPAIR
-# Repair runs once more on the extracted layout, with the margins of the earlier
-# stages. Its hold pass pads the ends that the estimates had put within the margin.
+# Repair runs once more on the extracted layout, for setup with a margin of its own and
+# for hold with that of the earlier stages.
 set before [cell_state]
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold
+
 # PORT BUFFERS
-# Sign-off wants a buffer at every switching port before any logic. Repair takes out
-# input buffers that do not pay, which left scan_mode on its clock gates and reset
-# bypasses alone.
+# Sign-off wants a buffer at every switching port before any logic, and a hold delay
+# cell counts as one. Repair takes out input buffers that do not pay, which left
+# scan_mode on its clock gates and reset bypasses alone.
 set clock_port_net [[$block findBTerm clk] getNet]
 foreach term [$block getBTerms] {
   set net [$term getNet]
@@ -41,7 +42,7 @@ foreach term [$block getBTerms] {
   }
   set loads [$net getITerms]
   set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] > 1 || ![regexp {^(BUF|INV|DFF|SDF)} [$first getName]]} {
+  if {[llength $loads] > 1 || ![regexp {^(BUF|HB|INV|DFF|SDF)} [$first getName]]} {
     regsub -all {[^A-Za-z0-9]+} [$term getName] _ name
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
       -buffer_name input_buffer_$name -net_name ${name}_buffered

@@ -55,7 +55,7 @@ timing_summary $report_dir/groute_before_repair.rpt
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

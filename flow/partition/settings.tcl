@@ -10,6 +10,9 @@ if {[info exists ::env(PARTITION_NETLIST)]} {
 }
 set sdc_file constraints/$design/func.sdc
 set thread_count 8
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
 
 # KIT
 set platform_dir $::env(PLATFORM_DIR)
@@ -46,7 +49,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
 set utilization 0.54
-# About 2,000 hold buffers go in at the clock tree stage; their room is kept in the outline.
+# Room for about 2,000 hold cells of a buffer's size is kept in the outline.
 set hold_reserve_cells 2000
 set hold_buffer BUFx2_ASAP7_75t_R
 set core_margin 2.16
@@ -145,6 +148,18 @@ set clock_cluster_diameter 30
 set hold_margin 10
 set setup_margin 0
 set hold_buffer_percent 30
+# Hold repair alone may use the kit's HB delay cells, which the bar on weak xp cells
+# takes out everywhere else. One of them replaces a chain of two to four buffers at the
+# SRAM inputs and the down-bus registers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {} {
+  global hold_delay_cells hold_margin hold_buffer_percent
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    {*}[tool_options repair_timing_hold]
+  set_dont_use $hold_delay_cells
+}
 
 # ROUTING
 set clock_routing_layers M4-M6
@@ -163,6 +178,11 @@ foreach tag {L R SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
 }
+
+# ECO
+# The last setup pass on the extracted layout aims at the 20 ps kept at SS, because
+# detailed routing moves the worst path by a few ps either way.
+set eco_setup_margin 20
 
 # VIEWS
 set view_dir $build_dir/views
