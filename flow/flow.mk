@@ -136,3 +136,17 @@ partition-ci: $(PART_BUILD)/placed.def
 # The scan outputs are tied low in the RTL and are left out on both sides.
 partition-equiv: $(PART_BUILD)/placed.odb
 	$(call equivalence,$(PART),$(PART_BUILD)/placed.odb,$(PART_RTL),$(PART_BUILD)/synth/stages,$(PART_BUILD)/equiv,clk,scan_en,scan_out)
+
+# SRAM POWER VIEWS
+# The kit's SRAM views carry placeholder power tables. For power and IR, each macro counts
+# with the specification's estimate alone, which sign-off adds from the limits, so
+# sign-off reads these copies without the power groups; timing is the kit's.
+MACRO_VIEWS := $(BUILD)/macro_views
+MACRO_VIEW_FILES := $(addprefix $(MACRO_VIEWS)/,$(addsuffix .lib,fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64))
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEW_FILES)
+
+$(MACRO_VIEWS)/%.lib: scripts/macro_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@

@@ -16,17 +16,22 @@ name = "shift"
 sdc = ["constraints/svot_partition/shift.sdc"]
 
 # MACROS
+# The views are the kit's without their placeholder power tables (make macro-views), so
+# that each macro's power is the specification's estimate in the limits.
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+lib = "build/macro_views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+lib = "build/macro_views/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = "build/macro_views/fakeregfile_128x64.lib"
 
 # SCAN
 [[inserted]]
