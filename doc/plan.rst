@@ -767,7 +767,10 @@ Static drop is linear in current, so 3% at 1.25 times the virus power is
 
 The SRAM power is added per instance as the memories table gives it, and
 those figures stand in the partition's own limits. A partition's macros
-add 12.1 mW and the cluster's 96.8 mW. Each partition's power comes from its own
+add 12.1 mW and the cluster's 96.8 mW. The kit's SRAM Liberty views carry
+placeholder power tables (about 50 mW a partition), so sign-off reads copies
+without their power groups (``make macro-views``), and each macro counts with
+the table's figure alone. Each partition's power comes from its own
 sign-off run and is added to each of its eight instances at the top.
 
 Power virus
