@@ -31,3 +31,20 @@ lock:
 
 ci:
 	bash scripts/ci_checks.sh
+
+# SIGN-OFF
+# Every level from RTL to GDS, a whole sign-off run of the partition and then of the top
+# (whose levels check reads the partition's run), the own checks and the IR maps. Each
+# step runs even when one before it failed, and the target fails if any did.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
+  status_$(1)=$$?; tail -1 $(BUILD)/signoff_$(1).log
+
+signoff:
+	$(MAKE) macro-views partition-final cluster-gds cluster-spine
+	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); \
+	$(MAKE) -k checks ir-maps > $(BUILD)/signoff_checks.log 2>&1; status_checks=$$?; \
+	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
+	echo "partition sign-off exit $$status_svot_partition, top sign-off exit $$status_svot_cluster, own checks exit $$status_checks"; \
+	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_checks -eq 0

@@ -13,11 +13,14 @@ run() {
   ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
 }
 
+# The sign-off configurations read the SRAM views without power tables.
+make macro-views > "$out/macro_views.log" 2>&1 || { cat "$out/macro_views.log"; exit 1; }
+
 # FUNCTION
 run model python3 -m pytest -q tests
 run cases_current bash scripts/check_cases.sh
-run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,design,bench,mutants --out "$out/signoff_partition"
-run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,mutants --out "$out/signoff_cluster"
+run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_partition"
+run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_cluster"
 
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
