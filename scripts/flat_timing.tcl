@@ -112,21 +112,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
-# Ports held constant in this mode, each PORT=VALUE.
-if {[info exists ::env(TIMING_CASE)]} {
-  foreach entry $::env(TIMING_CASE) {
-    lassign [split $entry =] port value
-    set ports [get_ports -quiet $port]
-    if {$ports eq ""} {
-      puts "flat_timing: no port $port to hold"
-      exit 1
-    }
-    set_case_analysis $value $ports
-    result held "$port=$value"
-  }
-}
-
-
 # SLACK
 result setup_ps [format %.1f [worst_slack -max]]
 result hold_ps [format %.1f [worst_slack -min]]

@@ -14,9 +14,6 @@ def add_design_arguments(parser):
                         help="INSTANCE=FILE, with top for the linked level and {corner} in FILE")
     parser.add_argument("--corner", action="append", default=[])
     parser.add_argument("--timer", help="command with {script}")
-    parser.add_argument("--case", action="append", default=[],
-                        help="MODE:PORT=VALUE, a port held constant in that mode after its SDC, as "
-                             "sign-off holds the scan ports that its configuration lists as inserted")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", required=True)
 
@@ -66,8 +63,6 @@ def run(args, mode, sdc, corner, sinks=None):
         "TIMING_RESULT": f"{stem}.txt",
         "TIMING_SINKS": sinks or "",
         "TIMING_THREADS": str(args.threads),
-        "TIMING_CASE": " ".join(item.split(":", 1)[1] for item in getattr(args, "case", [])
-                                if item.split(":", 1)[0] == mode),
     })
     if os.path.exists(f"{stem}.txt"):
         os.remove(f"{stem}.txt")

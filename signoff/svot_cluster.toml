@@ -30,17 +30,22 @@ gds = "build/partition/final.gds"
 lib = { slow = "$partition_views/svot_partition_slow.lib", typical = "$partition_views/svot_partition_typical.lib", fast = "$partition_views/svot_partition_fast.lib" }
 
 # MACROS
+# The views are the kit's without their placeholder power tables (make macro-views), so
+# that each macro's power is the specification's estimate in the limits.
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+lib = "build/macro_views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+lib = "build/macro_views/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = "build/macro_views/fakeregfile_128x64.lib"
 
 # SCAN
 [[inserted]]
@@ -48,3 +53,49 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# APB
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[7]", "apb_pwdata[6]", "apb_pwdata[5]",
+  "apb_pwdata[4]", "apb_pwdata[3]", "apb_pwdata[2]", "apb_pwdata[1]", "apb_pwdata[31]", "apb_pwdata[30]",
+  "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]", "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]",
+  "apb_pwdata[23]", "apb_pwdata[22]", "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]", "apb_pwdata[18]",
+  "apb_pwdata[17]", "apb_pwdata[16]"]
+reason = "the slave decodes in the setup phase and answers in the access phase, so penable is not needed; registers are word aligned, and CTRL and SNAPSHOT bits 1 to 7 and 16 to 31 are reserved"
+
+# CROSSINGS
+# clk and pclk are asynchronous. Status bits and the control handshake cross through
+# two-stage synchronizers; the data beside them is held while it is read.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request", "u_registers.acknowledge", "u_node_load.core_ready", "u_node_load.octree_valid",
+  "u_node_load.load_active", "u_node_load.rays_resident"]
+reason = "request and acknowledge of the control handshake, and four level status bits, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.hold_ctrl", "u_registers.hold_snapshot"]
+reason = "written on pclk before request rises and held until acknowledge falls; read on clk only when the request synchronizer has seen the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_snapshot.q", "u_registers.answer_error"]
+reason = "written on clk before acknowledge rises and held until the next request; read on pclk only when the acknowledge synchronizer has seen the acknowledge"
+
+# RESETS
+# Each reset pin is caught by one asynchronously cleared flop and synchronized after it.
+# With scan_mode high the pin bypasses the synchronizer and drives the reset trunk, for
+# test only; in functional use scan_mode is 0.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset_tree.trunk_rst_n", "u_apb_reset_tree.trunk_rst_n"]
+reason = "the scan_mode bypass of reset_sync, closed in functional use where scan_mode is 0; the tester holds the pins steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.capture_n", "u_east_port_reset.capture_n", "u_apb_reset.capture_n"]
+modes = ["func"]
+reason = "asynchronous assertion at capture_n, then two stages on the reset's own clock"

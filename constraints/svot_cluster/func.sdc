@@ -10,10 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# scan_mode is 0 in functional use. Held so, it cuts the reset bypass of reset_sync, which
-# would else join the scan_mode pin to ray_ready, nld_ready and ivl_valid. scan_en stays
-# free so that shift paths are timed and repaired with the rest.
+# scan_mode and scan_en are 0 in functional use. Held so, scan_mode cuts the reset bypass
+# of reset_sync, which would else join the scan_mode pin to ray_ready, nld_ready and
+# ivl_valid. scan_en is timed in shift, where the tester moves it at the shift clock; the
+# shift paths get their hold repair in a session of that mode.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends at a sync_cell or at a
