@@ -11,3 +11,6 @@ cluster-route-1,svot_cluster,detailed route,-115.8,-403.0,10.4,0,0,4105,26858,"a
 cluster-spine-1,svot_cluster,global route,,,,0,,,,"M4+M6 tracks across the spine: channel 0-1 217 of 421 used (48.5% free); worst cut middle of column 1, 304 of 421 (27.8% free)"
 cluster-slack-1,svot_cluster,sign-off slack,-122.6,,-74.6,,,,,"first routed top: scan_en to u_partition_7, removal of rst_n in shift, 47 unbuffered ports"
 cluster-slack-2,svot_cluster,sign-off slack,17.3,0.0,7.3,0,0,4105,26858,"slack and electrical PASS with the scan_en trunk, port buffers and shift hold repair; partition timed by its views"
+cluster-signoff-1,svot_cluster,sign-off,-166.8,,9.7,0,0,4105,26858,"whole run: FAIL on structure (scan_out[8:9] tied, 28 unread APB inputs), 989 unlisted crossings, scan_en timed at the core clock, IR 3.03%/3.14% with placeholder SRAM power; 24 checks passed"
+partition-route-4,svot_partition,ECO,20.0,0.0,10.1,0,0,7521,19903,"hold repair with HB delay cells on missed ends only: 1,629 hold cells (was 3,456); 55% utilization; SLVT 7.1%"
+partition-signoff-3,svot_partition,sign-off,28.6,0.0,8.0,0,0,7521,19903,"whole run: SIGNOFF PASS; SRAM power from the memories table alone, 19.2 mW; IR 0.482%/0.307%"

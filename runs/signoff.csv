@@ -1,4 +1,24 @@
 name,figure,value
+svot_cluster,bench_cycles,9122
+svot_cluster,bench_interval_rate,0.87
+svot_cluster,bench_ray_rate,0.966
+svot_cluster,bench_step_rate,0.999
+svot_cluster,bench_window_end_ns,5388
+svot_cluster,bench_window_min_resident,303
+svot_cluster,bench_window_start_ns,2612
+svot_cluster,cell_area_um2,4105.09
+svot_cluster,core_area_um2,137573
+svot_cluster,die_area_um2,142256
+svot_cluster,excepted_endpoints,1014
+svot_cluster,exceptions,13
+svot_cluster,hold_slack_ns,0.009716
+svot_cluster,max_delays_ns,1.111
+svot_cluster,period_ns,1.111
+svot_cluster,power_mw,560.967
+svot_cluster,setup_slack_ns,-0.166764
+svot_cluster,synth_cells,17588
+svot_cluster,timed_endpoints,19794
+svot_cluster,wire_length_um,247686
 svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
@@ -6,15 +26,15 @@ svot_partition,bench_step_rate,0.999
 svot_partition,bench_window_end_ns,5388
 svot_partition,bench_window_min_resident,303
 svot_partition,bench_window_start_ns,2612
-svot_partition,cell_area_um2,3435.56
+svot_partition,cell_area_um2,3265.42
 svot_partition,core_area_um2,13554.5
 svot_partition,die_area_um2,14579.1
 svot_partition,excepted_endpoints,0
 svot_partition,exceptions,2
-svot_partition,hold_slack_ns,0.010969
+svot_partition,hold_slack_ns,0.008023
 svot_partition,period_ns,1.111
-svot_partition,power_mw,69.3671
-svot_partition,setup_slack_ns,0.030007
+svot_partition,power_mw,19.2245
+svot_partition,setup_slack_ns,0.028566
 svot_partition,synth_cells,16317
 svot_partition,timed_endpoints,26877
-svot_partition,wire_length_um,182495
+svot_partition,wire_length_um,180951
