@@ -131,7 +131,9 @@ made yet.
      - Minor
      - About 2,000 cells per partition are reserved in the cell count and
        the outline.
-     - Hold-repair cell count of the routed partition (not yet run)
+     - Hold-repair cell count of the routed partition: 1,629, with the
+       kit's delay cells on the endpoints that miss (runs partition-route-4
+       and partition-signoff-3; 3,456 in partition-route-3 before)
    * - C1
      - A gap in a node load let rays into a half-written octree. With the
        old node 5 still pointing to 9 and the new node 9 pointing to 5, a
