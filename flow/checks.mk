@@ -52,12 +52,12 @@ check-scan:
 	python3 scripts/scan_shift.py --netlist $(SCAN_PARTITION_NETLIST) --top svot_partition --chains 8 \
 	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/scan_partition
 
-# Chain 9 is on pclk. Both clocks run together at the shift period, and the resets stay
-# high because scan_mode passes them straight to the logic.
+# Chain 9 is on pclk and the others on clk. Both clocks run together at the shift period,
+# and the resets stay high because scan_mode passes them straight to the logic.
 check-scan-cluster:
 	python3 scripts/scan_shift.py --netlist $(SCAN_CLUSTER_NETLIST) --netlist $(SCAN_PARTITION_NETLIST) \
-	  --top svot_cluster --chains 10 --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 \
-	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/scan_cluster
+	  --top svot_cluster --chains 10 --clock clk --clock pclk --chain-clock 9=pclk --hold rst_n=1 \
+	  --hold presetn=1 $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/scan_cluster
 
 # X AFTER RESET
 check-x-reset:
@@ -93,13 +93,9 @@ check-clock-tree-cluster:
 	  --out $(CHECKS_BUILD)/clock_cluster
 
 # FLAT TIMING
-# In func, scan_en and scan_mode are held at 0 as sign-off holds the scan ports that the
-# configuration lists as inserted; the flow's own SDC leaves scan_en free so that the
-# shift paths are repaired with the rest.
 check-flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_DESIGN) --mode func=constraints/svot_cluster/func.sdc \
-	  --mode shift=constraints/svot_cluster/shift.sdc --case func:scan_en=0 --case func:scan_mode=0 \
-	  --out $(CHECKS_BUILD)/flat_timing
+	  --mode shift=constraints/svot_cluster/shift.sdc --out $(CHECKS_BUILD)/flat_timing
 
 # IR MAPS
 # Maps of both rails at both levels, drawn from a whole sign-off run's voltage tables.
@@ -129,6 +125,10 @@ check-bad-inputs:
 	@$(call must_fail,bad_scan_shift,python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_bad/scan_small.v \
 	  --top scan_small --chains 2 $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' \
 	  --out $(CHECKS_BUILD)/bad_scan_shift,FAIL chain 1 of 2 shifts wrongly)
+	@$(call must_fail,bad_scan_domain,python3 scripts/scan_shift.py \
+	  --netlist tests/cases/scan_shift_cluster_bad/scan_pair.v --netlist tests/cases/scan_shift_cluster_bad/scan_block.v \
+	  --top scan_pair --chains 3 --clock clk --clock pclk --chain-clock 2=pclk $(CHECK_GATE_MODELS) \
+	  --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/bad_scan_domain,FAIL chain 2 leaves pclk)
 	@$(call must_fail,bad_x_after_reset,python3 scripts/x_after_reset.py --bench tests/x_after_reset_partition_tb.sv \
 	  --top x_after_reset_partition_tb --netlist tests/cases/x_after_reset_bad/svot_partition.v \
 	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/bad_x_after_reset,ivl_valid is x)

@@ -70,13 +70,14 @@ endif
 
 CLUSTER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,L R SL))
 
-.PHONY: cluster-synth cluster-abstract cluster-views cluster-floorplan cluster-place cluster-picture \
+.PHONY: cluster-synth cluster-abstract cluster-views cluster-floorplan cluster-scan cluster-place cluster-picture \
   cluster-cts cluster-route cluster-gds cluster-spine cluster-slack cluster-ci cluster-check-floorplan \
   cluster-check-cases cluster-bumps cluster-early
 
 cluster-synth: $(CLUSTER_NETLIST)
 cluster-abstract: $(CLUSTER_ABSTRACT)
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
+cluster-scan: $(CLUSTER_BUILD)/scan.odb
 cluster-place: $(CLUSTER_BUILD)/place.def cluster-picture
 cluster-cts: $(CLUSTER_BUILD)/cts.odb
 cluster-route: $(CLUSTER_BUILD)/final.def
@@ -111,9 +112,16 @@ $(CLUSTER_BUILD)/floorplan.odb $(CLUSTER_BUILD)/floorplan.def &: $(CLUSTER_VIEW_
   $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(CLUSTER_SETTINGS) $(CLUSTER_FLOW)/floorplan.tcl $(CLUSTER_FLOW)/pdn.tcl)
 	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/floorplan.tcl,$(CLUSTER_BUILD)/floorplan.log)
 
+# SCAN
+# The top's flops become scan flops and are stitched into chains 8 and 9 after a first
+# global placement.
+$(CLUSTER_BUILD)/scan.odb $(CLUSTER_BUILD)/scan_chains.txt &: $(CLUSTER_VIEW_STAMPS) \
+  $(call cluster_hashed,$(CLUSTER_BUILD)/floorplan.odb $(CLUSTER_FLOW)/scan.tcl $(CLUSTER_SETTINGS))
+	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/scan.tcl,$(CLUSTER_BUILD)/scan.log)
+
 # PLACEMENT
 $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/place.def $(CLUSTER_BUILD)/place_report.txt &: $(CLUSTER_VIEW_STAMPS) \
-  $(call cluster_hashed,$(CLUSTER_BUILD)/floorplan.odb $(CLUSTER_FLOW)/place.tcl $(CLUSTER_SETTINGS))
+  $(call cluster_hashed,$(CLUSTER_BUILD)/scan.odb $(CLUSTER_FLOW)/place.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
 	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/place.tcl,$(CLUSTER_BUILD)/place.log)
 
 cluster-picture: $(CLUSTER_BUILD)/place.def
@@ -137,13 +145,20 @@ $(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/cts_report.txt $(CLUSTER_BUILD)/cts_sh
 	$(call cluster_clock_report,cts,)
 
 # ROUTING
-# The stage writes final.odb and final.def before extraction, and the global route's
+# The stage writes route.odb and route.def before extraction, and the global route's
 # congestion of the spine.
-$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef \
+$(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/route.def $(CLUSTER_BUILD)/route.spef \
   $(CLUSTER_BUILD)/route_report.txt $(CLUSTER_BUILD)/spine/gcells.txt $(CLUSTER_BUILD)/spine/cuts.txt &: \
   $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/cts.odb $(CLUSTER_FLOW)/route.tcl \
   $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
 	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/route.tcl,$(CLUSTER_BUILD)/route.log)
+
+# ECO
+# Setup and hold repaired once more on the extracted routes.
+$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef \
+  $(CLUSTER_BUILD)/final_report.txt &: $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/route.odb \
+  $(CLUSTER_BUILD)/route.spef $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_BUILD)/eco.log)
 	$(call cluster_clock_report,final,$(CLUSTER_BUILD)/final.spef)
 
 # GDS

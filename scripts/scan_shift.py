@@ -11,6 +11,7 @@ from verilog_netlist import NetlistError, port_bit, read_netlists, remap_pins
 
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL)\b")
 
 
@@ -27,6 +28,8 @@ class Design:
         self.top = top
         self.loads = {}
         self.aliases = {}
+        self.driven = {}
+        self.roots = {}
 
     def alias(self, module, net):
         table = self.aliases.get(module.name)
@@ -97,6 +100,72 @@ class Design:
                 else:
                     found[("port", port)] = ("port", path, port, parity)
         return list(found.values())
+
+    def drivers(self, module):
+        """Nets driven by a buffer, an inverter, a clock gate or a submodule's output."""
+        table = self.driven.get(module.name)
+        if table is None:
+            table = {}
+            for instance, (cell, pins) in module.instances.items():
+                if cell in self.modules:
+                    submodule = self.modules[cell]
+                    for port, bit in remap_pins(module, instance, submodule).items():
+                        if submodule.directions.get(port.split("[")[0]) == "output":
+                            table[bit] = ("block", instance, port)
+                elif CLOCK_GATE.match(cell) and "GCLK" in pins:
+                    table[pins["GCLK"]] = ("gate", instance, "CLK")
+                elif (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins:
+                    table[pins["Y"]] = ("inverter" if INVERTER.match(cell) else "buffer", instance, "A")
+            self.driven[module.name] = table
+        return table
+
+    def clock_root(self, path, net):
+        """The top-level clock port behind a net, through buffers, clock gates and blocks."""
+        key = (path, net)
+        if key not in self.roots:
+            self.roots[key] = self.walk_clock(path, net)
+        return self.roots[key]
+
+    def walk_clock(self, path, net):
+        inverted = False
+        for _ in range(256):
+            module = self.module_at(path)
+            group = self.alias(module, net)
+            port = next((bit for bit in group
+                         if module.directions.get(bit.split("[")[0]) == "input"), None)
+            if port is not None:
+                if not path:
+                    return f"inverted {port}" if inverted else port
+                pins = remap_pins(self.module_at(path[:-1]), path[-1], module)
+                if port not in pins:
+                    return None
+                path, net = path[:-1], pins[port]
+                continue
+            table = self.drivers(module)
+            driver = next((table[bit] for bit in group if bit in table), None)
+            if driver is None:
+                return None
+            kind, instance, pin = driver
+            if kind == "block":
+                path, net = path + (instance,), pin
+                continue
+            inverted ^= kind == "inverter"
+            net = module.instances[instance][1].get(pin)
+            if net is None:
+                return None
+        return None
+
+    def flop_clock(self, flop):
+        pins = self.module_at(flop[:-1]).instances[flop[-1]][1]
+        return self.clock_root(flop[:-1], pins["CLK"]) if "CLK" in pins else None
+
+    def registers(self, path=()):
+        """Every register in the hierarchy, as (flop path, whether it has a scan input)."""
+        for instance, (cell, pins) in self.module_at(path).instances.items():
+            if cell in self.modules:
+                yield from self.registers(path + (instance,))
+            elif "CLK" in pins and ("Q" in pins or "QN" in pins):
+                yield path + (instance,), "SI" in pins
 
     def module_at(self, path):
         module = self.modules[self.top]
@@ -198,6 +267,8 @@ def main():
     parser.add_argument("--models", action="append", default=[], help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--chain-clock", action="append", default=[],
+                        help="CHAIN=CLOCK for a chain that is not on the first clock")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE while shifting")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
@@ -208,6 +279,10 @@ def main():
     for item in args.hold:
         port, value = item.split("=")
         held[port] = int(value)
+    chain_clocks = [clocks[0]] * args.chains
+    for item in args.chain_clock:
+        chain, clock = item.split("=")
+        chain_clocks[int(chain)] = clock
 
     # TRACE
     try:
@@ -229,7 +304,31 @@ def main():
         print(f"scan_shift: FAIL chain {lengths.index(0)} holds no flop")
         return 1
     for chain, (length, parity) in enumerate(zip(lengths, parities)):
-        print(f"chain {chain}: {length} flops, {'inverting' if parity else 'non-inverting'}")
+        print(f"chain {chain}: {length} flops on {chain_clocks[chain]}, "
+              f"{'inverting' if parity else 'non-inverting'}")
+
+    # COVERAGE
+    # A scan flop that no chain reaches would leave the traced chains intact and shift
+    # nothing, so every one must be found on a chain.
+    chained = {flop for flops, _ in traced for flop in flops}
+    registers = list(design.registers())
+    loose = [flop for flop, scan in registers if scan and flop not in chained]
+    plain = [flop for flop, scan in registers if not scan]
+    print(f"{len(chained)} scan flops on the chains, {len(plain)} registers without scan")
+    if loose:
+        print(f"scan_shift: FAIL {len(loose)} scan flops are on no chain, first {'.'.join(loose[0])}")
+        return 1
+
+    # CLOCK DOMAINS
+    # Both clocks run together in the bench, so a chain that changes domain would still
+    # shift there. Every flop's clock is traced back to a port instead.
+    for chain, (flops, _) in enumerate(traced):
+        for flop in flops:
+            clock = design.flop_clock(flop)
+            if clock != chain_clocks[chain]:
+                print(f"scan_shift: FAIL chain {chain} leaves {chain_clocks[chain]} at {'.'.join(flop)}, "
+                      f"which is clocked by {clock or 'no traced port'}")
+                return 1
 
     # STIMULUS
     os.makedirs(args.out, exist_ok=True)

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
 read_views
-read_db $build_dir/floorplan.odb
+read_db $build_dir/scan.odb
 read_sdc $::env(CLUSTER_SDC)
 foreach {port value} $functional_case {
   set_case_analysis $value [get_ports $port]

@@ -145,6 +145,17 @@ set bump_offset 25.0             ;# first bump centre from the die origin, both 
 set via_pitch_m6_m7 0.078
 set via_pitch_m8_m9 0.114
 
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# The top keeps out what the partition keeps out: every register of reset_sync and the
+# first stage of each sync_cell. Shifting through them would toggle the resets or sample
+# a crossing.
+set scan_exclude {*.capture_n* *.meta_n* *.sync_n* *.hold_count* *.held_n* *.held_d1_n* *.meta\[* *.meta$*}
+set scan_domains {clk 8 pclk 9}  ;# root clock and its chain
+set scan_strip_width 2.7         ;# um, of each strip that a chain snakes through
+set scan_root_bin 54.0           ;# um, of each run of the flops on a clock port
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
 # PLACEMENT
 # Repair uses neither scan flops nor clock gates, and the weak x1p/xp cells stay barred
 # as in the platform.
@@ -175,6 +186,9 @@ set hold_margin 10               ;# ps
 set route_hold_margin 3          ;# ps, at global route, where the tree's margin has mostly held
 set setup_margin 0
 set hold_buffer_percent 20
+# The ECO's hold repair alone may use the kit's delay cells, which the bar on weak xp
+# cells takes out everywhere else.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SCAN ENABLE
 set scan_spacing 135.0           ;# longest wire between two scan_en trunk buffers, um
