@@ -91,13 +91,6 @@ proc stage_summary {file extra} {
     "top_cells $cells" \
     [format "top_cell_area_um2 %.1f" $area]]
 
-  # The same with scan_en held low, as in functional use, since the port's budget counts
-  # from the top's registers and leaves no room to the far partitions.
-  set_case_analysis 0 [get_ports scan_en]
-  lappend lines [format "wns_ss_scan_en_low_ps %.1f" [worst_slack -max -corner slow]] \
-    [format "tns_ss_scan_en_low_ps %.1f" [total_negative_slack -max -corner slow]]
-  unset_case_analysis [get_ports scan_en]
-
   set handle [open $file w]
   puts $handle [join [concat $lines $extra] \n]
   close $handle

@@ -44,7 +44,11 @@ stage_summary $report_dir/groute_before_repair.txt [list "overflow [overflow $re
 # REPAIR ON GLOBAL ROUTES
 # The spine is routed again in full after the repair, because an incremental route leaves
 # the overflow that the new buffers bring where it lands.
+# scan_en is free while the design is repaired, so that its tree meets the slew limit
+# at the scan flops, and held at 0 again for timing.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
@@ -182,9 +186,7 @@ close $handle
 # GATE
 # Detailed routing starts only from a global route without overflow, and with setup that
 # repair can still close, since a far miss only wastes the router's time.
-set_case_analysis 0 [get_ports scan_en]
 set wns [worst_slack -max -corner slow]
-unset_case_analysis [get_ports scan_en]
 if {$overflow > 0} {
   error "route: $overflow tracks of overflow at global route, see $report_dir/congestion.rpt"
 }
@@ -208,16 +210,15 @@ check_placement -verbose
 
 # RESULTS
 # The database and the DEF go out before extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
 
 # REPORTS
 # The kit has one set of extraction rules, read into both corners.
 extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/route_hold.rpt
