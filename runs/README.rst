@@ -15,7 +15,18 @@ Records
 
 - ``first-synthesis.rst``: cell counts at the first synthesis and the
   value of ``CHILDREN_PER_STEP``.
-- ``partition-place-1.rst``: the partition placed on its floorplan.
-- ``cluster-place-1.rst``: the top placed with eight partition abstracts.
 - ``bench-1.rst``: the first passing testbench runs and the workload's
   record rate.
+- ``rtl-freeze.rst``: the frozen RTL, its cell areas and both outlines.
+- ``partition-place-1.rst``, ``partition-cts-1.rst``: the partition placed
+  and clocked.
+- ``partition-route-1.rst`` to ``partition-route-3.rst``: routing of the
+  partition, from the SRAM pin violations to a clean route and ECO.
+- ``partition-signoff-1.rst`` to ``partition-signoff-3.rst``: whole sign-off
+  runs of the partition.
+- ``cluster-place-1.rst``, ``cluster-cts-1.rst``, ``cluster-route-1.rst``:
+  the top placed, clocked by its designed trunk and H-tree, and routed.
+- ``cluster-spine-1.rst``: M4 and M6 tracks across the spine (design review
+  R10).
+- ``cluster-slack-1.rst``: sign-off slack of the first routed top.
+- ``cluster-signoff-1.rst``: the first whole sign-off run of the top.

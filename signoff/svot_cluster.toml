@@ -71,7 +71,8 @@ reason = "the slave decodes in the setup phase and answers in the access phase, 
 scheme = "synchroniser"
 from = ["u_registers.request", "u_registers.acknowledge", "u_node_load.core_ready", "u_node_load.octree_valid",
   "u_node_load.load_active", "u_node_load.rays_resident"]
-reason = "request and acknowledge of the control handshake, and four level status bits, each into a sync_cell"
+gated_by = ["u_apb_reset_tree.leaf_rst_n"]
+reason = "request and acknowledge of the control handshake, and four level status bits, each into a sync_cell; the APB side's synchronizers take the APB reset of their own domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -267,4 +267,5 @@ foreach item $kept {
 }
 close $chain_file
 
+global_connect
 write_db $build_dir/scan.odb
