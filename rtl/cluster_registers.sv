@@ -9,9 +9,9 @@ module cluster_registers
   input  logic                                  ray_accepted,
   input  logic                                  node_accepted,
   input  logic                                  record_sent,     // from the east edge
-  input  logic [PARTITIONS-1:0][EVENT_BITS-1:0] count_steps,
-  input  logic [PARTITIONS-1:0][EVENT_BITS-1:0] count_restarts,
-  input  logic [PARTITIONS-1:0][EVENT_BITS-1:0] count_rays_done,
+  input  logic [EVENT_BITS-1:0]                 count_steps,     // running sums of the cluster
+  input  logic [EVENT_BITS-1:0]                 count_restarts,
+  input  logic [EVENT_BITS-1:0]                 count_rays_done,
   input  logic                                  core_ready,
   input  logic                                  octree_valid,
   input  logic                                  load_active,
@@ -54,16 +54,16 @@ module cluster_registers
   localparam int RAYS_DONE     = 5;
   localparam int CYCLES        = 6;
 
-  localparam int SUM_BITS = EVENT_BITS + $clog2(PARTITIONS);
+  localparam int SUM_BITS = EVENT_BITS;
 
   // ==== CORE SIDE ====
 
-  logic [PARTITIONS-1:0][EVENT_BITS-1:0] steps_now;
-  logic [PARTITIONS-1:0][EVENT_BITS-1:0] steps_last;
-  logic [PARTITIONS-1:0][EVENT_BITS-1:0] restarts_now;
-  logic [PARTITIONS-1:0][EVENT_BITS-1:0] restarts_last;
-  logic [PARTITIONS-1:0][EVENT_BITS-1:0] done_now;
-  logic [PARTITIONS-1:0][EVENT_BITS-1:0] done_last;
+  logic [EVENT_BITS-1:0]                 steps_now;
+  logic [EVENT_BITS-1:0]                 steps_last;
+  logic [EVENT_BITS-1:0]                 restarts_now;
+  logic [EVENT_BITS-1:0]                 restarts_last;
+  logic [EVENT_BITS-1:0]                 done_now;
+  logic [EVENT_BITS-1:0]                 done_last;
   logic [SUM_BITS-1:0]                   steps_sum;
   logic [SUM_BITS-1:0]                   restarts_sum;
   logic [SUM_BITS-1:0]                   done_sum;
@@ -85,9 +85,9 @@ module cluster_registers
   logic [CTRL_BITS-1:0]                  snapshot_ctrl;
 
   // EVENT SUMS
-  // Each partition sends a running sum modulo 16. It is registered once
-  // after the run along the spine, and the difference to the last value is
-  // the number of events of that cycle.
+  // The spine brings one running sum modulo 16 of each event. It is
+  // registered once after the run along the spine, and the difference to
+  // the last value is the number of events of that cycle, at most eight.
   always_ff @(posedge clk) begin
     steps_now     <= count_steps;
     steps_last    <= steps_now;
@@ -97,16 +97,9 @@ module cluster_registers
     done_last     <= done_now;
   end
 
-  always_comb begin
-    steps_sum    = '0;
-    restarts_sum = '0;
-    done_sum     = '0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      steps_sum    = steps_sum + SUM_BITS'(EVENT_BITS'(steps_now[p] - steps_last[p]));
-      restarts_sum = restarts_sum + SUM_BITS'(EVENT_BITS'(restarts_now[p] - restarts_last[p]));
-      done_sum     = done_sum + SUM_BITS'(EVENT_BITS'(done_now[p] - done_last[p]));
-    end
-  end
+  assign steps_sum    = steps_now - steps_last;
+  assign restarts_sum = restarts_now - restarts_last;
+  assign done_sum     = done_now - done_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -128,6 +128,9 @@ module svot_cluster
   logic [PARTITIONS-1:0][EVENT_BITS-1:0]  port_count_steps;
   logic [PARTITIONS-1:0][EVENT_BITS-1:0]  port_count_restarts;
   logic [PARTITIONS-1:0][EVENT_BITS-1:0]  port_count_rays_done;
+  logic [COLUMNS:0][EVENT_BITS-1:0]       column_count_steps;
+  logic [COLUMNS:0][EVENT_BITS-1:0]       column_count_restarts;
+  logic [COLUMNS:0][EVENT_BITS-1:0]       column_count_rays_done;
 
   logic [COLUMNS-1:0]                     column_node;
   logic [COLUMNS-1:0][RAY_BITS-1:0]       column_data;
@@ -202,9 +205,9 @@ module svot_cluster
     .ray_accepted    (ray_accepted),
     .node_accepted   (node_valid),
     .record_sent     (record_sent),
-    .count_steps     (port_count_steps),
-    .count_restarts  (port_count_restarts),
-    .count_rays_done (port_count_rays_done),
+    .count_steps     (column_count_steps[0]),
+    .count_restarts  (column_count_restarts[0]),
+    .count_rays_done (column_count_rays_done[0]),
     .core_ready      (core_ready),
     .octree_valid    (octree_valid),
     .load_active     (load_active),
@@ -281,6 +284,27 @@ module svot_cluster
       .count_restarts       (port_count_restarts[p]),
       .count_rays_done      (port_count_rays_done[p])
     );
+  end
+
+  // ==== EVENT SUMS ====
+  // Each column stage adds its two partitions' running sums to the sum from
+  // the column east of it, so one sum of each event runs west along the
+  // spine. Like the port registers, the stages need no reset: the
+  // partitions hold their sums at zero through the stretched reset.
+
+  assign column_count_steps[COLUMNS]     = '0;
+  assign column_count_restarts[COLUMNS]  = '0;
+  assign column_count_rays_done[COLUMNS] = '0;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_event_sum
+    always_ff @(posedge clk) begin
+      column_count_steps[c]     <= column_count_steps[c + 1] + port_count_steps[c]
+                                   + port_count_steps[c + COLUMNS];
+      column_count_restarts[c]  <= column_count_restarts[c + 1] + port_count_restarts[c]
+                                   + port_count_restarts[c + COLUMNS];
+      column_count_rays_done[c] <= column_count_rays_done[c + 1] + port_count_rays_done[c]
+                                   + port_count_rays_done[c + COLUMNS];
+    end
   end
 
   // ==== PARTITIONS ====
