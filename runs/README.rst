@@ -30,3 +30,6 @@ Records
   R10).
 - ``cluster-slack-1.rst``: sign-off slack of the first routed top.
 - ``cluster-signoff-1.rst``: the first whole sign-off run of the top.
+- ``cluster-spine-2.rst``: the wires at the busiest spine cut, and the
+  count with the top's scan chains.
+- ``cluster-signoff-2.rst``: whole sign-off runs 2 and 3 of the top.

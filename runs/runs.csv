@@ -14,3 +14,5 @@ cluster-slack-2,svot_cluster,sign-off slack,17.3,0.0,7.3,0,0,4105,26858,"slack a
 cluster-signoff-1,svot_cluster,sign-off,-166.8,,9.7,0,0,4105,26858,"whole run: FAIL on structure (scan_out[8:9] tied, 28 unread APB inputs), 989 unlisted crossings, scan_en timed at the core clock, IR 3.03%/3.14% with placeholder SRAM power; 24 checks passed"
 partition-route-4,svot_partition,ECO,20.0,0.0,10.1,0,0,7521,19903,"hold repair with HB delay cells on missed ends only: 1,629 hold cells (was 3,456); 55% utilization; SLVT 7.1%"
 partition-signoff-3,svot_partition,sign-off,28.6,0.0,8.0,0,0,7521,19903,"whole run: SIGNOFF PASS; SRAM power from the memories table alone, 19.2 mW; IR 0.482%/0.307%"
+cluster-signoff-2,svot_cluster,sign-off,,,,0,0,4928,28766,"run 2 with the top's scan chains and the ECO stage: crossings failed (APB reset not under gated_by); stopped before DRC"
+cluster-signoff-3,svot_cluster,sign-off,141.0,0.0,12.8,0,0,4928,28766,"whole run: 28 checks passed; levels failed because the top's RTL changed during the run; IR 0.844%/0.876%; power 160 mW"
