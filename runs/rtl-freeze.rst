@@ -62,3 +62,18 @@ within 12 um.
 The plan's 516.24 x 256.62 um assumed 6.48 um channels and a 4.32 um east
 margin. The floorplan gives the channels the spine's 44 rows and the east margin
 8.10 um.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``5da5273``
+     - Event sums are added column by column along the spine; the top
+       synthesizes to 16,964 cells instead of 17,588.
+     - The spine congestion run (``cluster-spine-2.rst``) found 72 event
+       wires at the busiest cut where the plan counts 12.
