@@ -115,14 +115,17 @@ made yet.
      - No fault. Port budgets count from the mean clock arrival at the
        port registers, which the neighbours on the chip spine share, so
        the launch latency cancels. The plan now says so.
-     - Sign-off timing of the top in ``func`` (not yet run)
+     - Sign-off timing of the top in ``func``: +141.0 ps at SS
+       (run cluster-signoff-3), and flat timing +20.0 ps
    * - R10
      - The spine kept 30% of its tracks free only when M2 was counted,
        and M2 carries the rails and pin access.
      - Minor
      - Count M4 and M6 only, send the events as running sums, and address
        the down-bus by a 3-bit target and a broadcast bit (165 wires).
-     - Global-route congestion map of the spine (not yet run)
+     - Global-route congestion map of the spine (runs cluster-spine-1 and
+       cluster-spine-2): not met, 12.1% free at the middle of column 1
+       once the top's scan chains are in
    * - R11
      - SRAM inputs need about 50 ps of hold at every corner, more than a
        flop's clock-to-output gives at the fast corner. One or two hold
@@ -166,7 +169,7 @@ made yet.
      - Each partition's own sign-off run gives its power, which sign-off
        adds to each instance of the hardened block at the top by default.
        The partition's SRAM power stands in its own limits.
-     - The top's IR run (not yet run)
+     - The top's IR run: 0.844% VDD, 0.876% VSS (run cluster-signoff-3)
    * - C5
      - Gating by the reset drove asynchronous edges into the neighbours'
        logic through ``ray_ready``, ``nld_ready`` and ``ivl_valid``.
