@@ -65,5 +65,81 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 \
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# FENCES
+# The merge hops of columns 0 to 2 and the registers of their partition ports are fenced
+# east of the column's clock tap, in the spine and in the west half of the channel above
+# and below it, so that a hop's own wiring never crosses the tap. Column 3 needs none.
+# Cells without a name of their own join the unit of the named cells they touch, where
+# those agree. The fences guide global placement only, and the scan stage must keep a
+# swapped flop in its fence.
+set block [ord::get_db_block]
+set unit_of [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_merge\.gen_hop\\\[(\d)\\\]} $name -> column]} {
+    dict set unit_of $name hop_$column
+  } elseif {[regexp {^gen_port\\\[(\d)\\\]} $name -> index]} {
+    dict set unit_of $name hop_[expr {$index % 4}]
+  } elseif {[regexp {^(u_\w+|gen_\w+\\\[\d\\\])\.} $name -> unit]} {
+    dict set unit_of $name $unit
+  }
+}
+set added 1
+while {$added > 0} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $unit_of $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set units {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $fence_fanout_limit} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $unit_of $other_name]} {
+          dict set units [dict get $unit_of $other_name] 1
+        }
+      }
+    }
+    if {[dict size $units] == 1} {
+      dict set unit_of $name [dict keys $units]
+      incr added
+    }
+  }
+}
+
+# Bounds of the spine and one fence for each column
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+foreach inst [partition_instances] {
+  regexp {(\d+)$} [$inst getName] -> index
+  if {$index >= 4} {
+    set spine_low [expr {max($spine_low, [[$inst getBBox] yMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [[$inst getBBox] yMin])}]
+  }
+}
+set gap [ord::microns_to_dbu $hop_tap_gap]
+set reach [ord::microns_to_dbu $hop_channel_reach]
+foreach column {0 1 2} {
+  set partition [$block findInst u_partition_$column]
+  set box [$partition getBBox]
+  set tap [[$partition findITerm clk] getBBox]
+  set east [expr {([$box xMax] + [[[$block findInst u_partition_[expr {$column + 1}]] getBBox] xMin]) / 2}]
+  set fence [odb::dbRegion_create $block hop_$column]
+  odb::dbBox_create $fence [expr {([$tap xMin] + [$tap xMax]) / 2 + $gap}] $spine_low [$box xMax] $spine_high
+  odb::dbBox_create $fence [$box xMax] [expr {$spine_low - $reach}] $east $spine_low
+  odb::dbBox_create $fence [$box xMax] $spine_high $east [expr {$spine_high + $reach}]
+  dict for {name unit} $unit_of {
+    if {$unit eq "hop_$column"} {
+      $fence addInst [$block findInst $name]
+    }
+  }
+}
+
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -72,8 +72,12 @@ proc replace_master {inst master} {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $master $name]
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }
@@ -122,10 +126,11 @@ puts "scan: [llength $kept] registers kept out"
 global_placement -density $place_density -random_seed $place_seed
 
 # ORDER
-# Each clock gate's flops form one run of the chain, because a hop between the branches
-# of two gates meets hold only with delay cells. Flops on a clock port are cut into bins
-# along the die. Runs go west to east by centroid, each snaking through narrow strips
-# from its end nearer the last flop.
+# The placement stage stitches the chains again by location once the cells are legal, so
+# this order serves only the scan netlist. Each clock gate's flops form one run of the
+# chain, because a hop between the branches of two gates meets hold only with delay cells.
+# Flops on a clock port are cut into bins along the die. Runs go west to east by
+# centroid, each snaking through narrow strips from its end nearer the last flop.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -154,6 +154,7 @@ set scan_exclude {*.capture_n* *.meta_n* *.sync_n* *.hold_count* *.held_n* *.hel
 set scan_domains {clk 8 pclk 9}  ;# root clock and its chain
 set scan_strip_width 2.7         ;# um, of each strip that a chain snakes through
 set scan_root_bin 54.0           ;# um, of each run of the flops on a clock port
+set scan_cut_margin 1.08         ;# um, about a spine cut where chain flops are held
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
@@ -162,6 +163,15 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set place_density 0.45
 set place_seed 1
+
+# SPINE
+# A hop's fence starts this far east of its column's clock tap and reaches this far up and
+# down the channel. Global placement fills the hop's stretch of spine only to the share
+# given, so that the clock tree and the repairs find room beside it.
+set hop_tap_gap 2.16             ;# um
+set hop_channel_reach 50.0       ;# um
+set hop_spine_density 85         ;# percent
+set fence_fanout_limit 100       ;# nets with more pins give no unit to the cells on them
 
 # Placement is timed in functional mode, where scan_mode and scan_en are 0. Their paths
 # (shift muxes, clock-gate and reset bypasses) run only in test, at 10 ns, and would else
