@@ -452,8 +452,11 @@ Test
 The design is full scan, with clock gates (``ICGx*`` behind
 ``clock_gate``) and no chain crossing a clock domain. ``scan_mode`` holds
 the clock gates open and lets ``rst_n`` and ``presetn`` bypass the reset
-synchronizers, whose capture flops are the only non-scan flops.
-``scan_en`` selects shift and gets its own buffer tree.
+synchronizers. The registers of ``reset_sync``, among them the capture
+flops, which have no scan twin, and the first stage of every ``sync_cell``
+stay out of the chains (36 registers in the top), because shifting through
+them would toggle the resets or sample a crossing. ``scan_en`` selects shift and gets
+its own buffer tree. It is timed in ``shift`` and held at 0 in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +478,10 @@ synchronizers, whose capture flops are the only non-scan flops.
 The partition order zigzags across the spine column by column, so each
 chain moves east once and a column boundary carries each chain once.
 Inside a partition the eight segments are stitched by location after the
-first global placement and balanced to within one flop. The SRAMs are
-outside the chains.
+first global placement and balanced to within one flop. Chains 8 and 9 are
+stitched again after the top's detailed placement, west to east through
+narrow strips that end at each spine cut, so that they too cross each cut
+once. The SRAMs are outside the chains.
 
 Floorplan
 ---------
