@@ -607,7 +607,10 @@ around each partition.
      -
 
 The height is two partition dies and a 12.00 um spine, 256.62 um. The die
-is 2.01:1 and 132,478 um². The output stage of the merge sits at the east
+is 2.01:1 and 132,478 um². As built at the RTL freeze, with the measured
+partition of 120.528 x 120.960 um, channels of 44 rows (11.88 um) like the
+spine and an 8.10 um east margin, the die is 542.052 x 262.440 um, 2.07:1
+(the RTL freeze record in ``runs/``). The output stage of the merge sits at the east
 end of the spine's rows, which run the full width.
 
 Spine tracks
