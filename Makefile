@@ -41,8 +41,11 @@ SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
   status_$(1)=$$?; tail -1 $(BUILD)/signoff_$(1).log
 
+# The top is made in a second call, because make picks the partition's routed views only
+# if they exist when it starts; otherwise the top is built on the placed abstract.
 signoff:
-	$(MAKE) macro-views partition-final cluster-gds cluster-spine
+	$(MAKE) macro-views partition-final
+	$(MAKE) cluster-gds cluster-spine
 	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); \
 	$(MAKE) -k checks ir-maps > $(BUILD)/signoff_checks.log 2>&1; status_checks=$$?; \
 	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
