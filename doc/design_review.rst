@@ -123,9 +123,10 @@ made yet.
      - Minor
      - Count M4 and M6 only, send the events as running sums, and address
        the down-bus by a 3-bit target and a broadcast bit (165 wires).
-     - Global-route congestion map of the spine (runs cluster-spine-1 and
-       cluster-spine-2): not met, 12.1% free at the middle of column 1
-       once the top's scan chains are in
+     - Global-route congestion map of the spine (runs cluster-spine-1 to
+       cluster-spine-3): 48.5% free at the busiest cut once the event
+       sums are added per column, the hops fenced and the top's chains
+       stitched west to east
    * - R11
      - SRAM inputs need about 50 ps of hold at every corner, more than a
        flop's clock-to-output gives at the fast corner. One or two hold

@@ -33,3 +33,5 @@ Records
 - ``cluster-spine-2.rst``: the wires at the busiest spine cut, and the
   count with the top's scan chains.
 - ``cluster-signoff-2.rst``: whole sign-off runs 2 and 3 of the top.
+- ``cluster-spine-3.rst``: the spine after the event sums, hop fences and
+  the second stitch of the top's chains.

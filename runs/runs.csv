@@ -16,3 +16,4 @@ partition-route-4,svot_partition,ECO,20.0,0.0,10.1,0,0,7521,19903,"hold repair w
 partition-signoff-3,svot_partition,sign-off,28.6,0.0,8.0,0,0,7521,19903,"whole run: SIGNOFF PASS; SRAM power from the memories table alone, 19.2 mW; IR 0.482%/0.307%"
 cluster-signoff-2,svot_cluster,sign-off,,,,0,0,4928,28766,"run 2 with the top's scan chains and the ECO stage: crossings failed (APB reset not under gated_by); stopped before DRC"
 cluster-signoff-3,svot_cluster,sign-off,141.0,0.0,12.8,0,0,4928,28766,"whole run: 28 checks passed; levels failed because the top's RTL changed during the run; IR 0.844%/0.876%; power 160 mW"
+cluster-spine-3,svot_cluster,global route,126.6,0.0,10.0,0,0,5024,30813,"make signoff from a clean checkout: worst spine cut 48.5% free (column 1, 217 of 421); chain 8 crosses each cut once; 3,263 func hold cells at the tree"
