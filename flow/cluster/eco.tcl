@@ -29,11 +29,12 @@ stage_summary $report_dir/eco_before.txt {}
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/eco_hold_before.rpt
 
 # REPAIR
-# Detailed routing moves the clock nets in the spine, and hold that the global route
-# met can miss once extracted. Repair pads only the ends that miss, and may use the
+# Detailed routing moves the clock nets in the spine, and slew and hold that the global
+# route met can miss once extracted. Repair pads only the ends that miss, and may use the
 # kit's delay cells for it.
 set before [cell_state]
 remove_fillers
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
