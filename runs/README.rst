@@ -35,3 +35,5 @@ Records
 - ``cluster-signoff-2.rst``: whole sign-off runs 2 and 3 of the top.
 - ``cluster-spine-3.rst``: the spine after the event sums, hop fences and
   the second stitch of the top's chains.
+- ``signoff-make-1.rst``: the first ``make signoff`` from a clean checkout,
+  both levels and the own checks.

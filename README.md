@@ -16,32 +16,39 @@ every pin on the south edge.
 
 ## Status
 
-The design is **not signed off**. `svot_partition` gives SIGNOFF PASS in a
-whole sign-off run (runs/partition-signoff-2.rst). The top is routed to GDS,
-but its whole sign-off run has not been made, and flat timing across the
-hierarchy misses setup at SS. Figures come from the runs named below, on
-commit `1cca8ad` and later; the flat and clock figures of the top come from
-the routed top of the top's first full flow.
+The design is **not signed off**. RTL is frozen (runs/rtl-freeze.rst, with
+one later change for the spine). `make signoff` ran once from a clean
+checkout of commit `8719a43` (runs/signoff-make-1.rst): `svot_partition`
+gave SIGNOFF PASS, and `svot_cluster` passed 28 checks and failed
+electrical on two pins 0.7 and 6.2 ps over the slew limit. The ECO stage has
+since been made to repair slew, and a slack and electrical run passes on the
+rebuilt top, but its whole run has not been made, so that item stays in
+[signoff/pending](signoff/pending). Every own check passed. Figures come
+from that run unless the table names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition cells | about 26,000 planned | 16,317 (synthesis), 21,728 placed | partition-signoff-2 |
-| Top cells of its own | about 15,000 planned | 17,120 (synthesis) | cluster-place-1 |
-| SRAM macros | 96 | 96 (12 per partition) | cluster-place-1 |
-| Step rate, workload | at least 0.98 per partition | 0.999 | partition-signoff-2 (bench) |
-| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | partition-signoff-2 (bench) |
-| Partition setup / hold, all modes and corners | met | +30.0 ps SS / +11.0 ps FF | partition-signoff-2 |
-| Partition skew / insertion | 80 ps / 215 ps | 24.6 ps / 192 ps (SS) | partition-signoff-2 |
-| Partition static IR drop | 0.8% per rail | 0.743% VDD, 0.717% VSS | partition-signoff-2 |
-| Top placed WNS, SS | -56 ps or better | +77.7 ps | cluster-place-1 |
-| Top setup / hold, top's own paths | met | +17.3 ps / +7.3 ps (scratch slack run) | top flow |
-| Flat setup across the hierarchy, func SS | met | **-138.3 ps** (open) | top flow, scripts/flat_timing.py |
-| Insertion / skew, flat | 595 ps / 100 ps | 510.8 ps / 59.4 ps (SS) | top flow, scripts/clock_tree_report.py |
-| Skew in a partition / partition pins | 80 ps / 20 ps | 35.2 ps / 7.9 ps | same |
-| Top static IR drop | 1.6% per rail | not run | |
-| SLVT share | at most 32% | 6.6% (partition) | partition-route-3 |
-
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+| Partition cells | about 26,000 planned | 16,317 (synthesis), 19,903 placed | signoff-make-1 |
+| Top cells of its own | about 15,000 planned | 16,956 (synthesis), 30,813 placed | signoff-make-1 |
+| SRAM macros | 96 | 96 (12 per partition) | signoff-make-1 |
+| Step rate, workload | at least 0.98 per partition | 0.999 | signoff-make-1 (bench) |
+| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | signoff-make-1 (bench) |
+| Partition setup / hold, all modes and corners | met | +28.6 ps SS / +8.0 ps FF | signoff-make-1 |
+| Partition skew / insertion | 80 ps / 215 ps | 24.4 ps / 192 ps (SS) | signoff-make-1 |
+| Partition hold cells | about 2,000 reserved | 1,629 | partition-signoff-3 |
+| Partition static IR drop | 0.8% per rail | 0.482% VDD, 0.307% VSS | signoff-make-1 |
+| Top setup / hold, top's own paths | met | +147.9 ps SS / +3.9 ps FF | signoff-make-1 |
+| Top slew at SS | 0.32 ns | **0.3262 ns** on 2 pins (open); met after the ECO fix | signoff-make-1; slack and electrical run on the rebuilt top |
+| Top static IR drop | 1.6% per rail | 0.845% VDD, 0.876% VSS | signoff-make-1 |
+| Flat setup / hold across the hierarchy | met | +20.0 ps SS / +3.8 ps FF | signoff-make-1, `make check-flat-timing` |
+| Insertion / skew, flat | 595 ps / 100 ps | 512.8 ps / 51.2 ps (SS) | signoff-make-1, `make check-clock-tree-cluster` |
+| Skew in a partition / partition pins | 80 ps / 20 ps | 34.8 ps / 7.6 ps (SS) | same |
+| Scan shift, every chain | all pass | 10 chains, 48,042 flops, 7,924 cycles | signoff-make-1, `make check-scan-cluster` |
+| Scan wires across a spine cut | at most 16 | chain 8 crosses each cut once | cluster-spine-3 |
+| Spine M4 and M6 tracks free | at least 30% | 48.5% at the busiest cut | cluster-spine-3 |
+| No control output unknown after reset | none | none, on RTL and the partition's netlist | signoff-make-1, `make check-x-reset` |
+| SLVT share | at most 32% | 7.1% (partition), 6.9% (cluster) | signoff-make-1, `make check-slvt-cluster` |
+| Line / branch coverage | at least 90% | 98.8% / 98.0% (top bench) | signoff-make-1 |
 
 ## Use
 
@@ -63,7 +70,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make partition-place` | partition from RTL to a placed database |
 | `make cluster-place` | top from RTL to a placed database |
-| `make signoff` | every level to GDS, then the sign-off runs |
+| `make signoff` | every level to GDS, both whole sign-off runs, the own checks and the IR maps |
 
 ## Layout of the repository
 
