@@ -48,7 +48,8 @@ to east through strips that end at each cut.
 The middle column is the global route of the new RTL on the flow of commit
 ``5da5273`` (a scratch build at four threads). Every cut of run 3 keeps more
 than the 30% that design review R10 asks, with no overflow and no router
-violations.
+violations. ``doc/images/spine_congestion.png`` is run 3's map: from the top,
+M2, M4, M6, and M4 with M6 together, west on the left.
 
 Chain 8 (7,860 flops) crosses each of the seven cuts once, against 15 to 55
 times before; chain 9 stays in the west margin. Chains 0 to 7 pass each
