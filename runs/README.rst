@@ -37,3 +37,5 @@ Records
   the second stitch of the top's chains.
 - ``signoff-make-1.rst``: the first ``make signoff`` from a clean checkout,
   both levels and the own checks.
+- ``signoff-make-2.rst``: ``make signoff`` on a replaced machine; the slew
+  miss closed, and where the top's hold cells go.
