@@ -100,3 +100,11 @@ from = ["rst_n", "presetn"]
 to = ["u_core_reset.capture_n", "u_east_port_reset.capture_n", "u_apb_reset.capture_n"]
 modes = ["func"]
 reason = "asynchronous assertion at capture_n, then two stages on the reset's own clock"
+
+# POWER
+# The workload's steady window, as the bench measures it (bench_window_start_ns and
+# bench_window_end_ns): every slot full and each partition stepping every cycle. The fill
+# before it and the drain after it would dilute the power virus.
+[power]
+from_ns = 2612
+to_ns = 5388

@@ -58,3 +58,11 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# POWER
+# The workload's steady window, as the bench measures it (bench_window_start_ns and
+# bench_window_end_ns): every slot full and each partition stepping every cycle. The fill
+# before it and the drain after it would dilute the power virus.
+[power]
+from_ns = 2612
+to_ns = 5388
