@@ -10,7 +10,7 @@ THREADS ?= 8
 -include tools/tools.mk
 -include flow/*.mk
 
-.PHONY: help ci model-test cases bench lock signoff
+.PHONY: help ci model-test cases bench lock signoff handoff handoff-files
 
 help:
 	@echo "make ci          checks run by continuous integration"
@@ -18,6 +18,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make bench       every testbench run on the RTL"
 	@echo "make signoff     every level from RTL to GDS, then sign-off"
+	@echo "make handoff     every level to GDS, and the views for chip integration in build/handoff"
 
 # MODEL AND CASES
 model-test:
@@ -51,3 +52,34 @@ signoff:
 	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
 	echo "partition sign-off exit $$status_svot_partition, top sign-off exit $$status_svot_cluster, own checks exit $$status_checks"; \
 	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_checks -eq 0
+
+# HAND-OFF
+# GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
+# each mode, of both levels, in build/handoff with their checksums. The SDC files are
+# written by the timer after it has read the mode's own file on the routed layout, so
+# that they source nothing. As for sign-off, the top is made in a second call.
+HANDOFF := $(BUILD)/handoff
+handoff:
+	$(MAKE) macro-views partition-final
+	$(MAKE) cluster-gds cluster-own-views handoff-files
+
+handoff-files:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(CLUSTER)
+	cp $(PART_BUILD)/final.gds $(HANDOFF)/$(PART)/$(PART).gds
+	cp $(addprefix $(PART_VIEWS)/$(PART),.lef .v .spef) \
+	  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF)/$(PART)/
+	cp $(CLUSTER_BUILD)/final.gds $(HANDOFF)/$(CLUSTER)/$(CLUSTER).gds
+	cp $(CLUSTER_BUILD)/final.spef $(HANDOFF)/$(CLUSTER)/$(CLUSTER).spef
+	cp $(addprefix $(CLUSTER_OWN_VIEWS)/$(CLUSTER),.lef .v) \
+	  $(foreach corner,slow typical fast,$(CLUSTER_OWN_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
+	for mode in func shift; do \
+	  HANDOFF_SDC=constraints/$(PART)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(PART)/$(PART)_$$mode.sdc \
+	    $(call layout,$(PART_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(PART)_$$mode.log) || exit 1; \
+	  HANDOFF_SDC=constraints/$(CLUSTER)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(CLUSTER)/$(CLUSTER)_$$mode.sdc \
+	    $(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(CLUSTER)_$$mode.log) \
+	    || exit 1; \
+	done
+	! grep -l "/opt/\|at_mean_arrival" $(HANDOFF)/*/*.sdc
+	cd $(HANDOFF) && sha256sum $(PART)/* $(CLUSTER)/* > MANIFEST.sha256
+	@cat $(HANDOFF)/MANIFEST.sha256

@@ -120,7 +120,15 @@ distribution, is not part of it.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout.
+``make handoff`` builds every view of both levels from a clean checkout and
+gathers them in ``build/handoff/svot_cluster`` and
+``build/handoff/svot_partition``, with a SHA-256 list of the files
+(``MANIFEST.sha256``). Each Liberty corner is written in a session of its
+own, from the mode's constraints without driving cells. The SDC files are
+written by the timer after it has read the mode's own constraints on the
+routed layout at SS: they source no helper, and each port budget keeps as
+its reference pin the clock pin of the register that the budget was counted
+from in that session.
 
 .. list-table::
    :header-rows: 1

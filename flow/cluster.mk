@@ -72,7 +72,7 @@ CLUSTER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,$(addsuffix _1x_
 
 .PHONY: cluster-synth cluster-abstract cluster-views cluster-floorplan cluster-scan cluster-place cluster-picture \
   cluster-cts cluster-route cluster-gds cluster-spine cluster-slack cluster-ci cluster-check-floorplan \
-  cluster-check-cases cluster-bumps cluster-early
+  cluster-check-cases cluster-bumps cluster-early cluster-own-views
 
 cluster-synth: $(CLUSTER_NETLIST)
 cluster-abstract: $(CLUSTER_ABSTRACT)
@@ -222,3 +222,21 @@ cluster-bumps: $(CLUSTER_BUILD)/place.def
 
 cluster-early: $(CLUSTER_BUILD)/place.def
 	signoff run signoff/$(CLUSTER).toml --early $<
+
+# HAND-OFF VIEWS
+# The cluster's own abstract, netlist and one Liberty model a corner, each corner in a
+# session of its own, from the routed top with the partitions' routed views.
+CLUSTER_OWN_VIEWS := $(CLUSTER_BUILD)/views
+CLUSTER_OWN_VIEW_FILES := $(addprefix $(CLUSTER_OWN_VIEWS)/$(CLUSTER),.lef .v) \
+  $(foreach corner,slow typical fast,$(CLUSTER_OWN_VIEWS)/$(CLUSTER)_$(corner).lib)
+$(CLUSTER_OWN_VIEW_FILES) &: $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/final.odb \
+  $(CLUSTER_BUILD)/final.spef $(CLUSTER_FLOW)/views.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+	mkdir -p $(CLUSTER_OWN_VIEWS)
+	grep -v set_driving_cell $(CLUSTER_SDC) > $(CLUSTER_OWN_VIEWS)/$(CLUSTER)_model.sdc
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(CLUSTER_OWN_VIEWS)/$(CLUSTER)_model.sdc CLUSTER_VIEW_DIR=$(CLUSTER_OWN_VIEWS) \
+	    PARTITION_LIB_TYPICAL=$(CLUSTER_VIEW_TYPICAL) $(CLUSTER_VIEW_ENV) \
+	    $(call layout,$(CLUSTER_FLOW)/views.tcl,$(CLUSTER_OWN_VIEWS)/views_$$corner.log) || exit 1; \
+	done
+
+cluster-own-views: $(CLUSTER_OWN_VIEW_FILES)

@@ -71,6 +71,7 @@ Other targets:
 | `make partition-place` | partition from RTL to a placed database |
 | `make cluster-place` | top from RTL to a placed database |
 | `make signoff` | every level to GDS, both whole sign-off runs, the own checks and the IR maps |
+| `make handoff` | every level to GDS, and GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 ## Layout of the repository
 
