@@ -335,8 +335,7 @@ report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $rep
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  {*}[tool_options repair_timing_hold]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose

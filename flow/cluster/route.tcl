@@ -50,8 +50,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent \
-  {*}[tool_options repair_timing_hold]
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose

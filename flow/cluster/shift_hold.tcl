@@ -18,8 +18,7 @@ set report_dir $build_dir/reports
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/${stage}_shift_hold_before.rpt
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  {*}[tool_options repair_timing_hold]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set added [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose
