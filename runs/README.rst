@@ -39,3 +39,5 @@ Records
   both levels and the own checks.
 - ``signoff-make-2.rst``: ``make signoff`` on a replaced machine; the slew
   miss closed, and where the top's hold cells go.
+- ``signoff-make-3.rst``: the top with hold repaired only where missed,
+  power over the steady window, and the input-port hold miss at FF.
