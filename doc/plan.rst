@@ -791,7 +791,10 @@ octree and rays are chosen so that each partition steps every cycle and
 the cluster emits a little under one interval per cycle. At one or more,
 the round-robin hops would starve the western columns and their step rate
 would fall. The run's window of activity drives the power and IR analysis
-of both levels.
+of both levels: the 2,500 cycles from 2,612 to 5,388 ns in which the bench
+measures the step rate with every slot full, given to sign-off as its power
+window in both configurations. The fill before it and the drain after it
+are left out, since they would dilute the virus.
 
 We take it as the worst case for the static drop for these reasons:
 

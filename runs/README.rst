@@ -41,3 +41,5 @@ Records
   miss closed, and where the top's hold cells go.
 - ``signoff-make-3.rst``: the top with hold repaired only where missed,
   power over the steady window, and the input-port hold miss at FF.
+- ``signoff-make-4.rst``: the run that signed the design off at both
+  levels, with the hand-off views; ``excerpts/`` holds its sign-off lines.

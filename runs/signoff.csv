@@ -6,19 +6,19 @@ svot_cluster,bench_step_rate,0.999
 svot_cluster,bench_window_end_ns,5388
 svot_cluster,bench_window_min_resident,303
 svot_cluster,bench_window_start_ns,2612
-svot_cluster,cell_area_um2,5024.34
+svot_cluster,cell_area_um2,5025.06
 svot_cluster,core_area_um2,137573
 svot_cluster,die_area_um2,142256
 svot_cluster,excepted_endpoints,1014
 svot_cluster,exceptions,14
-svot_cluster,hold_slack_ns,0.00386
+svot_cluster,hold_slack_ns,0.003915
 svot_cluster,max_delays_ns,1.111
 svot_cluster,period_ns,1.111
-svot_cluster,power_mw,160.006
-svot_cluster,setup_slack_ns,0.147898
+svot_cluster,power_mw,168.987
+svot_cluster,setup_slack_ns,0.147636
 svot_cluster,synth_cells,16956
 svot_cluster,timed_endpoints,35824
-svot_cluster,wire_length_um,306002
+svot_cluster,wire_length_um,304391
 svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
@@ -33,7 +33,7 @@ svot_partition,excepted_endpoints,0
 svot_partition,exceptions,2
 svot_partition,hold_slack_ns,0.008023
 svot_partition,period_ns,1.111
-svot_partition,power_mw,19.2245
+svot_partition,power_mw,20.361
 svot_partition,setup_slack_ns,0.028566
 svot_partition,synth_cells,16317
 svot_partition,timed_endpoints,26877
