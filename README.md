@@ -21,8 +21,8 @@ The design is **signed off**: `make signoff` from a clean clone of commit
 every own check passed (runs/signoff-make-4.rst; its sign-off lines are in
 runs/excerpts/). RTL is frozen (runs/rtl-freeze.rst, with one later change
 for the spine). `make handoff` writes the views for chip integration. Nothing
-is pending (signoff/pending is absent). Figures come from that run unless the table names
-another.
+is pending (signoff/pending is absent). Figures come from that run unless the
+table names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
