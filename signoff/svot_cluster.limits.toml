@@ -85,3 +85,12 @@ min = 0.98
 [[goal]]
 figure = "bench_ray_rate"
 min = 0.95
+
+[[goal]]
+figure = "bench_step_rate_ten_rays"
+min = 0.98
+
+# Outline at the RTL freeze: two rows of four partitions, 11.88 um spine and channels
+[[goal]]
+figure = "die_area_um2"
+max = 142260

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 1.6, fakeregfile_128x64 = 0.9, fakeregfile_32x46 = 0.6 }
+
+# Outline at the RTL freeze: cells, the hold reserve and the twelve macros at 54% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 14580
