@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=ten_rays"
     ]
   },
   "spec": "doc/interface.rst",

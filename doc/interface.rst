@@ -303,6 +303,11 @@ Flow control and throughput
   cycle. ``ivl_ready`` may be held low for any time; no record is lost.
 - A ray's next step issues at most nine cycles after its previous one,
   apart from cycles in which issue is held by interval backpressure.
+- With ten rays in flight per partition (80 in the cluster, where a new
+  ray is sent as soon as one has delivered its last record) and
+  ``ivl_ready`` held high, the partitions do at least 0.98 steps per cycle
+  on average, measured over at least 2,000 cycles once 80 rays are in
+  flight.
 
 Where requests meet
 -------------------
@@ -451,9 +456,11 @@ APB side keeps answering; while the core is in reset a write to ``CTRL``
 or ``SNAPSHOT`` completes with ``apb_pslverr`` set and changes nothing.
 
 APB reset (``presetn``). ``presetn`` is captured and synchronized into
-``pclk`` in the same way. It resets the APB slave and the count registers,
-and ``CTRL`` reads its reset value. The core keeps working with its last
-control settings and keeps every counter. A ``CTRL`` write whose APB
+``pclk`` in the same way. It resets the APB slave and its read copies: the
+count registers read zero until the next ``SNAPSHOT``, and ``CTRL`` reads
+its reset value. The core keeps working with its last control settings,
+and its running counters are not reset, so a ``SNAPSHOT`` after the APB
+reset returns the totals since the last core reset. A ``CTRL`` write whose APB
 transfer had not completed when ``presetn`` fell may or may not reach the
 core. An access that starts in the first cycle after ``presetn`` rises is
 held with ``apb_pready`` low until the slave's own reset has ended (at most

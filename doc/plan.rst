@@ -489,40 +489,50 @@ Floorplan
 Planned figures
 ~~~~~~~~~~~~~~~
 
-These figures will be measured later. They stand here alone, and the
-derivations below use them by name.
+The first estimates below sized the plan. Each has been replaced by the
+design as frozen, and the derivations below use the frozen values. Cell
+counts are from synthesis at the RTL freeze and from the placed layouts of
+``make signoff`` run 4 (``runs/``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Planned value
-     - Replaced by
+     - First estimate
+     - As frozen
    * - Partition cells, with scan flops and the hold reserve
      - 26,000, of which 2,000 are hold buffers
-     - First synthesis, and the hold repair of the routed partition
+     - 16,317 from synthesis, 19,903 placed with the scan flops, the
+       clock tree and the hold cells
    * - Top cells of its own
      - 15,000, of which 4,000 in the west margin
-     - First synthesis of the top
+     - 16,956 from synthesis, 30,824 placed with 6,066 hold cells
    * - Mean standard-cell area
      - 0.14 um²
-     - First synthesis
+     - 0.182 um² (2,973.3 um² over 16,317 partition cells, LEF areas)
    * - ``CHILDREN_PER_STEP``
      - 8 (4 is accepted, where a node step takes two cycles and the step
        rate halves)
-     - First synthesis, set to come nearest the partition cells
+     - 8
    * - Partition outline
      - Core 120.15 um square, die 122.31 um square
-     - Measured cell area at RTL freeze
+     - Core 116.208 x 116.640 um, die 120.528 x 120.960 um (14,579 um²)
    * - Top die
      - 516.24 x 256.62 um
-     - Partition outline at RTL freeze
+     - 542.052 x 262.440 um (142,256 um²)
+
+The partition is smaller than the first estimate because its logic is
+smaller than that estimate assumed, at the largest ``CHILDREN_PER_STEP``.
+The slab test forms the children's entry and exit by halving the parent's
+distances, with no multiplier per child, and the ray state and the restart
+stack are held in macros, not in registers. Nothing was added to reach the
+estimate, and the outline is derived from the measured cells.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition is near square at 54% utilization, counting standard cells
-and macros over the core.
+The partition is near square at 54% utilization, counting standard cells,
+the hold reserve and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -530,19 +540,22 @@ and macros over the core.
    * - Item
      - Area (um²)
    * - Twelve macros, from the memories table
-     - 4,162.37
-   * - Standard cells, planned cells times planned mean area
-     - 3,640.00
-   * - Cells and macros
-     - 7,802.37
+     - 4,162.4
+   * - Standard cells at synthesis (LEF areas)
+     - 2,973.3
+   * - Hold reserve, 2,000 cells of a BUFx2's size
+     - 145.8
+   * - Cells, reserve and macros
+     - 7,281.5
    * - Core at 54%
-     - 14,448.83
+     - 13,484.3
 
-The square root is 120.20 um. On the row height (0.27 um) and the site
-width (0.054 um) the nearest core is 445 rows by 2,225 sites, 120.15 um
-square, at 54.05%. An inset of 1.08 um on each side keeps cells and macros
-off the boundary where the top's wires land on the pins. The die is then
-122.31 um, or 453 rows.
+The core is taken up to the grid of the macro origins (0.432 um by
+2.16 um), which gives 116.208 x 116.640 um (13,554.5 um², 53.7%). A margin
+of 2.16 um on each side keeps cells and macros off the boundary where the
+top's wires land on the pins. The die is then 120.528 x 120.960 um. After
+layout the core is at 55.5%, with the scan flops, the clock tree and the
+hold cells.
 
 Inside the partition (spine side south):
 
@@ -591,27 +604,27 @@ around each partition.
        vertical leg and the turn of the 238 ray and node-load wires into
        the spine (about 6.5 um of M5 and M7 tracks).
    * - Four columns
-     - 489.24
-     - Four partition dies
+     - 482.112
+     - Four partition dies of 120.528 um
    * - Three channels
-     - 6.48
-     - Two halos each. They carry no cells, because their rows would get
-       no taps, and no signals.
+     - 35.64
+     - 44 rows (11.88 um) each, like the spine. A merge hop's cells may
+       reach up to 50 um up and down the channel beside the spine.
    * - East margin
-     - 4.32
-     - No cells for the same reason. The halo and the turn of the 100
-       interval and scan-out wires from the spine to the edge (about
-       2.75 um of M5 and M7 tracks).
+     - 8.10
+     - The halo and the turn of the 100 interval and scan-out wires from
+       the spine to the edge pins.
    * - Die width
-     - 516.24
+     - 542.052
      -
 
-The height is two partition dies and a 12.00 um spine, 256.62 um. The die
-is 2.01:1 and 132,478 um². As built at the RTL freeze, with the measured
-partition of 120.528 x 120.960 um, channels of 44 rows (11.88 um) like the
-spine and an 8.10 um east margin, the die is 542.052 x 262.440 um, 2.07:1
-(the RTL freeze record in ``runs/``). The output stage of the merge sits at the east
-end of the spine's rows, which run the full width.
+The height is two partition dies, the 11.88 um spine and a 4.32 um margin
+at the north and south edges, 262.440 um. The die is 542.052 x 262.440 um,
+2.07:1 and 142,256 um², the outline of the RTL freeze (``runs/``). The
+first estimate, 516.24 x 256.62 um, assumed the estimated partition,
+6.48 um channels without cells and a 4.32 um east margin. The output stage
+of the merge sits at the east end of the spine's rows, which run the full
+width.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -994,10 +1007,19 @@ partitions are tested where they stand, in this bench.
      - Largest and zero reciprocal directions, origins outside the root
        cube, an octree of depth 12, ``child_base`` and payload wrapping
      - Records against the model
+   * - ``+test=ten_rays``
+     - The workload's octree and rays with 80 rays in flight, a new ray
+       sent as soon as one has delivered its last record
+     - Records against the model, ``FIGURE step_rate_ten_rays``
 
 ``step_rate`` is steps per cycle per partition, read from the step
 counter over APB while at least eight rays step in every partition, and
-must reach 0.98. ``ray_rate`` is rays accepted per cycle while 256 rays
+must reach 0.98. ``step_rate_ten_rays`` is the same figure over at least
+2,000 cycles once 80 rays are in flight, and must reach 0.98 too. The
+bench sees only the cluster's sum, so it also prints the lowest rate that
+the mean allows a partition. ``make bench-rates`` reruns the ten-rays
+run with a probe that reads each partition's step count inside the RTL
+and prints the lowest partition's rate. ``ray_rate`` is rays accepted per cycle while 256 rays
 fill an empty cluster, and must reach 0.95. The nine-cycle assertion is
 live in every run. The runs together stay under 40 seconds, because
 sign-off repeats them for gate-level simulation and mutants.

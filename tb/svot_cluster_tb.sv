@@ -49,6 +49,11 @@ module svot_cluster_tb;
   localparam real STEP_RATE_MIN = 0.98;
   localparam real RAY_RATE_MIN  = 0.95;
 
+  // TEN RAYS A PARTITION
+  localparam int FLIGHT_RAYS     = 10 * PARTITIONS;
+  localparam int FLIGHT_SETTLE   = 200;
+  localparam int FLIGHT_WINDOW   = 2000;
+
   typedef enum int {IVL_ALWAYS, IVL_RANDOM, IVL_BURSTS, IVL_HOLD} ivl_mode_t;
 
   // CLOCKS AND RESETS
@@ -190,6 +195,12 @@ module svot_cluster_tb;
   int          burst_left = 0;
   bit          burst_state = 1'b1;
   real         watchdog_ns = 1.0e6;
+  int          flight_target = 0;
+  int          flight_next = 0;
+  longint      flight_samples;
+  longint      flight_sum;
+  int          flight_min;
+  int          flight_max;
   int          apb_waits_max = 0;
   bit          status_load_active_unloaded = 1'b0;
 
@@ -286,6 +297,27 @@ module svot_cluster_tb;
         ray_valid <= 1'b0;
         ray_data  <= {$urandom, $urandom, $urandom, $urandom, $urandom};
       end
+    end
+  end
+
+  // RAYS IN FLIGHT
+  // Each finished ray is replaced at once, by the next ray of the suite that
+  // is neither resident nor queued.
+  always @(negedge clk) begin
+    if (flight_target > 0) begin
+      while (resident + ray_queue.size() < flight_target) begin
+        while (ray_active[flight_next] || flight_next inside {ray_queue}) begin
+          flight_next = (flight_next + 1) % ray_count;
+        end
+        ray_queue.push_back(flight_next);
+        flight_next = (flight_next + 1) % ray_count;
+      end
+    end
+    if (window_open) begin
+      flight_samples++;
+      flight_sum += resident;
+      if (resident < flight_min) flight_min = resident;
+      if (resident > flight_max) flight_max = resident;
     end
   end
 
@@ -1183,6 +1215,75 @@ module svot_cluster_tb;
     check_counters("end of extreme");
   endtask
 
+  task automatic test_ten_rays();
+    logic [31:0] steps_start;
+    logic [31:0] steps_end;
+    logic [31:0] cycles_start;
+    logic [31:0] cycles_end;
+    real window_start;
+    real window_end;
+    real step_rate;
+    int window_cycles;
+
+    read_suite("workload");
+    set_watchdog(30000);
+    power_on();
+    load_octree(0, 1'b0, 100);
+    ivl_mode = IVL_ALWAYS;
+    ray_valid_pct = 100;
+
+    // Fill to ten rays a partition
+    @(negedge clk);
+    flight_next = 0;
+    flight_target = FLIGHT_RAYS;
+    for (int i = 0; resident < FLIGHT_RAYS; i++) begin
+      if (i == 2000) fail($sformatf("only %0d of %0d rays in flight after %0d cycles", resident, FLIGHT_RAYS, i));
+      @(negedge clk);
+    end
+    $display("ten_rays: %0d rays in flight at %0.0f ns, cycle %0d", resident, $realtime, cycle);
+    wait_cycles(FLIGHT_SETTLE);
+
+    // Window
+    snapshot();
+    apb_read(ADDR_STEPS, steps_start);
+    apb_read(ADDR_CYCLES, cycles_start);
+    window_start = $realtime;
+    flight_samples = 0;
+    flight_sum = 0;
+    flight_min = resident;
+    flight_max = resident;
+    window_open = 1'b1;
+    wait_cycles(FLIGHT_WINDOW + 100);
+    window_open = 1'b0;
+    window_end = $realtime;
+    snapshot();
+    apb_read(ADDR_STEPS, steps_end);
+    apb_read(ADDR_CYCLES, cycles_end);
+
+    // Drain
+    @(negedge clk);
+    flight_target = 0;
+    while (ray_queue.size() > (ray_valid ? 1 : 0)) void'(ray_queue.pop_back());
+
+    window_cycles = int'(cycles_end - cycles_start);
+    step_rate = real'(steps_end - steps_start) / real'(window_cycles) / PARTITIONS;
+    $display("ten_rays: window %0d cycles by CYCLES, %0.0f to %0.0f ns, %0d steps", window_cycles,
+             window_start, window_end, steps_end - steps_start);
+    $display("ten_rays: rays in flight in the window min %0d, mean %0.2f, max %0d", flight_min,
+             real'(flight_sum) / real'(flight_samples), flight_max);
+    // A partition steps at most once a cycle, so the mean bounds the slowest from below.
+    $display("FIGURE step_rate_ten_rays_lowest_bound %0.4f", PARTITIONS * step_rate - (PARTITIONS - 1));
+    $display("FIGURE step_rate_ten_rays %0.4f", step_rate);
+    if (window_cycles < FLIGHT_WINDOW) fail($sformatf("window of %0d cycles, under %0d", window_cycles, FLIGHT_WINDOW));
+
+    wait_idle(60000);
+    check_counters("end of ten_rays");
+    if (step_rate < STEP_RATE_MIN) begin
+      fail($sformatf("step_rate_ten_rays %0.4f with %0d rays in flight, below %0.2f", step_rate, FLIGHT_RAYS,
+                     STEP_RATE_MIN));
+    end
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -1197,6 +1298,7 @@ module svot_cluster_tb;
       "apb_reset":    test_apb_reset();
       "registers":    test_registers();
       "extreme":      test_extreme();
+      "ten_rays":     test_ten_rays();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
