@@ -770,6 +770,14 @@ IR share
 Static drop is linear in current, so 3% at 1.25 times the virus power is
 2.4% at the virus power. The levels share it because their drops add.
 
+Power and drop are taken at the fast corner (FF, 0.77 V). For the same
+activity it draws more current than the typical corner, because the cells'
+internal and switching energy rise with the supply, and so it gives the
+larger drop. The partition's drop on VDD was 0.484% at the typical corner
+in ``make signoff`` run 4 and 0.545% at the fast corner in a power and IR
+run on that layout. Each level's configuration sets ``corner = "FF"`` for
+power, and the percentages are of that corner's supply.
+
 .. list-table::
    :header-rows: 1
 
