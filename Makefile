@@ -63,9 +63,27 @@ handoff:
 	$(MAKE) macro-views partition-final
 	$(MAKE) cluster-gds cluster-own-views handoff-files
 
+# The routed DEF and database, the voltage tables and IR maps of the virus run, the limits
+# and the power and bump tables come from the last make signoff. The tables' script fails
+# when one of them is missing or empty, or was made from another layout than this one.
+HANDOFF_IR := $(CHECKS_BUILD)/ir
+BUMP_PAD_UM := 16
+HANDOFF_LAYOUTS := $(PART_BUILD)/final.def $(PART_BUILD)/final.odb $(CLUSTER_BUILD)/final.def \
+  $(CLUSTER_BUILD)/final.odb $(PART_BUILD)/final.gds $(CLUSTER_BUILD)/final.gds $(PART_VIEWS)/$(PART).lef \
+  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
+HANDOFF_IR_FILES := $(foreach level,$(PART) $(CLUSTER),$(foreach rail,VDD VSS,\
+  $(SIGNOFF_BUILD)/$(level)/ir/$(rail).voltage.csv $(HANDOFF_IR)/$(level)_$(rail).png $(HANDOFF_IR)/$(level)_$(rail).csv))
+HANDOFF_TABLES = python3 scripts/handoff_tables.py --partition-run $(SIGNOFF_BUILD)/$(PART) \
+  --top-run $(SIGNOFF_BUILD)/$(CLUSTER) --config signoff/$(PART).toml --config signoff/$(CLUSTER).toml \
+  --ir-inputs $(HANDOFF_IR)/inputs.sha256 $(addprefix --require ,$(HANDOFF_LAYOUTS) $(HANDOFF_IR_FILES)) \
+  --top-layout $(CLUSTER_BUILD)/final.def --bumps signoff/$(CLUSTER)_bumps.toml --bump-pad $(BUMP_PAD_UM) \
+  --power-table $(HANDOFF)/power.csv --power-settings $(HANDOFF)/power_settings.toml \
+  --bump-table $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_bumps.csv
+
 handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(CLUSTER)
+	$(HANDOFF_TABLES)
 	cp $(PART_BUILD)/final.gds $(HANDOFF)/$(PART)/$(PART).gds
 	cp $(addprefix $(PART_VIEWS)/$(PART),.lef .v .spef) \
 	  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF)/$(PART)/
@@ -73,6 +91,18 @@ handoff-files:
 	cp $(CLUSTER_BUILD)/final.spef $(HANDOFF)/$(CLUSTER)/$(CLUSTER).spef
 	cp $(addprefix $(CLUSTER_OWN_VIEWS)/$(CLUSTER),.lef .v) \
 	  $(foreach corner,slow typical fast,$(CLUSTER_OWN_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
+	cp $(PART_BUILD)/final.def $(HANDOFF)/$(PART)/$(PART).def
+	cp $(PART_BUILD)/final.odb $(HANDOFF)/$(PART)/$(PART).odb
+	cp $(CLUSTER_BUILD)/final.def $(HANDOFF)/$(CLUSTER)/$(CLUSTER).def
+	cp $(CLUSTER_BUILD)/final.odb $(HANDOFF)/$(CLUSTER)/$(CLUSTER).odb
+	for level in $(PART) $(CLUSTER); do \
+	  cp signoff/$$level.limits.toml $(HANDOFF)/$$level/ || exit 1; \
+	  for rail in VDD VSS; do \
+	    cp $(SIGNOFF_BUILD)/$$level/ir/$$rail.voltage.csv $(HANDOFF)/$$level/$${level}_$$rail.voltage.csv && \
+	    cp $(HANDOFF_IR)/$${level}_$$rail.png $(HANDOFF)/$$level/$${level}_$${rail}_ir.png && \
+	    cp $(HANDOFF_IR)/$${level}_$$rail.csv $(HANDOFF)/$$level/$${level}_$${rail}_ir.csv || exit 1; \
+	  done; \
+	done
 	for mode in func shift; do \
 	  HANDOFF_SDC=constraints/$(PART)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(PART)/$(PART)_$$mode.sdc \
 	    $(call layout,$(PART_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(PART)_$$mode.log) || exit 1; \
@@ -81,5 +111,5 @@ handoff-files:
 	    || exit 1; \
 	done
 	! grep -l "/opt/\|at_mean_arrival" $(HANDOFF)/*/*.sdc
-	cd $(HANDOFF) && sha256sum $(PART)/* $(CLUSTER)/* > MANIFEST.sha256
+	cd $(HANDOFF) && sha256sum power.csv power_settings.toml $(PART)/* $(CLUSTER)/* > MANIFEST.sha256
 	@cat $(HANDOFF)/MANIFEST.sha256

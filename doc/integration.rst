@@ -37,9 +37,10 @@ At power-up:
 
 1. Bring up the supplies and start both clocks, with ``scan_mode`` and
    ``scan_en`` low.
-2. Hold ``rst_n`` and ``presetn`` low for at least 3 cycles of their own
-   clock with the clocks running, so that the synchronizers fill with the
-   reset level.
+2. Hold ``rst_n`` and ``presetn`` low with the clocks running, for at
+   least the number of cycles of their own clock that the Resets section
+   of the interface specification gives, so that the synchronizers fill
+   with the reset level.
 3. Release both, in either order.
 4. Wait for ``nld_ready``, then send a complete node load whose last word
    has ``load_end`` set.
@@ -96,9 +97,11 @@ power mesh, so chip signals can't cross it and must route around.
 Scan
 ----
 
-The block has ten chains. Chains 0 to 7 run on ``clk`` through the
-partitions ``u_partition_0``, 4, 1, 5, 2, 6, 3 and 7 in that order, chain
-8 holds the top's own ``clk`` flops, and chain 9 the ``pclk`` flops.
+The block has ten chains, each from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 7 run on ``clk`` through the partitions ``u_partition_0``, 4,
+1, 5, 2, 6, 3 and 7 in that order and through a share of the top's own
+``clk`` flops, chain 8 holds the rest of the top's ``clk`` flops, and chain
+9 the ``pclk`` flops.
 
 - ``scan_mode`` high holds every clock gate open and lets ``rst_n`` and
   ``presetn`` reach the flops directly, so the tester controls the
@@ -106,7 +109,25 @@ partitions ``u_partition_0``, 4, 1, 5, 2, 6, 3 and 7 in that order, chain
 - ``scan_en`` high selects shift.
 - Both are low in functional use.
 
-Chain lengths follow from the stitched netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 and 1
+     - ``clk``
+     - 5,307
+   * - 2 to 8
+     - ``clk``
+     - 5,306
+   * - 9
+     - ``pclk``
+     - 286
+
+A pattern takes 5,307 shift cycles, against 7,860 while chain 8 held all
+the top's ``clk`` flops (run cluster-scan-1). The order of the flops in each
+chain follows from the stitched netlist.
 
 Supplies and bumps
 ------------------
@@ -130,22 +151,86 @@ routed layout at SS: they source no helper, and each port budget keeps as
 its reference pin the clock pin of the register that the budget was counted
 from in that session.
 
+The routed layouts go with the results of ``make signoff``, which must have
+run on them before. Sign-off's power and ir checks run on the power virus,
+the bench run ``+test=workload`` over the window given in the plan (section
+Power virus), in mode ``func`` and at the corner that each configuration's
+``[power]`` table sets. ``make handoff-files`` fails, and hands off
+nothing, when one of these results is missing or empty, when a sign-off
+report lists another DEF, GDS or partition view than the one handed off,
+when the IR maps were drawn from other voltage tables, or when a run's
+window, mode or corner is not its configuration's.
+
+The ``.odb`` files are the router's own databases. Only the layout tool
+named in ``tools/README.rst`` reads them, and OpenROAD can't, so any other
+tool takes the DEF of the same stage.
+
+In the table, ``LEVEL`` is ``svot_partition`` or ``svot_cluster`` and
+``RAIL`` is ``VDD`` or ``VSS``. Paths are those in ``build/handoff``.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The merged layout of the top with its eight partitions and 96 SRAMs
-   * - LEF
+     - Made by
+   * - ``LEVEL/LEVEL.gds``
+     - The merged layout; the top's holds its eight partitions and 96 SRAMs
+     - ``make handoff``
+   * - ``LEVEL/LEVEL.lef``
      - The abstract, with pins, obstructions on M1 to M9 and the supply
        pins
-   * - Liberty
-     - A timing model of the boundary, one file per corner (slow, typical
-       and fast)
-   * - Netlist
+     - ``make handoff``
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - A timing model of the boundary, one file per corner
+     - ``make handoff``
+   * - ``LEVEL/LEVEL.v``
      - The final netlist with the scan chains stitched
-   * - SPEF
+     - ``make handoff``
+   * - ``LEVEL/LEVEL.spef``
      - Parasitics extracted from the final layout
-   * - SDC
+     - ``make handoff``
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of the ``func`` and ``shift`` modes
+     - ``make handoff-files``, from the routed layout
+   * - ``LEVEL/LEVEL.def``
+     - The routed layout after the ECO stage, the DEF that sign-off read
+     - ``make signoff`` (``build/partition/final.def``,
+       ``build/cluster/final.def``)
+   * - ``LEVEL/LEVEL.odb``
+     - The router's database, written with that DEF
+     - ``make signoff`` (``final.odb`` beside the DEF)
+   * - ``LEVEL/LEVEL.limits.toml``
+     - The level's locked limits
+     - Committed (``signoff/``)
+   * - ``LEVEL/LEVEL_RAIL.voltage.csv``
+     - Sign-off's voltage at every cell supply pin under the virus load; at
+       the top, each partition instance is one point near its centre
+     - ``make signoff``, ir check
+   * - ``LEVEL/LEVEL_RAIL_ir.png``
+     - The IR map, with its colour scale in mV and in percent of the supply
+       and the worst point marked; at the top, each partition's outline is
+       filled with the top's drop at its point
+     - ``make ir-maps``, run by ``make signoff``
+   * - ``LEVEL/LEVEL_RAIL_ir.csv``
+     - The worst point with its drop; at the top also each instance's drop
+       and the combined drop of both levels (``item``, ``instance``,
+       ``x_um``, ``y_um``, ``drop_mv``, ``drop_pct``)
+     - ``make ir-maps``
+   * - ``power.csv``
+     - Power of each level, of the partition's macros, of the top's own
+       cells and of each partition instance, with the workload, mode,
+       corner and window of the run (``level``, ``part``, ``power_mw``,
+       ``workload``, ``mode``, ``corner``, ``from_ns``, ``to_ns``)
+     - ``make handoff-files``, from both sign-off reports
+   * - ``power_settings.toml``
+     - The ``[power]`` settings of both sign-off configurations and the
+       files they include (window, corner and SRAM powers), taken out of the
+       TOML files; the bumps' feed points are left to the bump table
+     - ``make handoff-files``, from ``signoff/*.toml``
+   * - ``svot_cluster/svot_cluster_bumps.csv``
+     - Every bump of the top with its centre, net, feed layer, pad side and
+       number of feed points (``bump``, ``x_um``, ``y_um``, ``net``,
+       ``layer``, ``pad_um``, ``feed_points``)
+     - ``make handoff-files``, by ``scripts/cluster_bumps.py`` on the routed
+       top, checked against ``signoff/svot_cluster_bumps.toml``

@@ -760,8 +760,9 @@ Bumps
 ~~~~~
 
 Bumps sit on a 50 um array fixed to the die origin, at x = 25 + 50i and
-y = 25 + 50j um (i from 0 to 9, j from 0 to 4). VDD is where i + j is
-even and VSS where it is odd, a checkerboard of 25 bumps each. The IR
+y = 25 + 50j um (i from 0 to 10, j from 0 to 4). VDD is where i + j is
+even and VSS where it is odd, a checkerboard of 28 VDD and 27 VSS bumps.
+The IR
 analysis feeds each rail at its bumps on M9.
 
 IR share
@@ -793,6 +794,12 @@ power, and the percentages are of that corner's supply.
    * - Total
      - 2.4%
      -
+
+The total is a project figure, formed by ``make ir-maps`` for each rail from
+both sign-off runs. The top's voltage table holds one point near the centre
+of each partition instance, so the partition's own worst drop is added to
+the top's drop at each of the eight points, and the worst sum must stay
+within 2.4%.
 
 The SRAM power is added per instance as the memories table gives it, and
 those figures stand in the partition's own limits. A partition's macros

@@ -98,22 +98,18 @@ check-flat-timing:
 	  --mode shift=constraints/svot_cluster/shift.sdc --out $(CHECKS_BUILD)/flat_timing
 
 # IR MAPS
-# Maps of both rails at both levels, drawn from a whole sign-off run's voltage tables.
+# Maps of both rails at both levels from the whole sign-off runs' voltage tables, and the
+# drop of the two levels combined, which must stay within the share that they have together.
+# The maps are drawn by KLayout, whose Qt needs a display or the offscreen platform.
 SIGNOFF_BUILD ?= $(BUILD)/signoff
-SUPPLY_V := 0.7
-IR_PARTITION_MAX_PCT := 0.8
-IR_CLUSTER_MAX_PCT := 1.6
-ir_map = python3 scripts/ir_map.py $(SIGNOFF_BUILD)/$(1)/ir/$(2).voltage.csv --supply $(SUPPLY_V) \
-  $(if $(filter VSS,$(2)),--ground) --limit-pct $(3) --png $(CHECKS_BUILD)/ir/$(1)_$(2).png
+IR_SHARE_PCT := 2.4
+IR_TOP_DEF ?= $(CHECK_CLUSTER_BUILD)/final.def
+IR_PARTITION_LEF ?= $(CHECK_PART_BUILD)/views/svot_partition.lef
+IR_MAP = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/ir_map.py -rd share_pct=$(IR_SHARE_PCT)
 
 ir-maps:
-	mkdir -p $(CHECKS_BUILD)/ir
-	status=0; \
-	$(call ir_map,svot_partition,VDD,$(IR_PARTITION_MAX_PCT)) || status=1; \
-	$(call ir_map,svot_partition,VSS,$(IR_PARTITION_MAX_PCT)) || status=1; \
-	$(call ir_map,svot_cluster,VDD,$(IR_CLUSTER_MAX_PCT)) || status=1; \
-	$(call ir_map,svot_cluster,VSS,$(IR_CLUSTER_MAX_PCT)) || status=1; \
-	exit $$status
+	$(IR_MAP) -rd partition=$(SIGNOFF_BUILD)/svot_partition -rd top=$(SIGNOFF_BUILD)/svot_cluster \
+	  -rd top_def=$(IR_TOP_DEF) -rd partition_lef=$(IR_PARTITION_LEF) -rd out=$(CHECKS_BUILD)/ir
 
 # BAD INPUTS
 # Each script must fail on its bad input, and for the reason given.
@@ -142,5 +138,6 @@ check-bad-inputs:
 	  --netlist tests/cases/flat_timing_bad/top.v --netlist tests/cases/flat_timing_bad/block.v \
 	  --mode func=tests/cases/flat_timing_bad/top.sdc --corner SS --corner FF --timer '$(CHECK_TIMER)' \
 	  --threads $(CHECK_THREADS) --out $(CHECKS_BUILD)/bad_flat_timing,parasitics missing for 3 of 3)
-	@$(call must_fail,bad_ir_map,python3 scripts/ir_map.py tests/cases/ir_map_bad/VDD.voltage.csv --supply 0.7 \
-	  --limit-pct 0.8 --png $(CHECKS_BUILD)/bad_ir_map.png,worst drop 10.00 mV)
+	@$(call must_fail,bad_ir_map,$(IR_MAP) -rd partition=tests/cases/ir_map_bad/partition \
+	  -rd top=tests/cases/ir_map_bad/top -rd top_def=tests/cases/ir_map_bad/small_top.def \
+	  -rd partition_lef=tests/cases/ir_map_bad/small_block.lef -rd out=$(CHECKS_BUILD)/bad_ir_map,combined VDD 18.00 mV)
