@@ -57,7 +57,15 @@
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
-      "+test=random"
+      "+test=random",
+      "+test=overflow",
+      "+test=node_load",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=extreme",
+      "+test=ten_rays"
     ]
   },
   "spec": "doc/plan.rst",

@@ -295,10 +295,18 @@ Flow control and throughput
 
 - A ray arriving while every partition's input queue is full waits at the
   port (``ray_ready`` low).
-- A partition holds at most 32 rays. Each partition does at most one step
+- A partition holds 32 rays in its slots and six more in its input queue
+  and setup. With ``ivl_ready`` held low from an idle cluster, so that no
+  ray finishes, each enabled partition takes 38 rays before ``ray_ready``
+  stays low.
+- Each partition does at most one step
   a cycle and, with eight or more rays stepping, one step a cycle except
   in cycles held by interval backpressure and in the one cycle that setup
   may hold for each new ray (see Where requests meet).
+- The interval merge shares the port among the partitions. While
+  ``ivl_ready`` is high and every partition has records waiting,
+  partitions 3 and 7 each send one record in four, partitions 2 and 6 one
+  in eight, and partitions 0, 1, 4 and 5 one in sixteen.
 - The cluster accepts up to one ray a cycle and sends up to one interval a
   cycle. ``ivl_ready`` may be held low for any time; no record is lost.
 - A ray's next step issues at most nine cycles after its previous one,

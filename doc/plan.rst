@@ -994,7 +994,8 @@ partitions are tested where they stand, in this bench.
      - Random octrees and rays at full rate, descends and pops mixed
      - Every ray ends with its last record, in every partition
    * - ``+test=overflow``
-     - Deep octrees that overflow the stack
+     - Deep octrees that overflow the stack, then every ray through every
+       partition in turn by ``partition_mask``
      - One and two restarts of one ray, and a leaf that ends exactly at
        the resume distance
    * - ``+test=node_load``
@@ -1003,8 +1004,11 @@ partitions are tested where they stand, in this bench.
      - Intake stops, resident rays finish on the old octree, later rays
        see the new one
    * - ``+test=backpressure``
-     - ``ivl_ready`` held low for long stretches, with deep octrees
-     - No record is lost, records against the model
+     - ``ivl_ready`` held low for long stretches, with deep octrees, and a
+       1,000-cycle hold with rays in every partition
+     - No record is lost, records against the model, and each partition
+       sends at least half its share of the first 256 records after the
+       hold
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic and during a node load, a one-cycle
        pulse, a ray and a node write in the first cycle after the reset
@@ -1017,10 +1021,12 @@ partitions are tested where they stand, in this bench.
    * - ``+test=registers``
      - Every register, unlisted addresses, ``CTRL`` writes and snapshots
      - Reset values, ``apb_pslverr``, the effect of ``intake_enable`` and
-       ``partition_mask``, counter values
+       ``partition_mask``, counter values, and at least 38 rays taken by
+       each partition with ``ivl_ready`` held low
    * - ``+test=extreme``
      - Largest and zero reciprocal directions, origins outside the root
-       cube, an octree of depth 12, ``child_base`` and payload wrapping
+       cube, an octree of depth 12, ``child_base`` and payload wrapping,
+       with every ray through every partition
      - Records against the model
    * - ``+test=ten_rays``
      - The workload's octree and rays with 80 rays in flight, a new ray

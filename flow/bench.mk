@@ -6,7 +6,7 @@ BENCH_PERIOD_NS := 1.111
 BENCH_PLUSARGS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('designs/svot_cluster.json'))['bench']['plusargs']))")
 bench_sim = $(subst {files},$(1),$(subst {top},svot_cluster_tb,$(CHECK_SIM)))
 
-.PHONY: bench bench-rates
+.PHONY: bench bench-rates bench-mutants
 
 bench:
 	mkdir -p $(BENCH_BUILD)
@@ -28,3 +28,10 @@ bench-rates:
 	grep -q "^BENCH PASS" $(BENCH_BUILD)/ten_rays_probe.log
 	grep -E "^partition [0-9]|^FIGURE" $(BENCH_BUILD)/ten_rays_probe.log
 	grep -q "^FIGURE step_rate_lowest " $(BENCH_BUILD)/ten_rays_probe.log
+
+# Each recipe in tests/cases/mutants plants one surviving mutant in a copy of
+# the RTL, and the run named in it must fail.
+bench-mutants:
+	mkdir -p $(BENCH_BUILD)/mutants
+	python3 scripts/bench_mutants.py --simulator '$(CHECK_SIM)' --period $(BENCH_PERIOD_NS) \
+	  --out $(BENCH_BUILD)/mutants

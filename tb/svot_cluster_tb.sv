@@ -54,6 +54,21 @@ module svot_cluster_tb;
   localparam int FLIGHT_SETTLE   = 200;
   localparam int FLIGHT_WINDOW   = 2000;
 
+  // PARTITION ROUTING
+  // After the last ray of a group is accepted, the mask is held this long so
+  // that the rays still in the input register reach their partition.
+  localparam int ROUTE_SETTLE = 48;
+
+  // MERGE SHARE
+  // While every partition has records waiting, partition p sends one record
+  // in SHARE_PART[p] at the port; the check allows half of that.
+  localparam int SHARE_RECORDS  = 256;
+  localparam int SHARE_PART [PARTITIONS] = '{16, 16, 8, 4, 16, 16, 8, 4};
+
+  // RAYS TAKEN WITH THE INTERVAL PORT HELD
+  localparam int HOLD_RAYS_MIN  = 38;
+  localparam int HOLD_QUIET     = 400;
+
   typedef enum int {IVL_ALWAYS, IVL_RANDOM, IVL_BURSTS, IVL_HOLD} ivl_mode_t;
 
   // CLOCKS AND RESETS
@@ -203,6 +218,13 @@ module svot_cluster_tb;
   int          flight_max;
   int          apb_waits_max = 0;
   bit          status_load_active_unloaded = 1'b0;
+
+  // MERGE SHARE STATE
+  int          route_partition = -1;
+  int          ray_partition [MAX_RAYS];
+  bit          share_open = 1'b0;
+  int          share_records;
+  int          share_seen [PARTITIONS];
 
   // CLOCK GENERATION
   initial begin
@@ -407,11 +429,23 @@ module svot_cluster_tb;
     ray_next[index] = int'(index_field(current_tree, index, 0, 32));
     ray_left[index] = int'(index_field(current_tree, index, 32, 16));
     ray_accept_cycle[index] = cycle;
+    ray_partition[index] = route_partition;
     count_rays_in++;
     count_steps += index_field(current_tree, index, 48, 16);
     count_restarts += index_field(current_tree, index, 64, 16);
     resident++;
     if (fill_cycles.size() < 256) fill_cycles.push_back(cycle);
+  endtask
+
+  task automatic share_count(int index);
+    if (share_records < SHARE_RECORDS && ray_partition[index] >= 0) share_seen[ray_partition[index]]++;
+    share_records++;
+  endtask
+
+  task automatic open_share();
+    foreach (share_seen[p]) share_seen[p] = 0;
+    share_records = 0;
+    share_open = 1'b1;
   endtask
 
   task automatic accept_record(logic [87:0] word);
@@ -428,6 +462,7 @@ module svot_cluster_tb;
                      ray_next[index] - int'(index_field(ray_tree[index], index, 0, 32)),
                      record_text(want), record_text(word)));
     end
+    if (share_open) share_count(index);
     ray_next[index]++;
     ray_left[index]--;
     count_records++;
@@ -655,6 +690,45 @@ module svot_cluster_tb;
                    loading_tree, nld_queue.size(), nld_ready));
   endtask
 
+  // Ray i of the range goes to partition (i + shift) % PARTITIONS, one
+  // partition at a time through partition_mask.
+  task automatic send_routed(int first, int count, int shift);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int target;
+      write_ctrl(ctrl_value(8'(1 << p), 1'b1));
+      @(negedge clk);
+      route_partition = p;
+      target = count_rays_in;
+      for (int i = first; i < first + count; i++) begin
+        if ((i + shift) % PARTITIONS == p) begin
+          ray_queue.push_back(i % ray_count);
+          target++;
+        end
+      end
+      wait_rays_in(target, 8000);
+      wait_cycles(ROUTE_SETTLE);
+      route_partition = -1;
+    end
+    write_ctrl(CTRL_RESET);
+  endtask
+
+  task automatic wait_intake_quiet(int quiet, int limit);
+    int last_count;
+    int still;
+    last_count = count_rays_in;
+    still = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(negedge clk);
+      if (count_rays_in != last_count) begin
+        last_count = count_rays_in;
+        still = 0;
+      end else if (++still >= quiet) begin
+        return;
+      end
+    end
+    fail($sformatf("rays still accepted after %0d cycles with ivl_ready held low", limit));
+  endtask
+
   task automatic send_rays(int first, int count);
     @(negedge clk);
     for (int i = first; i < first + count; i++) ray_queue.push_back(i % ray_count);
@@ -857,6 +931,10 @@ module svot_cluster_tb;
       load_octree(tree, 1'b1, 100);
       send_rays(0, ray_count);
       wait_idle(60000);
+      for (int shift = 0; shift < PARTITIONS; shift++) begin
+        send_routed(0, ray_count, shift);
+        wait_idle(60000);
+      end
       check_counters($sformatf("overflow octree %0d", tree));
     end
     if (count_restarts == 0) fail("overflow cases made no restart");
@@ -929,6 +1007,28 @@ module svot_cluster_tb;
     load_octree(1, 1'b1, 100);
     send_rays(0, ray_count);
     wait_idle(200000);
+
+    // Merge share once every partition has records waiting
+    ivl_mode = IVL_HOLD;
+    send_routed(0, ray_count, 0);
+    wait_cycles(1000);
+    open_share();
+    ivl_mode = IVL_ALWAYS;
+    for (int i = 0; share_records < SHARE_RECORDS; i++) begin
+      if (i == 20000) fail($sformatf("only %0d records after ivl_ready rose", share_records));
+      @(negedge clk);
+    end
+    share_open = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int least;
+      least = SHARE_RECORDS / SHARE_PART[p] / 2;
+      $display("merge share: partition %0d sent %0d of the first %0d records", p, share_seen[p], SHARE_RECORDS);
+      if (share_seen[p] < least) begin
+        fail($sformatf("partition %0d sent %0d of the first %0d records with records waiting, below %0d", p,
+                       share_seen[p], SHARE_RECORDS, least));
+      end
+    end
+    wait_idle(60000);
     check_counters("end of backpressure");
   endtask
 
@@ -1175,6 +1275,27 @@ module svot_cluster_tb;
     wait_idle(20000);
     wait_status(STATUS_RAYS_RESIDENT, 1'b0, 8, "when idle");
 
+    // Rays taken with ivl_ready held low, one partition at a time. Nothing
+    // drains, so each partition keeps what it took and the next mask moves
+    // only the rays that wait in the input register.
+    ivl_mode = IVL_HOLD;
+    write_ctrl(ctrl_value(8'h01, 1'b1));
+    send_rays(0, ray_count);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int taken;
+      taken = count_rays_in;
+      if (p > 0) write_ctrl(ctrl_value(8'(1 << p), 1'b1));
+      wait_intake_quiet(HOLD_QUIET, 4000);
+      taken = count_rays_in - taken;
+      $display("ivl_ready held: partition %0d took %0d rays", p, taken);
+      if (taken < HOLD_RAYS_MIN) fail($sformatf("partition %0d took only %0d rays with ivl_ready held low", p, taken));
+    end
+    @(negedge clk);
+    while (ray_queue.size() > (ray_valid ? 1 : 0)) void'(ray_queue.pop_back());
+    write_ctrl(CTRL_RESET);
+    ivl_mode = IVL_ALWAYS;
+    wait_idle(40000);
+
     // Snapshot and every counter
     check_counters("registers idle");
     apb_expect(ADDR_STATUS, 32'h3, "STATUS when idle");
@@ -1211,6 +1332,10 @@ module svot_cluster_tb;
       load_octree(tree, 1'b1, 100);
       send_rays(0, ray_count);
       wait_idle(40000);
+      for (int shift = 0; shift < PARTITIONS; shift++) begin
+        send_routed(0, ray_count, shift);
+        wait_idle(40000);
+      end
     end
     check_counters("end of extreme");
   endtask
