@@ -197,6 +197,20 @@ def point_in_cube(rng):
     return [rng.uniform(1.0, 2.0) for _ in range(3)]
 
 
+def carry_origin(face, recip, short):
+    """Origin 0.5 to 0.75 outside `face` with (face - o) * r just `short` below a carry into bit 20.
+
+    Both root products of the axis end the same way, because they differ by 2**22 * r. `recip`
+    must be odd.
+    """
+    r = model.signed(recip, 24)
+    step = 1 << 20
+    offset = (-short * pow(r, -1, step)) % step + step
+    if r < 0:
+        offset -= 3 * step
+    return face - offset
+
+
 def random_ray(rng, ray_id):
     kind = rng.random()
     if kind < 0.15:
@@ -268,6 +282,24 @@ def extreme_rays(rng, first_id):
         recip = [rng.choice((big_pos, big_neg, one, minus_one, 0, 0x800000, rng.getrandbits(24)))
                  for _ in range(3)]
         add(origin, recip)
+
+    # root products 1, 16 and 32 below a carry into the kept bits
+    # Digit [7:4] of each r is 0, so that partial product of the multiplier has bit 1 clear.
+    add([carry_origin(face, 0x001801, 16), to_origin(1.3), to_origin(1.7)],
+        [0x001801, big_pos, big_neg])
+    add([to_origin(1.6), carry_origin(2 * face, 0xFFE80F, 1), to_origin(1.2)],
+        [big_neg, 0xFFE80F, big_pos])
+    add([to_origin(1.45), to_origin(1.8), carry_origin(face, 0x002003, 32)],
+        [big_pos, big_neg, 0x002003])
+
+    # far intervals, t_entry from 16 to 32 on every octree
+    sixteen, minus_sixteen = 0x010000, 0xFF0000
+    add([0, to_origin(1.3), to_origin(1.7)], [sixteen, big_pos, big_neg])
+    add([3 * face, to_origin(1.6), to_origin(1.2)], [minus_sixteen, big_neg, big_pos])
+    add([to_origin(1.4), 0, to_origin(1.55)], [big_pos, sixteen, big_neg])
+    add([to_origin(1.7), to_origin(1.2), 3 * face], [big_neg, big_pos, minus_sixteen])
+    add([0, 0, 0], [sixteen, sixteen, sixteen])
+    add([3 * face, 0, 3 * face], [minus_sixteen, sixteen, minus_sixteen])
     return rays
 
 

@@ -111,3 +111,14 @@ def test_restart_matches_unbounded_stack():
             assert reference["restarts"] == 0
             restarts += stats["restarts"]
     assert restarts > 20
+
+
+def test_carry_origin_sits_below_a_carry():
+    cases = ((1 << 22, 0x001801, 16), (2 << 22, 0xFFE80F, 1), (1 << 22, 0x002003, 32))
+    for face, recip, short in cases:
+        value = gen_cases.carry_origin(face, recip, short)
+        assert 0 <= value < 1 << 24
+        r = model.signed(recip, 24)
+        for edge in (1 << 22, 2 << 22):
+            product = model.signed(edge - value, 25) * r
+            assert product % (1 << 20) == (1 << 20) - short
