@@ -8,6 +8,7 @@ BUILD ?= build
 THREADS ?= 8
 
 -include tools/tools.mk
+-include tools/mutant_equiv.mk
 -include flow/*.mk
 
 .PHONY: help ci model-test cases bench lock signoff handoff handoff-files

@@ -1,0 +1,2 @@
+# CLOCK
+create_clock -name clk -period 1111 [get_ports clk]
