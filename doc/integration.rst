@@ -99,9 +99,8 @@ Scan
 
 The block has ten chains, each from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 7 run on ``clk`` through the partitions ``u_partition_0``, 4,
-1, 5, 2, 6, 3 and 7 in that order and through a share of the top's own
-``clk`` flops, chain 8 holds the rest of the top's ``clk`` flops, and chain
-9 the ``pclk`` flops.
+1, 5, 2, 6, 3 and 7 in that order, chain 8 holds the top's own ``clk``
+flops, and chain 9 the ``pclk`` flops.
 
 - ``scan_mode`` high holds every clock gate open and lets ``rst_n`` and
   ``presetn`` reach the flops directly, so the tester controls the
@@ -115,19 +114,19 @@ Chains 0 to 7 run on ``clk`` through the partitions ``u_partition_0``, 4,
    * - Chain
      - Clock
      - Flops
-   * - 0 and 1
+   * - 0 to 7
      - ``clk``
-     - 5,307
-   * - 2 to 8
+     - 4,984 to 4,992
+   * - 8
      - ``clk``
-     - 5,306
+     - 7,860
    * - 9
      - ``pclk``
      - 286
 
-A pattern takes 5,307 shift cycles, against 7,860 while chain 8 held all
-the top's ``clk`` flops (run cluster-scan-1). The order of the flops in each
-chain follows from the stitched netlist.
+A pattern takes 7,860 shift cycles, set by chain 8. The plan (section
+Test) says why the chains are not balanced yet. The order of the flops in
+each chain follows from the stitched netlist.
 
 Supplies and bumps
 ------------------

@@ -483,6 +483,21 @@ stitched again after the top's detailed placement, west to east through
 narrow strips that end at each spine cut, so that they too cross each cut
 once. The SRAMs are outside the chains.
 
+The tester shifts all chains together, so a pattern takes as many shift
+cycles as the longest chain has flops: 7,860 today, set by chain 8, where
+chains 0 to 7 hold 4,984 to 4,992 flops. Chains 0 to 8 would reach the same
+length, about 5,307 flops, if the top's ``clk`` flops joined the partition
+chains where they pass each column, still crossing each spine cut once. A
+trial of that stitching (``runs/cluster-scan-1.rst``) balanced the chains
+and kept ten scan wires at every cut, but its placement moved the route
+stage's second global route to send the east branch of the clock tree
+round the north edge of the die, which broke the top's skew limit
+(125.1 ps against 100 ps). We keep the chains as they are until the
+designed clock trunk and branches are protected in that route. Chain 9
+stays on its own in every case: it is on ``pclk``, it would need a lockup
+latch to join a ``clk`` chain, and at 286 flops it never sets the test
+time.
+
 Floorplan
 ---------
 
