@@ -786,13 +786,19 @@ IR share
 Static drop is linear in current, so 3% at 1.25 times the virus power is
 2.4% at the virus power. The levels share it because their drops add.
 
-Power and drop are taken at the fast corner (FF, 0.77 V). For the same
-activity it draws more current than the typical corner, because the cells'
-internal and switching energy rise with the supply, and so it gives the
-larger drop. The partition's drop on VDD was 0.484% at the typical corner
-in ``make signoff`` run 4 and 0.545% at the fast corner in a power and IR
-run on that layout. Each level's configuration sets ``corner = "FF"`` for
-power, and the percentages are of that corner's supply.
+Each level is signed off at the corner that gives it the larger drop in
+percent of that corner's supply. In the partition this is the fast corner
+(FF, 0.77 V): for the same activity its cells draw more current than at
+the typical corner, since their internal and switching energy rise with
+the supply, and its drop on VDD was 0.545% against 0.484% at TT. At the
+top the current is mostly the partitions' and the SRAMs', which is nearly
+the same at both corners, so the drop in millivolts hardly changes
+(6.37 mV at FF, 6.27 mV at TT on VDD) and the percentage is larger at the
+typical corner (0.7 V): 0.895% / 0.927% against 0.827% / 0.856% at FF.
+The partition's configuration therefore sets ``corner = "FF"`` for power
+and the top's keeps the typical corner, where each partition instance
+counts with the power of its own run at FF. All figures are from the
+layout of ``make signoff`` run 4, which later runs reproduce.
 
 .. list-table::
    :header-rows: 1
@@ -813,8 +819,8 @@ power, and the percentages are of that corner's supply.
 The total is a project figure, formed by ``make ir-maps`` for each rail from
 both sign-off runs. The top's voltage table holds one point near the centre
 of each partition instance, so the partition's own worst drop is added to
-the top's drop at each of the eight points, and the worst sum must stay
-within 2.4%.
+the top's drop at each of the eight points, each in percent of its own
+run's supply, and the worst sum must stay within 2.4%.
 
 The SRAM power is added per instance as the memories table gives it, and
 those figures stand in the partition's own limits. A partition's macros

@@ -140,4 +140,4 @@ check-bad-inputs:
 	  --threads $(CHECK_THREADS) --out $(CHECKS_BUILD)/bad_flat_timing,parasitics missing for 3 of 3)
 	@$(call must_fail,bad_ir_map,$(IR_MAP) -rd partition=tests/cases/ir_map_bad/partition \
 	  -rd top=tests/cases/ir_map_bad/top -rd top_def=tests/cases/ir_map_bad/small_top.def \
-	  -rd partition_lef=tests/cases/ir_map_bad/small_block.lef -rd out=$(CHECKS_BUILD)/bad_ir_map,combined VDD 18.00 mV)
+	  -rd partition_lef=tests/cases/ir_map_bad/small_block.lef -rd out=$(CHECKS_BUILD)/bad_ir_map,combined VDD 2.571%)

@@ -387,13 +387,13 @@ def draw_map(path, title, subtitle, table, extent, top_mv, step_mv, supply, wors
 
 
 # SUMMARY
-def write_summary(path, rows, supply):
+def write_summary(path, rows):
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["item", "instance", "x_um", "y_um", "drop_mv", "drop_pct"])
-        for item, point, drop in rows:
+        for item, point, drop, pct in rows:
             writer.writerow([item, point["instance"], f"{point['x']:.3f}", f"{point['y']:.3f}",
-                             f"{drop * 1000.0:.3f}", f"{100.0 * drop / supply:.4f}"])
+                             f"{drop * 1000.0:.3f}", f"{pct:.4f}"])
 
 
 def main():
@@ -405,9 +405,9 @@ def main():
     top_run = read_run(argument("top"))
     runs = (partition_run, top_run)
     master = partition_run["name"]
-    supply = read_supply(partition_run["folder"])
-    if read_supply(top_run["folder"]) != supply:
-        raise InputError("the two runs have different supplies, so their drops can't be added")
+    # Each level may be signed off at its own corner, so each drop is taken in percent of
+    # its own run's supply, and the levels are added in percent.
+    supplies = {run["name"]: read_supply(run["folder"]) for run in runs}
 
     size = read_block_size(partition_lef, master)
     same_as_run(partition_lef, runs)
@@ -417,18 +417,21 @@ def main():
     for run in runs:
         for rail, ground in RAILS:
             tables[run["name"], rail] = read_table(os.path.join(run["folder"], "ir", f"{rail}.voltage.csv"),
-                                                   ground, supply)
+                                                   ground, supplies[run["name"]])
     os.makedirs(out, exist_ok=True)
+
+    def subtitle(run):
+        return (f"Sign-off ir check on the run {run['workload']} ({run['mode']}, {run['corner']}), "
+                f"activity {run['window'][0]} to {run['window'][1]} ns, {run['power_mw']:.1f} mW, "
+                f"{supplies[run['name']]:g} V")
+
+    # PARTITION
+    partition = partition_run["name"]
+    supply = supplies[partition]
 
     def percent(drop):
         return 100.0 * drop / supply
 
-    def subtitle(run):
-        return (f"Sign-off ir check on the run {run['workload']} ({run['mode']}, {run['corner']}), "
-                f"activity {run['window'][0]} to {run['window'][1]} ns, {run['power_mw']:.1f} mW, {supply:g} V")
-
-    # PARTITION
-    partition = partition_run["name"]
     own_worst = {}
     step, count = scale_top(max(tables[partition, rail]["drop"].max() for rail, _ in RAILS) * 1000.0)
     for rail, ground in RAILS:
@@ -444,12 +447,15 @@ def main():
             footer.append("On a ground rail the drop is the rise above 0 V.")
         draw_map(png, f"{partition} {rail}: static IR drop under the power virus", subtitle(partition_run),
                  table, (0.0, 0.0) + size, step * count, step, supply, worst, footer)
-        write_summary(os.path.join(out, f"{partition}_{rail}.csv"), [("worst", worst, worst["drop"])], supply)
+        write_summary(os.path.join(out, f"{partition}_{rail}.csv"),
+                      [("worst", worst, worst["drop"], percent(worst["drop"]))])
         print(f"ir map: {partition} {rail} worst {worst['drop'] * 1000:.2f} mV ({percent(worst['drop']):.3f}% of "
               f"{supply:g} V) at ({worst['x']:.1f}, {worst['y']:.1f}) um, {worst['instance']}; map {png}")
 
     # TOP
+    own_pct = {rail: percent(own_worst[rail]["drop"]) for rail, _ in RAILS}
     top = top_run["name"]
+    supply = supplies[top]
     combined = {}
     step, count = scale_top(max(tables[top, rail]["drop"].max() for rail, _ in RAILS) * 1000.0)
     for rail, ground in RAILS:
@@ -458,31 +464,33 @@ def main():
         points = block_points(table, outlines)
         own = own_worst[rail]["drop"]
         totals = {instance: own + point["drop"] for instance, point in points.items()}
-        highest = max(totals, key=totals.get)
-        combined[rail] = (highest, totals[highest], points[highest]["drop"], own)
+        total_pct = {instance: own_pct[rail] + percent(point["drop"]) for instance, point in points.items()}
+        highest = max(total_pct, key=total_pct.get)
+        combined[rail] = (highest, total_pct[highest], points[highest]["drop"], own)
         blocks = {instance: dict(point, box=outlines[instance]) for instance, point in points.items()}
         png = os.path.join(out, f"{top}_{rail}.png")
         footer = [f"Worst {worst['drop'] * 1000:.2f} mV ({percent(worst['drop']):.3f}%) at "
                   f"({worst['x']:.1f}, {worst['y']:.1f}) µm, {worst['instance']}",
                   "Each partition is filled with the top's drop at its own point (+) in the voltage table.",
                   f"With {partition}'s own worst {own * 1000:.2f} mV added: {totals[highest] * 1000:.2f} mV "
-                  f"({percent(totals[highest]):.3f}%) at {highest}, against {share_pct:g}% for both levels."]
+                  f"({total_pct[highest]:.3f}%) at {highest}, against {share_pct:g}% for both levels."]
         if ground:
             footer.append("On a ground rail the drop is the rise above 0 V.")
         draw_map(png, f"{top} {rail}: static IR drop under the power virus", subtitle(top_run),
                  table, die, step * count, step, supply, worst, footer, blocks)
-        rows = [("worst", worst, worst["drop"])]
-        rows += [("partition", points[instance], points[instance]["drop"]) for instance in sorted(points)]
-        rows += [("combined", points[instance], totals[instance]) for instance in sorted(points)]
-        rows += [("combined worst", points[highest], totals[highest])]
-        write_summary(os.path.join(out, f"{top}_{rail}.csv"), rows, supply)
+        rows = [("worst", worst, worst["drop"], percent(worst["drop"]))]
+        rows += [("partition", points[instance], points[instance]["drop"], percent(points[instance]["drop"]))
+                 for instance in sorted(points)]
+        rows += [("combined", points[instance], totals[instance], total_pct[instance]) for instance in sorted(points)]
+        rows += [("combined worst", points[highest], totals[highest], total_pct[highest])]
+        write_summary(os.path.join(out, f"{top}_{rail}.csv"), rows)
         print(f"ir map: {top} {rail} worst {worst['drop'] * 1000:.2f} mV ({percent(worst['drop']):.3f}% of "
               f"{supply:g} V) at ({worst['x']:.1f}, {worst['y']:.1f}) um, {worst['instance']}; map {png}")
         for instance in sorted(points):
             point = points[instance]
             print(f"  {instance} at ({point['x']:.1f}, {point['y']:.1f}) um: {point['drop'] * 1000:.2f} mV "
                   f"({percent(point['drop']):.3f}%), combined {totals[instance] * 1000:.2f} mV "
-                  f"({percent(totals[instance]):.3f}%)")
+                  f"({total_pct[instance]:.3f}%)")
 
     with open(os.path.join(out, "inputs.sha256"), "w") as handle:
         paths = [run["report"] for run in runs] + [table["path"] for table in tables.values()]
@@ -492,19 +500,21 @@ def main():
 
     # COMBINED
     print(f"ir map: combined drop of an instance = {partition}'s own worst drop on the rail + the top's "
-          f"drop at the instance's point, worst over the {len(outlines)} instances")
+          f"drop at the instance's point, each in percent of its own run's supply, worst over the "
+          f"{len(outlines)} instances")
     failed = []
     for rail, _ in RAILS:
         instance, total, at_top, own = combined[rail]
-        print(f"ir map: combined {rail} {total * 1000:.2f} mV ({percent(total):.3f}% of {supply:g} V) at {instance}: "
-              f"{own * 1000:.2f} mV in {partition} + {at_top * 1000:.2f} mV in {top}")
-        if percent(total) > share_pct:
-            failed.append(f"{rail} {percent(total):.3f}%")
+        print(f"ir map: combined {rail} {total:.3f}% at {instance}: {own_pct[rail]:.3f}% "
+              f"({own * 1000:.2f} mV of {supplies[partition]:g} V) in {partition} + {percent(at_top):.3f}% "
+              f"({at_top * 1000:.2f} mV of {supplies[top]:g} V) in {top}")
+        if total > share_pct:
+            failed.append(f"{rail} {total:.3f}%")
     worst_rail = max(combined, key=lambda rail: combined[rail][1])
     if failed:
         print(f"ir map: FAIL, combined drop above the {share_pct:g}% that both levels share: {', '.join(failed)}")
         return 1
-    print(f"ir map: PASS, combined drop {percent(combined[worst_rail][1]):.3f}% ({worst_rail}) within the "
+    print(f"ir map: PASS, combined drop {combined[worst_rail][1]:.3f}% ({worst_rail}) within the "
           f"{share_pct:g}% that both levels share at the virus power")
     return 0
 

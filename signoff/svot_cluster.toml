@@ -106,9 +106,9 @@ reason = "asynchronous assertion at capture_n, then two stages on the reset's ow
 # bench_window_end_ns): every slot full and each partition stepping every cycle. The fill
 # before it and the drain after it would dilute the power virus.
 [power]
-# The fast corner (0.77 V) draws more current for the workload's activity than the typical
-# one and gives the larger drop (partition: 0.545% against 0.484% on VDD), so IR is
-# signed off there.
-corner = "FF"
+# The typical corner. At the top the current is mostly the partitions' and the SRAMs',
+# nearly the same at FF, so the drop in percent of the supply is larger at TT (0.7 V):
+# 0.895% / 0.927% against 0.827% / 0.856% at FF. Each partition counts with its own
+# run's power, taken at FF.
 from_ns = 2612
 to_ns = 5388
