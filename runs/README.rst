@@ -43,3 +43,10 @@ Records
   power over the steady window, and the input-port hold miss at FF.
 - ``signoff-make-4.rst``: the run that signed the design off at both
   levels, with the hand-off views; ``excerpts/`` holds its sign-off lines.
+- ``sampled-checks-1.rst``: DRC and mutants with seeds 1 to 4 at both
+  levels, and the bench changes that kill the survivors.
+- ``cluster-scan-1.rst``: balanced scan chains at the top, tried and not
+  adopted, with the trial's patch.
+- ``signoff-make-5.rst``: the run against the lock with the outlines and
+  the ten-rays goal, power and IR at the corner of each level's larger
+  drop.

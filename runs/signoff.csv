@@ -3,6 +3,8 @@ svot_cluster,bench_cycles,9122
 svot_cluster,bench_interval_rate,0.87
 svot_cluster,bench_ray_rate,0.966
 svot_cluster,bench_step_rate,0.999
+svot_cluster,bench_step_rate_ten_rays,0.9932
+svot_cluster,bench_step_rate_ten_rays_lowest_bound,0.9455
 svot_cluster,bench_window_end_ns,5388
 svot_cluster,bench_window_min_resident,303
 svot_cluster,bench_window_start_ns,2612
@@ -14,7 +16,7 @@ svot_cluster,exceptions,14
 svot_cluster,hold_slack_ns,0.003915
 svot_cluster,max_delays_ns,1.111
 svot_cluster,period_ns,1.111
-svot_cluster,power_mw,168.987
+svot_cluster,power_mw,187.908
 svot_cluster,setup_slack_ns,0.147636
 svot_cluster,synth_cells,16956
 svot_cluster,timed_endpoints,35824
@@ -23,6 +25,8 @@ svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
 svot_partition,bench_step_rate,0.999
+svot_partition,bench_step_rate_ten_rays,0.9932
+svot_partition,bench_step_rate_ten_rays_lowest_bound,0.9455
 svot_partition,bench_window_end_ns,5388
 svot_partition,bench_window_min_resident,303
 svot_partition,bench_window_start_ns,2612
@@ -33,7 +37,7 @@ svot_partition,excepted_endpoints,0
 svot_partition,exceptions,2
 svot_partition,hold_slack_ns,0.008023
 svot_partition,period_ns,1.111
-svot_partition,power_mw,20.361
+svot_partition,power_mw,22.7261
 svot_partition,setup_slack_ns,0.028566
 svot_partition,synth_cells,16317
 svot_partition,timed_endpoints,26877
