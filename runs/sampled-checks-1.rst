@@ -30,16 +30,18 @@ DRC
      - 83 of 169
      - 0 in every run
    * - ``svot_cluster``
-     - TOP_DRC_RUNS
+     - default, seeds 1 to 4
      - 297
-     - TOP_DRC_WINDOWS of 1,485
-     - TOP_DRC_MARKERS
+     - 749 of 1,485
+     - 0 in every run
 
 Every run also passed ``gds/wires`` and ``gds/cells``. The markers of
 the rules that stock blocks break too are counted by sign-off and not
-judged (14,865 to 16,838 a run at the partition). In seed 4 one pair of
-windows fell into one cell of the count, so the partition's figure may be
-one low.
+judged (14,865 to 16,838 a run at the partition, 398,824 to 411,554 at
+the top). The count places each window by its content, and a few windows
+of one run fall into one cell of the count (none to one of 36 at the
+partition, 4 to 11 of 297 at the top), so both figures are somewhat low.
+A top run took 37 to 42 minutes at three threads beside other runs.
 
 Mutants
 -------
