@@ -50,3 +50,5 @@ Records
 - ``signoff-make-5.rst``: the run against the lock with the outlines and
   the ten-rays goal, power and IR at the corner of each level's larger
   drop.
+- ``release-1.0.rst``: the release run with the release bars, its figures
+  against the targets, the hand-off set and what the release leaves out.

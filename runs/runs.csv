@@ -22,3 +22,4 @@ signoff-make-2,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff from an 
 signoff-make-3,both,sign-off,131.5,0.0,-3.0,0,0,4814,28431,"make signoff from a clean clone of 9616eaf, 36 min: partition SIGNOFF PASS (20.36 mW over the steady window); top 28 checks passed, slack failed on input-port hold at FF (-3.0 ps, 64 endpoints); own checks pass; top hold cells 3,647"
 signoff-make-4,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff from a clean clone of d2a5435, 37 min: SIGNOFF PASS at both levels, own checks all pass; power over the steady window 20.36 / 168.99 mW; IR 0.484%/0.379% and 0.895%/0.927%; make handoff wrote 18 files"
 signoff-make-5,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff --record from a clean clone of 6cd1a6d, 39 min: SIGNOFF PASS at both levels, own checks pass, layouts as run 4; partition power and IR at FF 22.73 mW, 0.545%/0.415%; top recorded again at TT (7855223): 187.91 mW, 0.999%/1.034%; combined 1.544%; step_rate_ten_rays 0.9932"
+release-1.0,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 10f6770, 44 min: SIGNOFF PASS with the release bars at both levels, record within 2% of run 5, own checks pass; make handoff wrote 39 files"

@@ -16,58 +16,84 @@ every pin on the south edge.
 
 ## Status
 
-The design is **signed off**: `make signoff` from a clean clone of commit
-`d2a5435` gave SIGNOFF PASS for `svot_partition` and for `svot_cluster`, and
-every own check passed (runs/signoff-make-4.rst; its sign-off lines are in
-runs/excerpts/). RTL is frozen (runs/rtl-freeze.rst, with one later change
-for the spine). `make handoff` writes the views for chip integration. Nothing
-is pending (signoff/pending is absent). Figures come from that run unless the
-table names another.
+Release 1.0 is commit `10f6770`, tagged `v1.0`. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit gave SIGNOFF
+PASS for `svot_partition` and for `svot_cluster` with the release bars,
+every own check passed, and `make handoff` then wrote the hand-off set
+(runs/release-1.0.rst, with excerpts in runs/excerpts/). The figures below come from that run unless the
+table names another; they equal those of `make signoff` run 5
+(runs/signoff-make-5.rst). RTL is frozen (runs/rtl-freeze.rst). Nothing is
+pending (signoff/pending is absent).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition cells | about 26,000 planned | 16,317 (synthesis), 19,903 placed | signoff-make-4 |
-| Top cells of its own | about 15,000 planned | 16,956 (synthesis), 30,824 placed | signoff-make-4 |
-| SRAM macros | 96 | 96 (12 per partition) | signoff-make-4 |
-| Step rate, workload | at least 0.98 per partition | 0.999 | signoff-make-4 (bench) |
-| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | signoff-make-4 (bench) |
-| Partition setup / hold, all modes and corners | met | +28.6 ps SS / +8.0 ps FF | signoff-make-4 |
-| Partition skew / insertion | 80 ps / 215 ps | 24.4 ps / 192 ps (SS) | signoff-make-4 |
-| Partition hold cells | about 2,000 reserved | 1,629 | partition-signoff-3 |
-| Partition static IR drop | 0.8% per rail | 0.484% VDD, 0.379% VSS | signoff-make-4 |
-| Top setup / hold, top's own paths | met | +147.6 ps SS / +3.9 ps FF | signoff-make-4 |
-| Top slew at SS | 0.32 ns | 0.1662 ns | signoff-make-4 |
-| Top static IR drop | 1.6% per rail | 0.895% VDD, 0.927% VSS | signoff-make-4 |
-| Power over the workload's steady window | estimate | 20.36 mW a partition, 168.99 mW in all | signoff-make-4 |
-| Flat setup / hold across the hierarchy | met | +20.0 ps SS / +4.6 ps FF | signoff-make-4, `make check-flat-timing` |
-| Insertion / skew, flat | 595 ps / 100 ps | 512.8 ps / 51.2 ps (SS) | signoff-make-4, `make check-clock-tree-cluster` |
-| Skew in a partition / partition pins | 80 ps / 20 ps | 34.8 ps / 7.5 ps (SS) | same |
-| Scan shift, every chain | all pass | 10 chains, 48,042 flops, 7,924 cycles | signoff-make-4, `make check-scan-cluster` |
-| Scan wires across a spine cut | at most 16 | chain 8 crosses each cut once | cluster-spine-3 |
-| Spine M4 and M6 tracks free | at least 30% | 48.5% at the busiest cut | cluster-spine-3 |
-| No control output unknown after reset | none | none, on RTL and the partition's netlist | signoff-make-4, `make check-x-reset` |
-| SLVT share | at most 32% | 7.1% (partition), 6.9% (cluster) | signoff-make-4, `make check-slvt-cluster` |
-| Line / branch coverage | at least 90% | 98.8% / 98.0% (top bench) | signoff-make-4 |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | 900 MHz | partition +28.6 ps, top +147.6 ps, flat +20.0 ps | release-1.0, `make check-flat-timing` |
+| Hold at FF with 8 ps uncertainty, every mode | met | partition +8.0 ps, top +3.9 ps, flat +4.6 ps (shift) | release-1.0 |
+| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | timed in `func` and `shift`, met | release-1.0 |
+| Input delay: rays / node load / APB | 390 ps / 500 ps / 4.5 ns | met (port budgets in the SDC) | release-1.0 |
+| Output delay: intervals | 555 ps | met | release-1.0 |
+| Full scan and clock gating | every register that can scan | 10 chains, 48,042 flops, shift passes; 7,860 shift cycles a pattern | release-1.0, `make check-scan-cluster` |
+| Clock insertion / skew over the cluster | 595 ps / 100 ps | 512.8 ps / 51.2 ps (SS) | release-1.0, `make check-clock-tree-cluster` |
+| Skew within a partition / at the partition pins | 80 ps / 20 ps | 34.8 ps / 7.5 ps (SS) | same |
+| Top outline | about 2:1, at most 142,260 um² | 542.052 x 262.440 um, 2.07:1, 142,256 um² | release-1.0 |
+| Partition outline | near square at 54%, at most 14,580 um² | 120.528 x 120.960 um, 53.7% planned, 55.5% after layout | release-1.0 |
+| Channels and spine | at most 12 um | 11.88 um | release-1.0 |
+| Pin edges and routing layers | west in, east out; M1-M6, top M7, M8/M9 power | met (floorplan checks, sign-off routing) | release-1.0, `make cluster-ci` |
+| SLVT share | at most 32% | 7.1% (partition), 6.9% (cluster) | release-1.0, `make check-slvt-cluster` |
+| Static IR drop per rail, partition (FF, 0.77 V) | 0.8% | 0.545% VDD, 0.415% VSS | release-1.0 |
+| Static IR drop per rail, top (TT, 0.7 V) | 1.6% | 0.999% VDD, 1.034% VSS | release-1.0 |
+| Both levels combined, at the virus power | 2.4% (3% at 1.25 times) | 1.544% VDD at `u_partition_2`, 1.449% VSS | release-1.0, `make ir-maps` |
+| Power over the workload's steady window | estimate | 22.73 mW a partition (FF), 187.91 mW in all (TT) | release-1.0 |
+| Step rate, every slot full | at least 0.98 per partition | 0.999 | release-1.0 (bench) |
+| Step rate, ten rays in flight a partition | at least 0.98 per partition | 0.9932 mean, 0.9914 lowest (partition 2, `make bench-rates`) | release-1.0 (bench) |
+| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | release-1.0 (bench) |
+| Next step of a ray | at most 9 cycles | assertion live in every bench run | release-1.0 (bench) |
+| SRAM macros | 96 | 96 (12 per partition) | release-1.0 |
+| Partition cells | about 26,000 estimated | 16,317 (synthesis), 19,903 placed | release-1.0 |
+| Top cells of its own | about 15,000 estimated | 16,956 (synthesis), 30,824 placed | release-1.0 |
+| Cells in all | about 223,000 estimated | 190,048 placed | release-1.0, `make check-slvt-cluster` |
+| No control output unknown after reset | none | none, on RTL and the partition's netlist | release-1.0, `make check-x-reset` |
+| Line / branch coverage, mutants caught (all / control) | 90%, 85% / 70% | 98.5% / 97.6% and 96.7% / 100% (partition), 98.8% / 98.0% and 96.7% / 90% (top) | release-1.0 |
 
 ### Open items and known weaknesses
 
 - Hold at the top's FF corner is the thinnest margin: +3.9 ps at sign-off,
   +4.6 ps flat. The router's extraction gives the clock trunk 5 to 6% less
-  capacitance than sign-off's, and its timer counts a port budget's
-  reference register earlier at SS; the top's tree and route stages pad
-  every endpoint near the hold margin to cover this, at the cost of 6,066
-  hold cells, most of them on shift paths (runs/signoff-make-2.rst). Repair
-  only where missed gave 3,647 cells but failed input-port hold at FF
-  (runs/signoff-make-3.rst, with four trials that were not committed).
-- Three mutants survive and keep their reasons: bit 26 of the counter read
-  mux needs 2^26 events, far beyond a short run; `result_valid` of
-  `ray_setup` stuck at 1 and `reset_store_n` stuck at 1 change no output
-  that the RTL lets through (reasoned from the RTL, not proved).
-- What sign-off leaves out, by its own notes: DRC of the top on 297 of its
-  1,485 windows, LVS by tracing metal to the cells' pins (the kit has no LVS
-  deck), one set of RC rules for every corner, and no glitch power.
-- The SRAM power is the specification's estimate per macro, so power and IR
-  drop are estimates too.
+  capacitance than sign-off's, and the top's tree and route stages pad
+  every endpoint near the hold margin to cover it, at the cost of 6,066
+  hold cells, most of them on shift paths (runs/signoff-make-2.rst and
+  runs/signoff-make-3.rst).
+- The scan chains are not balanced: chain 8 holds the top's 7,860 `clk`
+  flops, so a pattern takes 7,860 shift cycles where balanced chains need
+  about 5,307. A trial balanced them but made the route stage detour the
+  east branch of the clock tree (runs/cluster-scan-1.rst). The designed
+  trunk and branches must be protected in that route first.
+- Surviving mutants of sign-off's default draw: bit 26 of the counter read
+  mux needs 2^26 events; `reset_store_n` stuck at 1 is proved equal to the
+  RTL from reset on the ray-state store, with reads only of entered slots
+  (`make mutant-equiv`), and argued for the partition; `result_valid` stuck
+  at 1 shows only when `scan_mode` toggles in functional use or a ray
+  queue overruns, which the credits prevent, and no proof finished. The
+  survivors of seeds 1 to 4 are listed with their reasons in
+  runs/sampled-checks-1.rst; none is proved.
+- The bench sees only the cluster's step count, so sign-off's figure for
+  ten rays in flight is the mean. The lowest partition's rate comes from
+  a probe inside the RTL (`make bench-rates`), outside sign-off.
+- The top's IR check counts each partition with its power at FF and the
+  top at TT, the pessimistic pairing of the two corners.
+- What sign-off leaves out, by its own notes: DRC on a draw of windows
+  (with seeds 1 to 4 as well: 83 of the partition's 169 windows and
+  about 749 of the top's 1,485), LVS by tracing metal to the cells'
+  pins (the kit has no LVS deck), one set of RC rules for every corner,
+  and no glitch power.
+- The SRAM power is the specification's estimate per macro, so power and
+  IR drop are estimates too.
+- The locked limits plan 52,000 partition and 30,000 top cells against the
+  requirements' estimates of about 26,000 and 15,000, and the placed total
+  is about 190,000 cells against "about 223,000", from the RTL as
+  specified. No unit was padded to reach the estimates.
+- `make cluster-slack` reads the shared `build/` folder whatever `BUILD`
+  says.
 
 ## Use
 
@@ -89,8 +115,12 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make partition-place` | partition from RTL to a placed database |
 | `make cluster-place` | top from RTL to a placed database |
+| `make bench` | every testbench run on the RTL in the simulator |
+| `make bench-rates` | the ten-rays run with a probe of each partition's step rate |
+| `make bench-mutants` | plants the mutants in `tests/cases/mutants/` and requires the bench to fail on each |
+| `make mutant-equiv` | equivalence of the `reset_store_n` mutant with the RTL from reset |
 | `make signoff` | every level to GDS, both whole sign-off runs, the own checks and the IR maps |
-| `make handoff` | every level to GDS, and GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, power and bump tables of both levels in `build/handoff` (doc/integration.rst) |
 
 ## Layout of the repository
 
