@@ -20,9 +20,9 @@ Release 1.0 is commit `10f6770`, tagged `v1.0`. `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of that commit gave SIGNOFF
 PASS for `svot_partition` and for `svot_cluster` with the release bars,
 every own check passed, and `make handoff` then wrote the hand-off set
-(runs/release-1.0.rst, with excerpts in runs/excerpts/). The figures below come from that run unless the
-table names another; they equal those of `make signoff` run 5
-(runs/signoff-make-5.rst). RTL is frozen (runs/rtl-freeze.rst). Nothing is
+(runs/release-1.0.rst, with excerpts in runs/excerpts/). The figures
+below come from that run unless the table names another; they equal those
+of `make signoff` run 5 (runs/signoff-make-5.rst). RTL is frozen (runs/rtl-freeze.rst). Nothing is
 pending (signoff/pending is absent).
 
 | Target | Limit | Measured | Run |
@@ -32,7 +32,7 @@ pending (signoff/pending is absent).
 | APB and scan shift clocks | 100 MHz, asynchronous to `clk` | timed in `func` and `shift`, met | release-1.0 |
 | Input delay: rays / node load / APB | 390 ps / 500 ps / 4.5 ns | met (port budgets in the SDC) | release-1.0 |
 | Output delay: intervals | 555 ps | met | release-1.0 |
-| Full scan and clock gating | every register that can scan | 10 chains, 48,042 flops, shift passes; 7,860 shift cycles a pattern | release-1.0, `make check-scan-cluster` |
+| Full scan and clock gating | full scan, clock gates | 10 chains, 48,042 flops, shift passes; 7,860 shift cycles a pattern | release-1.0, `make check-scan-cluster` |
 | Clock insertion / skew over the cluster | 595 ps / 100 ps | 512.8 ps / 51.2 ps (SS) | release-1.0, `make check-clock-tree-cluster` |
 | Skew within a partition / at the partition pins | 80 ps / 20 ps | 34.8 ps / 7.5 ps (SS) | same |
 | Top outline | about 2:1, at most 142,260 um² | 542.052 x 262.440 um, 2.07:1, 142,256 um² | release-1.0 |
