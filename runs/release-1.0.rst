@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``10f6770``, tagged ``v1.0``. ``make signoff
+Release 1.0 is commit ``10f6770``. ``make signoff
 SIGNOFF_FLAGS=--release`` ran from a clean clone of that commit with an
 empty build folder, in 44 minutes on 15 cores beside other runs, and
 ``make handoff`` followed. The figures were recorded in ``make signoff``

@@ -16,7 +16,7 @@ every pin on the south edge.
 
 ## Status
 
-Release 1.0 is commit `10f6770`, tagged `v1.0`. `make signoff
+Release 1.0 is commit `10f6770` (the repository holds no tag). `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of that commit gave SIGNOFF
 PASS for `svot_partition` and for `svot_cluster` with the release bars,
 every own check passed, and `make handoff` then wrote the hand-off set
