@@ -6,6 +6,8 @@ export CLUSTER_SDC := constraints/$(CLUSTER)/func.sdc
 export CLUSTER_SHIFT_SDC := constraints/$(CLUSTER)/shift.sdc
 export CLUSTER_NETLIST := $(CLUSTER_BUILD)/synth/$(CLUSTER).v
 export CLUSTER_THREADS := 4
+# Routed layouts are extracted by OpenROAD, as sign-off extracts them.
+export CLUSTER_EXTRACTOR := openroad
 CLUSTER_SETTINGS := $(CLUSTER_FLOW)/settings.tcl
 
 # The top is built with the partition as a black box, so the partition's RTL is read
@@ -71,7 +73,7 @@ endif
 CLUSTER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,L R SL))
 
 .PHONY: cluster-synth cluster-abstract cluster-views cluster-floorplan cluster-scan cluster-place cluster-picture \
-  cluster-cts cluster-route cluster-gds cluster-spine cluster-slack cluster-ci cluster-check-floorplan \
+  cluster-cts cluster-route cluster-gds cluster-spine cluster-slack cluster-correlation cluster-ci cluster-check-floorplan \
   cluster-check-cases cluster-bumps cluster-early cluster-own-views
 
 cluster-synth: $(CLUSTER_NETLIST)
@@ -150,14 +152,15 @@ $(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/cts_report.txt $(CLUSTER_BUILD)/cts_sh
 $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/route.def $(CLUSTER_BUILD)/route.spef \
   $(CLUSTER_BUILD)/route_report.txt $(CLUSTER_BUILD)/spine/gcells.txt $(CLUSTER_BUILD)/spine/cuts.txt &: \
   $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/cts.odb $(CLUSTER_FLOW)/route.tcl \
-  $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+  $(CLUSTER_FLOW)/extract.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
 	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/route.tcl,$(CLUSTER_BUILD)/route.log)
 
 # ECO
 # Setup and hold repaired once more on the extracted routes.
 $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef \
   $(CLUSTER_BUILD)/final_report.txt &: $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/route.odb \
-  $(CLUSTER_BUILD)/route.spef $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+  $(CLUSTER_BUILD)/route.spef $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/extract.tcl $(CLUSTER_REPORTS) \
+  $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
 	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_BUILD)/eco.log)
 	$(call cluster_clock_report,final,$(CLUSTER_BUILD)/final.spef)
 
@@ -185,20 +188,44 @@ $(CLUSTER_BUILD)/spine/spine_tracks.txt $(CLUSTER_BUILD)/spine/congestion.png &:
 	  --picture $(CLUSTER_BUILD)/spine/congestion.png > $(CLUSTER_BUILD)/spine/spine_tracks.txt
 
 # SIGN-OFF BETWEEN LAYOUTS
-# Slack and electrical rules only, on a scratch copy of the configuration that adds the
-# partition's views and the bumps as supply sources.
+# Slack and electrical rules only, on a scratch copy of the configuration whose paths
+# follow BUILD and which names the partition's views in use. The bumps come with the
+# configuration, which includes their table.
 CLUSTER_SCRATCH := $(CLUSTER_BUILD)/signoff_scratch.toml
-$(CLUSTER_SCRATCH): signoff/$(CLUSTER).toml $(CLUSTER_BUILD)/final.def scripts/cluster_bumps.py
-	cp signoff/$(CLUSTER).toml $@
+CLUSTER_SLACK_CHECKS ?= slack,electrical
+CLUSTER_SLACK_OUT ?= $(CLUSTER_BUILD)/signoff_slack
+$(CLUSTER_SCRATCH): signoff/$(CLUSTER).toml $(CLUSTER_BUILD)/final.def
+	sed 's|"build/|"$(BUILD)/|g' signoff/$(CLUSTER).toml > $@
 	{ echo; echo "[[macro]]"; echo 'name = "svot_partition"'; \
 	  echo 'lef = "$(CLUSTER_VIEW_LEF)"'; echo 'gds = "$(CLUSTER_PART_GDS)"'; \
-	  echo 'lib = { slow = "$(CLUSTER_VIEW_SLOW)", typical = "$(CLUSTER_VIEW_TYPICAL)", fast = "$(CLUSTER_VIEW_FAST)" }'; \
-	  echo; python3 scripts/cluster_bumps.py $(CLUSTER_BUILD)/final.def; } >> $@
+	  echo 'lib = { slow = "$(CLUSTER_VIEW_SLOW)", typical = "$(CLUSTER_VIEW_TYPICAL)", fast = "$(CLUSTER_VIEW_FAST)" }'; } >> $@
 	signoff validate $@
 
 cluster-slack: $(CLUSTER_SCRATCH) $(CLUSTER_BUILD)/final.gds
-	signoff run $(CLUSTER_SCRATCH) -j $(CLUSTER_THREADS) --only slack,electrical --out $(CLUSTER_BUILD)/signoff_slack \
-	  > $(CLUSTER_BUILD)/signoff_slack.log 2>&1; status=$$?; tail -3 $(CLUSTER_BUILD)/signoff_slack.log; exit $$status
+	signoff run $(CLUSTER_SCRATCH) -j $(CLUSTER_THREADS) --only $(CLUSTER_SLACK_CHECKS) --out $(CLUSTER_SLACK_OUT) \
+	  > $(CLUSTER_SLACK_OUT).log 2>&1; status=$$?; tail -3 $(CLUSTER_SLACK_OUT).log; exit $$status
+
+# TIMING CORRELATION
+# The router's timing of the routed top beside that of a sign-off run, by default the last
+# make cluster-slack, in both modes: endpoint slacks from sign-off's timing tables and
+# reports, and the clock nets' parasitics from its SPEF. The table is reStructuredText,
+# for the run records.
+CLUSTER_CORRELATION_RUN ?= $(CLUSTER_SLACK_OUT)
+CLUSTER_CORRELATION := $(CLUSTER_BUILD)/correlation
+cluster-correlation: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef
+	@test -e $(CLUSTER_CORRELATION_RUN)/timing/func/SS/sta.tsv || \
+	  { echo "cluster-correlation: no timing of a sign-off run in $(CLUSTER_CORRELATION_RUN)"; exit 1; }
+	mkdir -p $(CLUSTER_CORRELATION)
+	for mode in func shift; do \
+	  CORRELATION_MODE=$$mode CORRELATION_SDC=constraints/$(CLUSTER)/$$mode.sdc CORRELATION_DB=$(CLUSTER_BUILD)/final.odb \
+	    CORRELATION_SPEF=$(CLUSTER_BUILD)/final.spef CORRELATION_OUT=$(CLUSTER_CORRELATION)/router_$$mode.tsv \
+	    $(CLUSTER_VIEW_ENV) $(call layout,scripts/timing_correlation.tcl,$(CLUSTER_CORRELATION)/router_$$mode.log) || exit 1; \
+	done
+	python3 scripts/timing_correlation.py --router $(CLUSTER_CORRELATION)/router_func.tsv \
+	  $(CLUSTER_CORRELATION)/router_shift.tsv --router-spef $(CLUSTER_BUILD)/final.spef \
+	  --signoff $(CLUSTER_CORRELATION_RUN) --layout "$(CLUSTER_BUILD)/final.odb" \
+	  --run "$(CLUSTER_CORRELATION_RUN)" --out $(CLUSTER_CORRELATION)/correlation.rst
+	@echo "cluster-correlation: $(CLUSTER_CORRELATION)/correlation.rst"
 
 # CHECKS
 cluster-check-floorplan: $(CLUSTER_BUILD)/place.def

@@ -52,3 +52,6 @@ Records
   drop.
 - ``release-1.0.rst``: the release run with the release bars, its figures
   against the targets, the hand-off set and what the release leaves out.
+- ``cluster-extraction-1.rst``: the top's route and ECO on sign-off's
+  extraction, port budgets read after the wires, and the router's timing
+  beside sign-off's.

@@ -1,10 +1,10 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/extract.tcl
 
 read_views {slow fast}
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_hook cluster_eco
@@ -22,9 +22,7 @@ proc cell_state {} {
 }
 
 # ROUTED TIMING
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+read_routed_parasitics $build_dir/route.spef
 stage_summary $report_dir/eco_before.txt {}
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/eco_hold_before.rpt
 
@@ -89,11 +87,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # REPORTS
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+extract_routed $build_dir/final.def $build_dir/final.spef
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_limits.rpt

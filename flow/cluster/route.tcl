@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/extract.tcl
 
 read_views {slow fast}
 read_db $build_dir/cts.odb
@@ -39,6 +40,9 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 file delete $report_dir/congestion_first.rpt $report_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt -verbose
 estimate_parasitics -global_routing
+# The SDC is read again, so that the port budgets count from the register nearest the
+# mean clock arrival on these wires.
+read_sdc $::env(CLUSTER_SDC)
 stage_summary $report_dir/groute_before_repair.txt [list "overflow [overflow $report_dir/congestion_first.rpt]"]
 
 # REPAIR ON GLOBAL ROUTES
@@ -214,12 +218,7 @@ write_db $build_dir/route.odb
 write_def $build_dir/route.def
 
 # REPORTS
-# The kit has one set of extraction rules, read into both corners.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+extract_routed $build_dir/route.def $build_dir/route.spef
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_limits.rpt
