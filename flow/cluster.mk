@@ -73,7 +73,7 @@ endif
 CLUSTER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,L R SL))
 
 .PHONY: cluster-synth cluster-abstract cluster-views cluster-floorplan cluster-scan cluster-place cluster-picture \
-  cluster-cts cluster-route cluster-gds cluster-spine cluster-slack cluster-correlation cluster-ci cluster-check-floorplan \
+  cluster-cts cluster-clock-route cluster-route cluster-gds cluster-spine cluster-slack cluster-correlation cluster-ci cluster-check-floorplan \
   cluster-check-cases cluster-bumps cluster-early cluster-own-views
 
 cluster-synth: $(CLUSTER_NETLIST)
@@ -82,6 +82,7 @@ cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-scan: $(CLUSTER_BUILD)/scan.odb
 cluster-place: $(CLUSTER_BUILD)/place.def cluster-picture
 cluster-cts: $(CLUSTER_BUILD)/cts.odb
+cluster-clock-route: $(CLUSTER_BUILD)/clock_route.odb
 cluster-route: $(CLUSTER_BUILD)/final.def
 cluster-gds: $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/final.png
 cluster-spine: $(CLUSTER_BUILD)/spine/spine_tracks.txt
@@ -138,30 +139,46 @@ cluster_clock_report = for corner in slow fast; do \
   CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner CLOCK_SPEF=$(2) $(CLUSTER_VIEW_ENV) \
   $(call layout,$(CLUSTER_FLOW)/clock_report.tcl,$(CLUSTER_BUILD)/clock_report_$(1)_$$corner.log) || exit 1; done
 
-# Hold in shift is repaired in a session of its own after the tree.
-$(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/cts_report.txt $(CLUSTER_BUILD)/cts_shift_report.txt &: \
-  $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/cts.tcl \
-  $(CLUSTER_FLOW)/shift_hold.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC))
-	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/cts.tcl,$(CLUSTER_BUILD)/cts.log)
-	SHIFT_STAGE=cts $(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/shift_hold.tcl,$(CLUSTER_BUILD)/cts_shift.log)
+# The chains are stitched again on the built tree, and their list is written anew; chains
+# 0 to 7 count the partition's chain lengths.
+CLUSTER_PART_CHAINS ?= $(CLUSTER_PART_BUILD)/scan_chains.txt
+$(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/cts_report.txt $(CLUSTER_BUILD)/scan_chains_cts.txt \
+  $(CLUSTER_BUILD)/cts_scan_report.txt &: $(CLUSTER_VIEW_STAMPS) $(call cluster_outside,$(CLUSTER_PART_CHAINS)) \
+  $(call cluster_hashed,$(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/scan_chains.txt $(CLUSTER_FLOW)/cts.tcl \
+  $(CLUSTER_FLOW)/scan_order.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+	PARTITION_CHAINS=$(CLUSTER_PART_CHAINS) $(CLUSTER_VIEW_ENV) \
+	  $(call layout,$(CLUSTER_FLOW)/cts.tcl,$(CLUSTER_BUILD)/cts.log)
 	$(call cluster_clock_report,cts,)
+
+# CLOCK ROUTE
+# The designed trunk and H-tree are routed alone, ahead of every other net. Their DEF is
+# the record of their wire that the clock tree check compares the final layout with.
+$(CLUSTER_BUILD)/clock_route.odb $(CLUSTER_BUILD)/clock_route.def &: $(CLUSTER_VIEW_STAMPS) \
+  $(call cluster_hashed,$(CLUSTER_BUILD)/cts.odb $(CLUSTER_FLOW)/clock_route.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/clock_route.tcl,$(CLUSTER_BUILD)/clock_route.log)
 
 # ROUTING
 # The stage writes route.odb and route.def before extraction, and the global route's
 # congestion of the spine.
 $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/route.def $(CLUSTER_BUILD)/route.spef \
   $(CLUSTER_BUILD)/route_report.txt $(CLUSTER_BUILD)/spine/gcells.txt $(CLUSTER_BUILD)/spine/cuts.txt &: \
-  $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/cts.odb $(CLUSTER_FLOW)/route.tcl \
+  $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/clock_route.odb $(CLUSTER_FLOW)/route.tcl \
   $(CLUSTER_FLOW)/extract.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
 	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/route.tcl,$(CLUSTER_BUILD)/route.log)
 
 # ECO
-# Setup and hold repaired once more on the extracted routes.
+# Setup and hold repaired once more on the extracted routes in functional mode, and then
+# hold in shift mode.
+CLUSTER_ECO_INPUTS := $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/extract.tcl $(CLUSTER_REPORTS) $(CLUSTER_SETTINGS)
+$(CLUSTER_BUILD)/eco_func.odb $(CLUSTER_BUILD)/eco_func.spef $(CLUSTER_BUILD)/eco_func_report.txt &: \
+  $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/route.spef \
+  $(CLUSTER_ECO_INPUTS) $(CLUSTER_SDC))
+	ECO_MODE=func $(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_BUILD)/eco_func.log)
+
 $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef \
-  $(CLUSTER_BUILD)/final_report.txt &: $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/route.odb \
-  $(CLUSTER_BUILD)/route.spef $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/extract.tcl $(CLUSTER_REPORTS) \
-  $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
-	$(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_BUILD)/eco.log)
+  $(CLUSTER_BUILD)/final_report.txt &: $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(CLUSTER_BUILD)/eco_func.odb \
+  $(CLUSTER_BUILD)/eco_func.spef $(CLUSTER_ECO_INPUTS) $(CLUSTER_SHIFT_SDC))
+	ECO_MODE=shift $(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_BUILD)/eco_shift.log)
 	$(call cluster_clock_report,final,$(CLUSTER_BUILD)/final.spef)
 
 # GDS

@@ -47,11 +47,11 @@ Records
   levels, and the bench changes that kill the survivors.
 - ``cluster-scan-1.rst``: balanced scan chains at the top, tried and not
   adopted, with the trial's patch.
+- ``cluster-scan-2.rst``: the top's chains stitched again on the clock
+  tree by leaf, with lockup latches, balanced; six builds to a clean route,
+  and the partition scan inputs that the rtl check compares.
 - ``signoff-make-5.rst``: the run against the lock with the outlines and
   the ten-rays goal, power and IR at the corner of each level's larger
   drop.
 - ``release-1.0.rst``: the release run with the release bars, its figures
   against the targets, the hand-off set and what the release leaves out.
-- ``cluster-extraction-1.rst``: the top's route and ECO on sign-off's
-  extraction, port budgets read after the wires, and the router's timing
-  beside sign-off's.

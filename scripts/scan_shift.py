@@ -12,6 +12,7 @@ from verilog_netlist import NetlistError, port_bit, read_netlists, remap_pins
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+LATCH = re.compile(r"^DLL")
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL)\b")
 
 
@@ -68,7 +69,8 @@ class Design:
         return None
 
     def next_stages(self, path, net):
-        """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+        """Scan inputs, lockup latches and scan outputs reached from a net through buffers
+        and inverters."""
         found = {}
         todo = [(path, net, 0, 0)]
         seen = set()
@@ -88,6 +90,8 @@ class Design:
                 pins = module.instances[instance][1]
                 if pin == "SI":
                     found[path + (instance,)] = ("flop", path, instance, parity)
+                elif pin == "D" and LATCH.match(cell) and "Q" in pins:
+                    found[path + (instance,)] = ("lockup", path, instance, parity)
                 elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins:
                     todo.append((path, pins["Y"], parity ^ bool(INVERTER.match(cell)), depth + 1))
             port = self.scan_output(module, net)
@@ -174,35 +178,109 @@ class Design:
         return module
 
     def trace(self, chain):
-        """Flops of one chain in shift order and the chain's inversion parity."""
+        """Stages of one chain in shift order, flops and lockup latches, and the chain's
+        inversion parity."""
         net, path = f"scan_in[{chain}]", ()
-        flops, parity, seen = [], 0, set()
+        stages, parity, seen = [], 0, set()
         while True:
-            stages = self.next_stages(path, net)
-            last = ".".join(flops[-1]) if flops else f"scan_in[{chain}]"
-            if not stages:
+            found = self.next_stages(path, net)
+            last = ".".join(stages[-1][1]) if stages else f"scan_in[{chain}]"
+            if not found:
                 raise ChainError(f"chain {chain} is broken after {last}: no scan input or scan_out follows")
-            if len(stages) > 1:
-                names = ", ".join(".".join(s[1] + (s[2],)) for s in stages[:4])
+            if len(found) > 1:
+                names = ", ".join(".".join(s[1] + (s[2],)) for s in found[:4])
                 raise ChainError(f"chain {chain} forks after {last} into {names}")
-            kind, path, name, step = stages[0]
+            kind, path, name, step = found[0]
             parity ^= step
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     raise ChainError(f"chain {chain} ends at {name}")
-                return flops, parity
-            flop = path + (name,)
-            if flop in seen:
-                raise ChainError(f"chain {chain} loops at {'.'.join(flop)}")
-            seen.add(flop)
-            flops.append(flop)
+                return stages, parity
+            stage = path + (name,)
+            if stage in seen:
+                raise ChainError(f"chain {chain} loops at {'.'.join(stage)}")
+            seen.add(stage)
+            stages.append((kind, stage))
             pins = self.module_at(path).instances[name][1]
-            if "QN" in pins:
+            if kind == "lockup":
+                net = pins["Q"]
+            elif "QN" in pins:
                 net, parity = pins["QN"], parity ^ 1
             elif "Q" in pins:
                 net = pins["Q"]
             else:
-                raise ChainError(f"scan flop {'.'.join(flop)} drives nothing")
+                raise ChainError(f"scan flop {'.'.join(stage)} drives nothing")
+
+
+# RECORD
+def read_chain_list(path):
+    """The flow's chain list: a header 'chain K CLOCK scan_in[K] scan_out[K] FLOPS', then a
+    line for each top-level flop, 'NAME lockup' for a lockup latch and 'INSTANCE scan_in[K]
+    scan_out[K] FLOPS' for a pass through a block."""
+    records = {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if not line[0].isspace():
+                current = None
+                if fields[0] == "chain":
+                    if len(fields) != 6:
+                        raise ChainError(f"{path}:{number}: a chain header has six fields")
+                    current = {"clock": fields[2], "length": int(fields[5]), "items": []}
+                    records[int(fields[1])] = current
+                continue
+            if current is None:
+                continue
+            name = fields[0].replace("\\", "")
+            if len(fields) == 1:
+                current["items"].append(("flop", name))
+            elif len(fields) == 2 and fields[1] == "lockup":
+                current["items"].append(("lockup", name))
+            elif len(fields) == 4:
+                current["items"].append(("block", name, int(fields[3])))
+            else:
+                raise ChainError(f"{path}:{number}: '{line.strip()}' is no flop, lockup or block")
+    return records
+
+
+def composition(stages):
+    """A traced chain as its top-level flops and lockups and its runs through blocks."""
+    items = []
+    for kind, stage in stages:
+        if len(stage) == 1:
+            items.append((kind, stage[0]))
+        elif kind != "flop":
+            continue
+        elif items and items[-1][0] == "block" and items[-1][1] == stage[0]:
+            items[-1] = ("block", stage[0], items[-1][2] + 1)
+        else:
+            items.append(("block", stage[0], 1))
+    return items
+
+
+def check_record(chain, stages, clock, records):
+    if chain not in records:
+        return f"chain {chain} has no record"
+    record = records[chain]
+    if record["clock"] != clock:
+        return f"chain {chain} is recorded on {record['clock']}, not {clock}"
+    listed = sum(1 if item[0] == "flop" else item[2] if item[0] == "block" else 0 for item in record["items"])
+    if listed != record["length"]:
+        return f"the record of chain {chain} lists {listed} flops under a length of {record['length']}"
+    flops = sum(1 for kind, _ in stages if kind == "flop")
+    if flops != record["length"]:
+        return f"chain {chain} holds {flops} flops, its record {record['length']}"
+    traced = composition(stages)
+    for index, (found, expected) in enumerate(zip(traced, record["items"])):
+        if found != expected:
+            return (f"chain {chain} differs from its record at item {index}: "
+                    f"{' '.join(map(str, found))} traced, {' '.join(map(str, expected))} recorded")
+    if len(traced) != len(record["items"]):
+        return f"chain {chain} has {len(traced)} items, its record {len(record['items'])}"
+    return None
 
 
 # BENCH
@@ -270,10 +348,16 @@ def main():
     parser.add_argument("--chain-clock", action="append", default=[],
                         help="CHAIN=CLOCK for a chain that is not on the first clock")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE while shifting")
+    parser.add_argument("--chain-list", help="the flow's chain list, which every chain must match")
+    parser.add_argument("--balance-pct", type=float,
+                        help="largest departure of a chain's length from the mean of its clock's chains")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    stale = os.path.join(args.out, "lengths.txt")
+    if os.path.exists(stale):
+        os.remove(stale)
     clocks = args.clock or ["clk"]
     held = {"scan_en": 1, "scan_mode": 1}
     for item in args.hold:
@@ -298,23 +382,59 @@ def main():
     except (NetlistError, ChainError) as error:
         print(f"scan_shift: FAIL {error}")
         return 1
-    lengths = [len(flops) for flops, _ in traced]
+    lengths = [sum(1 for kind, _ in stages if kind == "flop") for stages, _ in traced]
+    lockups = [sum(1 for kind, _ in stages if kind == "lockup") for stages, _ in traced]
     parities = [parity for _, parity in traced]
     if min(lengths) == 0:
         print(f"scan_shift: FAIL chain {lengths.index(0)} holds no flop")
         return 1
     for chain, (length, parity) in enumerate(zip(lengths, parities)):
-        print(f"chain {chain}: {length} flops on {chain_clocks[chain]}, "
+        print(f"chain {chain}: {length} flops and {lockups[chain]} lockup latches on {chain_clocks[chain]}, "
               f"{'inverting' if parity else 'non-inverting'}")
+
+    # RECORD
+    # The flow's list must say what the netlist holds: each chain's clock, length and order,
+    # its lockup latches and its passes through blocks.
+    if args.chain_list:
+        try:
+            records = read_chain_list(args.chain_list)
+        except (OSError, ValueError, ChainError) as error:
+            print(f"scan_shift: FAIL chain list: {error}")
+            return 1
+        faults = [fault for fault in (check_record(chain, stages, chain_clocks[chain], records)
+                                      for chain, (stages, _) in enumerate(traced)) if fault]
+        faults += [f"chain {chain} is recorded but not traced" for chain in sorted(records) if chain >= args.chains]
+        if faults:
+            for fault in faults[1:]:
+                print(f"  {fault}")
+            print(f"scan_shift: FAIL {faults[0]}")
+            return 1
+        print(f"every chain matches its record in {args.chain_list}")
+
+    # BALANCE
+    if args.balance_pct is not None:
+        for clock in sorted(set(chain_clocks)):
+            group = [length for length, owner in zip(lengths, chain_clocks) if owner == clock]
+            if len(group) < 2:
+                continue
+            mean = sum(group) / len(group)
+            worst = max(abs(length - mean) for length in group) * 100.0 / mean
+            print(f"{len(group)} chains on {clock}: {min(group):,} to {max(group):,} flops, mean {mean:,.1f}, "
+                  f"at most {worst:.2f}% from it")
+            if worst > args.balance_pct:
+                print(f"scan_shift: FAIL a chain on {clock} is {worst:.2f}% from the mean, more than {args.balance_pct:g}%")
+                return 1
 
     # COVERAGE
     # A scan flop that no chain reaches would leave the traced chains intact and shift
     # nothing, so every one must be found on a chain.
-    chained = {flop for flops, _ in traced for flop in flops}
+    chained = {stage for stages, _ in traced for kind, stage in stages if kind == "flop"}
+    latches = {stage for stages, _ in traced for kind, stage in stages if kind == "lockup"}
     registers = list(design.registers())
     loose = [flop for flop, scan in registers if scan and flop not in chained]
-    plain = [flop for flop, scan in registers if not scan]
-    print(f"{len(chained)} scan flops on the chains, {len(plain)} registers without scan")
+    plain = [flop for flop, scan in registers if not scan and flop not in latches]
+    print(f"{len(chained)} scan flops and {len(latches)} lockup latches on the chains, "
+          f"{len(plain)} registers without scan")
     if loose:
         print(f"scan_shift: FAIL {len(loose)} scan flops are on no chain, first {'.'.join(loose[0])}")
         return 1
@@ -322,11 +442,11 @@ def main():
     # CLOCK DOMAINS
     # Both clocks run together in the bench, so a chain that changes domain would still
     # shift there. Every flop's clock is traced back to a port instead.
-    for chain, (flops, _) in enumerate(traced):
-        for flop in flops:
-            clock = design.flop_clock(flop)
+    for chain, (stages, _) in enumerate(traced):
+        for _, stage in stages:
+            clock = design.flop_clock(stage)
             if clock != chain_clocks[chain]:
-                print(f"scan_shift: FAIL chain {chain} leaves {chain_clocks[chain]} at {'.'.join(flop)}, "
+                print(f"scan_shift: FAIL chain {chain} leaves {chain_clocks[chain]} at {'.'.join(stage)}, "
                       f"which is clocked by {clock or 'no traced port'}")
                 return 1
 
@@ -381,11 +501,17 @@ def main():
                 if found else f"'{observed[wrong[0]][chain]}' at cycle {wrong[0]}")
         print(f"chain {chain}: {len(wrong)} of {cycles + 1 - length} bits wrong, {seen}")
         failed.append(chain)
-    figure = f"{min(lengths)} to {max(lengths)} flops a chain, {sum(lengths)} in all, {cycles} shift cycles"
+    figure = (f"{min(lengths):,} to {max(lengths):,} flops a chain, {sum(lengths):,} in all, {sum(lockups)} lockup "
+              f"latches; {max(lengths):,} shift cycles a pattern, the longest chain; {cycles:,} cycles simulated "
+              f"with a margin of {args.margin}")
     if failed:
         label, verb = ("chain", "shifts") if len(failed) == 1 else ("chains", "shift")
         print(f"scan_shift: FAIL {label} {', '.join(map(str, failed))} of {args.chains} {verb} wrongly ({figure})")
         return 1
+    # Each chain's length, for the release targets; written only when every chain shifts.
+    with open(f"{folder}/lengths.txt", "w") as handle:
+        for chain in range(args.chains):
+            handle.write(f"chain {chain} {chain_clocks[chain]} {lengths[chain]} {lockups[chain]}\n")
     print(f"scan_shift: PASS {args.chains} chains shift ({figure})")
     return 0
 

@@ -48,11 +48,22 @@ model = ["macros/fakeregfile_128x64.v"]
 lib = "build/macro_views/fakeregfile_128x64.lib"
 
 # SCAN
+# The layout's stitching feeds some of the partitions' scan inputs from the top's own flops
+# instead of the RTL's links. A partition reads its scan inputs only while scan_en is 1, so
+# the functional comparison holds them at 0 on both sides.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "svot_partition/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in after the floorplan and stitched after the clock tree, the chains through the partitions taking a share of the top's flops between them"
+
+# Lockup latches join the chains where they pass from one clock leaf to another. Each is
+# clocked from the leaf of the flop before it and opens while that clock is low, so the
+# next flop takes the bit half a shift period later, whatever the skew between the leaves.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan flops on different clock leaves; they hold each bit for half a shift period so that shift hold does not depend on the skew between the leaves, and in functional mode they feed only scan inputs"
 
 # APB
 [[allow]]

@@ -317,6 +317,8 @@ foreach column {0 1 2 3} {
 puts "cts: scan_en trunk of [llength $scan_buffers] buffers to [llength $scan_sinks] pins,\
   [llength $placer_buffers] placer buffers removed"
 
+source [file dirname [info script]]/scan_order.tcl
+
 # The designed parts of both trees stay as built through the repairs.
 set designed [concat $trunk_buffers $padding_buffers]
 set_dont_touch [get_cells [concat $designed $scan_buffers]]
@@ -332,11 +334,10 @@ report_clock_latency -corner slow -include_internal_latency -digits 1 > $report_
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/cts_hold_before_repair.rpt
 
 # REPAIR
+# Hold is left to the routed stages, where it is timed on routes and repaired only where
+# it misses.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set hold_cells [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -352,7 +353,7 @@ foreach corner {slow fast} {
   report_clock_latency -corner $corner -digits 1 >> $latency_file
   report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $latency_file
 }
-stage_summary $build_dir/cts_report.txt [list "hold_cells $hold_cells" \
+stage_summary $build_dir/cts_report.txt [list \
   "padding_buffers [llength $padding_buffers]" "scan_en_trunk_buffers [llength $scan_buffers]"]
 
 write_db $build_dir/cts.odb

@@ -6,7 +6,7 @@
 # Cut resistances in ohms, as sign-off sets them: the platform's values, with V9 taken as V8.
 set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
-proc extract_routed {def spef} {
+proc extract_routed {def spef {sdc ""}} {
   global tech_lef cell_lefs partition_lef rc_rules cut_resistance
   set script [file rootname $spef]_extract.tcl
   set log [file rootname $spef]_extract.log
@@ -31,7 +31,7 @@ proc extract_routed {def spef} {
       || ![file exists $spef]} {
     error "extract: no parasitics from $def, see $log"
   }
-  read_routed_parasitics $spef
+  read_routed_parasitics $spef $sdc
 }
 
 # Port budgets count from the register nearest the mean clock arrival, which the SDC

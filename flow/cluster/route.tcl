@@ -3,7 +3,7 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/extract.tcl
 
 read_views {slow fast}
-read_db $build_dir/cts.odb
+read_db $build_dir/clock_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 source $platform_dir/setRC.tcl
@@ -38,7 +38,7 @@ proc overflow {file} {
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 file delete $report_dir/congestion_first.rpt $report_dir/congestion.rpt
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt -verbose
+global_route_around_designed -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt -verbose
 estimate_parasitics -global_routing
 # The SDC is read again, so that the port budgets count from the register nearest the
 # mean clock arrival on these wires.
@@ -47,17 +47,23 @@ stage_summary $report_dir/groute_before_repair.txt [list "overflow [overflow $re
 
 # REPAIR ON GLOBAL ROUTES
 # The spine is routed again in full after the repair, because an incremental route leaves
-# the overflow that the new buffers bring where it lands.
+# the overflow that the new buffers bring where it lands. The designed clock nets keep the
+# wires of their own step through it. Hold is repaired only where it misses the margin.
 # scan_en is free while the design is repaired, so that its tree meets the slew limit
 # at the scan flops, and held at 0 again for timing.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+set before [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent \
+  {*}[tool_options repair_timing_hold]
+set_dont_use $hold_delay_cells
+set hold_cells [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 global_connect
-global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route_around_designed -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set overflow [overflow $report_dir/congestion.rpt]
 stage_summary $report_dir/groute.txt [list "overflow $overflow"]
@@ -222,4 +228,5 @@ extract_routed $build_dir/route.def $build_dir/route.spef
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $report_dir/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_limits.rpt
-stage_summary $build_dir/route_report.txt [list "overflow $overflow" "router_violations $violations"]
+stage_summary $build_dir/route_report.txt [list "overflow $overflow" "router_violations $violations" \
+  "hold_cells $hold_cells"]

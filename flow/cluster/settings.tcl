@@ -192,12 +192,54 @@ set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_skew_target 40         ;# ps, bound on each local tree
-set hold_margin 10               ;# ps
-set route_hold_margin 3          ;# ps, at global route, where the tree's margin has mostly held
-set setup_margin 0
+# The designed part of the tree: the clk port's net and every net that a trunk, branch or
+# column buffer drives. These are routed in a step of their own and then kept.
+set designed_clock_pattern {^clock_(trunk|branch|column)_\S+_out$}
+# A global route leaves the designed nets' wires as they are. The router counts such wires
+# neither as its own demand nor, by the full track, as blocked capacity, and the spine at
+# the partitions' scan pins of columns 1 and 2 was left a track short on 42 gcell edges.
+# The wires are therefore taken off their nets while the global router runs, so that it
+# routes those nets like any other, and put back before the detailed route, which keeps
+# them.
+proc global_route_around_designed {args} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach name [designed_clock_nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "global_route_around_designed: $name has no wire"
+    }
+    $wire detach
+    lappend held $net $wire
+  }
+  global_route {*}$args
+  foreach {net wire} $held {
+    $wire attach $net
+  }
+}
+
+proc designed_clock_nets {} {
+  global designed_clock_pattern clock_port
+  set names [list [[[[ord::get_db_block] findBTerm $clock_port] getNet] getName]]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp $designed_clock_pattern [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+# Repair margins from the router's timing beside sign-off's on the same layout (plan,
+# Timing closure): the router reads hold at most 2.6 ps better and setup at most 1.0 ps
+# better than sign-off, and the release keeps +3.9 ps of hold at sign-off. Hold is
+# repaired only at ends that miss the margin, first on global routes and then in the ECO.
+set hold_margin 7                ;# ps, ECO on extracted routes
+set route_hold_margin 3          ;# ps, on global routes, which read hold pessimistically
+set setup_margin 2               ;# ps
 set hold_buffer_percent 20
-# The ECO's hold repair alone may use the kit's delay cells, which the bar on weak xp
-# cells takes out everywhere else.
+# Hold repair may use the kit's delay cells, which the bar on weak xp cells takes out
+# everywhere else. An input port's hold often needs 40 ps or more, one delay cell in place
+# of three or four buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SCAN ENABLE
