@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 import timing_session
@@ -43,6 +44,56 @@ def read_sinks(path, clock):
     return sinks, block_pins, source
 
 
+# WIRES
+def net_lengths(path, pattern):
+    """Routed wire length in um of each net of a DEF whose name matches, from its paths' points."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise DumpError(f"cannot read {path}: {error.strerror}")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text)
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not units or not nets:
+        raise DumpError(f"{path}: no UNITS or NETS section")
+    wanted = re.compile(pattern)
+    lengths = {}
+    for record in nets.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", record)
+        if not head or not wanted.fullmatch(head.group(1).replace("\\", "")):
+            continue
+        total = 0
+        for path_text in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", record)[1:]:
+            point = None
+            for x_text, y_text in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path_text.split("RECT")[0]):
+                x = point[0] if x_text == "*" else int(x_text)
+                y = point[1] if y_text == "*" else int(y_text)
+                if point is not None:
+                    total += abs(x - point[0]) + abs(y - point[1])
+                point = (x, y)
+        lengths[head.group(1).replace("\\", "")] = total / int(units.group(1))
+    return lengths
+
+
+def wire_growth(before, after, pattern, limit_pct):
+    """Lines of a table and the faults of nets that grew by more than the limit."""
+    first, last = net_lengths(before, pattern), net_lengths(after, pattern)
+    if not first:
+        raise DumpError(f"{before}: no net matches {pattern}")
+    lines, faults = [f"{'net':32} {'tree um':>9} {'final um':>9} {'growth':>7}"], []
+    for name in sorted(first):
+        if name not in last:
+            faults.append(f"{name} is not in {after}")
+            continue
+        if first[name] <= 0:
+            faults.append(f"{name} has no wire in {before}")
+            continue
+        growth = 100.0 * (last[name] - first[name]) / first[name]
+        lines.append(f"{name:32} {first[name]:9.2f} {last[name]:9.2f} {growth:6.1f}%")
+        if growth > limit_pct:
+            faults.append(f"{name} grew by {growth:.1f}% ({first[name]:.2f} to {last[name]:.2f} um)")
+    return lines, faults
+
+
 def spread(values):
     return max(values) - min(values)
 
@@ -58,7 +109,24 @@ def main():
     parser.add_argument("--block-skew-ps", type=float, required=True)
     parser.add_argument("--cluster-skew-ps", type=float)
     parser.add_argument("--block-pins-ps", type=float)
+    parser.add_argument("--wires", nargs=2, metavar=("TREE_DEF", "FINAL_DEF"),
+                        help="the designed nets' wire at the clock tree's own route and in the final layout")
+    parser.add_argument("--wire-nets", default=r"clk|clock_(trunk|branch|column)_\S+_out")
+    parser.add_argument("--wire-growth-pct", type=float, default=10.0)
     args = parser.parse_args()
+
+    # DESIGNED NETS
+    # Each net of the designed tree keeps the wire of its own route step; a later route
+    # that takes it round a crowded stretch moves the partitions' clock pins apart.
+    wire_faults = []
+    if args.wires:
+        try:
+            lines, wire_faults = wire_growth(*args.wires, args.wire_nets, args.wire_growth_pct)
+        except DumpError as error:
+            print(f"clock_tree: FAIL {error}")
+            return 1
+        print("\n".join(lines))
+        print(f"{len(lines) - 1} designed nets, longest growth allowed {args.wire_growth_pct:g}%")
 
     # DUMPS
     dumps = [item.split("=", 1) for item in args.sinks]
@@ -130,7 +198,7 @@ def main():
     if notes:
         figure += f"; {'; '.join(dict.fromkeys(notes))}"
     failures = [f"{key} {value:.1f} ps at {corner} over {limit:g}"
-                for key, (value, corner, limit) in worst.items() if value > limit]
+                for key, (value, corner, limit) in worst.items() if value > limit] + wire_faults
     if failures:
         print(f"clock_tree: FAIL {'; '.join(failures)}")
         return 1

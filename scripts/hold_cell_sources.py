@@ -5,7 +5,11 @@ Reads a DEF, takes every instance whose name starts with the hold repair's
 prefix, follows each chain of such cells back to the pin that drives it and
 forward to the pins that it feeds, and counts both by kind of pin.
 
-    python3 scripts/hold_cell_sources.py build/cluster/final.def [--prefix hold]
+    python3 scripts/hold_cell_sources.py build/cluster/final.def [--prefix hold] \
+        [--stage route=build/cluster/route.def --stage eco_func=build/cluster/eco_func.def]
+
+With --stage, each cell counts under the first stage whose DEF holds it, and under the kind
+of pin that its chain ends at; cells in none of them count under "final".
 """
 import argparse
 import collections
@@ -59,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("def_file")
     parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--stage", action="append", default=[], help="NAME=DEF, earliest first")
     args = parser.parse_args()
     master, driver, net_of, loads = read_def(args.def_file)
     hold = [inst for inst in master if inst.startswith(args.prefix)]
@@ -87,6 +92,46 @@ def main():
     print("chain ends feeding:")
     for name, count in sinks.most_common(8):
         print(f"  {count:6d}  {name}")
+
+    # STAGES
+    # A cell counts under the pin that its chain ends at, following hold cells forward.
+    def chain_end(inst):
+        seen = set()
+        while inst not in seen:
+            seen.add(inst)
+            ends = loads.get(net_of[inst].get("Y"), [])
+            onward = [load for load, _ in ends if load.startswith(args.prefix)]
+            if onward:
+                inst = onward[0]
+                continue
+            pins = sorted({"port" if load == "PIN" else pin if "DFF" in master.get(load, "")
+                           or "SDF" in master.get(load, "") else "other" for load, pin in ends})
+            return "/".join(pins) or "nothing"
+        return "loop"
+
+    stages = []
+    for item in args.stage:
+        name, _, path = item.partition("=")
+        try:
+            text = open(path).read()
+        except OSError as error:
+            sys.exit(f"hold_cell_sources: cannot read {path}: {error.strerror}")
+        comps = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
+        if not comps:
+            sys.exit(f"hold_cell_sources: {path} has no COMPONENTS section")
+        stages.append((name, set(re.findall(r"^\s*-\s+(\S+)\s", comps.group(1), re.M))))
+    if stages:
+        table = collections.Counter()
+        for inst in hold:
+            stage = next((name for name, names in stages if inst in names), "final")
+            table[(stage, chain_end(inst))] += 1
+        ends = sorted({end for _, end in table})
+        order = [name for name, _ in stages] + ["final"]
+        print("cells by stage and chain end:")
+        print(f"  {'stage':10}" + "".join(f"{end:>10}" for end in ends) + f"{'all':>8}")
+        for stage in order:
+            row = [table[(stage, end)] for end in ends]
+            print(f"  {stage:10}" + "".join(f"{count:10d}" for count in row) + f"{sum(row):8d}")
 
 
 if __name__ == "__main__":
