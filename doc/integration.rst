@@ -99,7 +99,8 @@ Scan
 
 The block has ten chains, each from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 7 run on ``clk`` through the partitions ``u_partition_0``, 4,
-1, 5, 2, 6, 3 and 7 in that order, chain 8 holds the top's own ``clk``
+1, 5, 2, 6, 3 and 7 in that order and take a share of the top's ``clk``
+flops between the columns, chain 8 holds the rest of the top's ``clk``
 flops, and chain 9 the ``pclk`` flops.
 
 - ``scan_mode`` high holds every clock gate open and lets ``rst_n`` and
@@ -116,17 +117,20 @@ flops, and chain 9 the ``pclk`` flops.
      - Flops
    * - 0 to 7
      - ``clk``
-     - 4,984 to 4,992
+     - 5,300 to 5,313
    * - 8
      - ``clk``
-     - 7,860
+     - 5,300
    * - 9
      - ``pclk``
      - 286
 
-A pattern takes 7,860 shift cycles, set by chain 8. The plan (section
-Test) says why the chains are not balanced yet. The order of the flops in
-each chain follows from the stitched netlist.
+A pattern takes 5,313 shift cycles, set by the longest chain. The chains
+hold 97 lockup latches (``scan_lockup_*``) where they pass from one clock
+leaf to another with too little hold. Each is transparent while its clock
+is low, so it adds no shift cycle. The order of the flops and latches in
+each chain follows from the stitched netlist and from
+``build/cluster/scan_chains_cts.txt``.
 
 Supplies and bumps
 ------------------

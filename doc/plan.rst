@@ -410,7 +410,11 @@ The trunk is about 392 um from the corner to the middle of the spine, and
 each branch adds about 124 um and 62 um to a tap and 6 um to the partition
 pin. The budget to the partition pins therefore covers about 585 um of
 buffered wire. The trunk and the tree are on M7 (vertical legs) and M6
-(along the spine), with a free track on each side.
+(along the spine). They are routed alone, ahead of every other net, in a
+step of their own after the tree is built, so they take straight tracks
+through the spine, and every later route keeps their wires. The clock tree
+check compares each of these nets' wire in the final layout with that
+step's, and fails on growth over 10%.
 
 The top's local trees are built from each tap to the same insertion as the
 partition's own tree, so that the top's registers on the spine and the
@@ -467,10 +471,11 @@ its own buffer tree. It is timed in ``shift`` and held at 0 in ``func``.
    * - 0 to 7
      - ``clk``
      - ``scan_in[k]``, then segment ``k`` of ``u_partition_0``, 4, 1, 5,
-       2, 6, 3 and 7 in that order, then ``scan_out[k]``
+       2, 6, 3 and 7 in that order, with a share of the top's ``clk`` flops
+       between the columns, then ``scan_out[k]``
    * - 8
      - ``clk``
-     - The top's own ``clk`` flops, west to east
+     - The rest of the top's ``clk`` flops, west to east
    * - 9
      - ``pclk``
      - The top's ``pclk`` flops in the west margin
@@ -478,25 +483,65 @@ its own buffer tree. It is timed in ``shift`` and held at 0 in ``func``.
 The partition order zigzags across the spine column by column, so each
 chain moves east once and a column boundary carries each chain once.
 Inside a partition the eight segments are stitched by location after the
-first global placement and balanced to within one flop. Chains 8 and 9 are
-stitched again after the top's detailed placement, west to east through
-narrow strips that end at each spine cut, so that they too cross each cut
-once. The SRAMs are outside the chains.
+first global placement and balanced to within one flop. The SRAMs are
+outside the chains.
+
+The top's chains are stitched again in the clock tree stage, once the
+local, gated and ``pclk`` trees are built and before any timing repair
+(``flow/cluster/scan_order.tcl``). The flops of one clock leaf within one
+stretch of the spine between two cuts form a run, so that neighbours in a
+chain share a leaf. A run snakes through strips 0.54 um wide across the
+spine, and within a stretch the chain takes the run with the nearest end
+next, where a step along the spine counts four times one across it. The
+spine's tracks along x are the scarce ones (M4 and M6 about 63% used,
+M3 and M5 about 27%). Stretches go west to east, so every chain crosses
+each spine cut once and each cut carries ten scan wires, within its
+budget.
+
+Runs are dealt west to east to the ``clk`` chain that is furthest behind
+its share, with the partitions' flops counted, so chains 0 to 8 end within
+a few flops of each other. Chains 0 to 7 take no run west of
+``u_partition_0``: their scan input then reaches a partition first, whose
+own tree gives the port's hold a margin that a top flop there lacks.
+
+Where a chain passes from one clock leaf to another, the hop is timed
+before any repair. It takes a lockup latch (``scan_lockup_N``, DLLx1,
+transparent while its clock is low) only where its hold would fall below
+10 ps on placement estimates. The latch is clocked from the launching
+flop's leaf and placed beside it, and holds the bit for half a shift
+period, so that the hop's hold no longer depends on the skew between the
+leaves, and no hop needs delay cells. Hops between leaves of one branch
+mostly meet hold as they are, and a latch there would cost power in
+functional use, where it is clocked too: with a latch at every leaf change
+the chains held 633 (``runs/cluster-scan-2.rst``), and with latches only
+where needed they hold 97. A hop into or out of a partition takes a latch
+only where it misses hold, because a latch behind a partition would hang
+on the column's tap, well ahead of every register, and would stand out in
+the clock tree's figures. None does: the worst of the 88 such hops has
++8.2 ps at FF. Chain 9 stays on its own: it is on ``pclk``, and at 286
+flops it never sets the test time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+   * - 0 to 7
+     - 5,300 to 5,313
+     - 1 to 3
+   * - 8
+     - 5,300
+     - 81
+   * - 9
+     - 286
+     - 0
 
 The tester shifts all chains together, so a pattern takes as many shift
-cycles as the longest chain has flops: 7,860 today, set by chain 8, where
-chains 0 to 7 hold 4,984 to 4,992 flops. Chains 0 to 8 would reach the same
-length, about 5,307 flops, if the top's ``clk`` flops joined the partition
-chains where they pass each column, still crossing each spine cut once. A
-trial of that stitching (``runs/cluster-scan-1.rst``) balanced the chains
-and kept ten scan wires at every cut, but its placement moved the route
-stage's second global route to send the east branch of the clock tree
-round the north edge of the die, which broke the top's skew limit
-(125.1 ps against 100 ps). We keep the chains as they are until the
-designed clock trunk and branches are protected in that route. Chain 9
-stays on its own in every case: it is on ``pclk``, it would need a lockup
-latch to join a ``clk`` chain, and at 286 flops it never sets the test
-time.
+cycles as the longest chain has flops: 5,313 (release 1.1).
+The clock tree stage writes the chains, lockups and partition passes to
+``build/cluster/scan_chains_cts.txt``, and the scan shift check compares
+every chain of the routed netlist with that list.
 
 Floorplan
 ---------
@@ -987,9 +1032,56 @@ Every SRAM input needs 50 ps of hold at every corner (an estimate from
 the same model), which a flop's clock-to-output at the fast corner does
 not give. A partition has 1,248 macro inputs, of which the 422 write-mask
 pins are tied high, so 826 are driven by logic. One or two hold buffers on
-each of these fit within the hold reserve in `Planned figures`_. The hold
-repair's cell count of the first routed partition will be recorded in
-``runs/``, and that partition has not been routed yet.
+each of these fit within the hold reserve in `Planned figures`_. The
+routed partition carries 1,629 hold cells for its 4,987 flops.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The top's route and ECO stages time the layout as sign-off does. The
+routed DEF is extracted with sign-off's rules, cut resistances and model,
+and the SDC is read again once those parasitics are in, so that the port
+budgets count from the same register as sign-off's
+(``runs/cluster-extraction-1.rst``). On the same layout the router then
+reads setup at most 1.0 ps and hold at most 2.6 ps better than sign-off,
+over every endpoint of both modes. The repair margins follow from that
+difference and from the hold that the release keeps at sign-off, +3.9 ps
+at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+     - Hold repaired at
+   * - Clock tree
+     - 2 ps
+     - none
+     - no end
+   * - Global route
+     - 2 ps
+     - 3 ps, on estimated wires
+     - ends that miss, ``func``
+   * - ECO, ``func`` round
+     - 2 ps
+     - 7 ps
+     - ends that miss
+   * - ECO, ``shift`` round
+     - none
+     - 7 ps
+     - ends that miss
+
+The ECO's 7 ps is the 3.9 ps kept at sign-off plus the 2.6 ps that the
+router may read better, rounded up. The estimates on global routes read
+hold pessimistically (a route at -6.1 ps there read +4.5 ps once
+extracted), so 3 ps there pads fewer ends than the ECO would have to. The
+setup margin of 2 ps covers the router's 1.0 ps, also at the input ports,
+whose budgets now count from a reference register that agrees with
+sign-off's within 0.2 ps; a trial before that needed 20 ps. Hold is
+repaired only at ends that miss the margin, and the hold repair may use
+the kit's delay cells. The release's run record gives the router's figures
+beside sign-off's for its own layout.
 
 Verification
 ------------
