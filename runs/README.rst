@@ -55,6 +55,9 @@ Records
   drop.
 - ``release-1.0.rst``: the release run with the release bars, its figures
   against the targets, the hand-off set and what the release leaves out.
+- ``cluster-extraction-1.rst``: the top's route and ECO on sign-off's
+  extraction, port budgets read after the wires, and the router's timing
+  beside sign-off's.
 - ``cluster-clock-route-1.rst``: the designed clock nets routed first and
   kept, lockup latches only where a hop misses hold, and hold repaired only
   where it misses, with the figures against release 1.0.

@@ -23,5 +23,6 @@ signoff-make-3,both,sign-off,131.5,0.0,-3.0,0,0,4814,28431,"make signoff from a 
 signoff-make-4,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff from a clean clone of d2a5435, 37 min: SIGNOFF PASS at both levels, own checks all pass; power over the steady window 20.36 / 168.99 mW; IR 0.484%/0.379% and 0.895%/0.927%; make handoff wrote 18 files"
 signoff-make-5,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff --record from a clean clone of 6cd1a6d, 39 min: SIGNOFF PASS at both levels, own checks pass, layouts as run 4; partition power and IR at FF 22.73 mW, 0.545%/0.415%; top recorded again at TT (7855223): 187.91 mW, 0.999%/1.034%; combined 1.544%; step_rate_ten_rays 0.9932"
 release-1.0,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 10f6770, 44 min: SIGNOFF PASS with the release bars at both levels, record within 2% of run 5, own checks pass; make handoff wrote 39 files"
+cluster-extraction-1,svot_cluster,sign-off timing,106.5,0.0,10.0,0,,5031,31024,"route and ECO rebuilt from release 1.0's tree with extraction by OpenROAD and the SDC read after the wires; sign-off timing group only (8 of 8 passed); router within 1.0 ps setup and 2.6 ps hold of sign-off; 6291 hold cells"
 cluster-scan-2,svot_cluster,ECO,130.5,0.0,10.0,0,0,4916,28364,"chains stitched again on the clock tree by leaf, 633 lockup latches; chains 0-8 5,300 to 5,313 flops, 5,313 shift cycles a pattern; 10 scan wires at each cut; 2,865 hold cells, 11 ending at SI; sign-off structure, crossings, slack pass, rtl fails on 24 partition scan inputs; five earlier builds left 5 to 3,405 router violations at the column 1 and 2 scan pins"
 cluster-clock-route-1,svot_cluster,sign-off groups,38.8,0.0,7.3,0,,4621,25676,"designed clock nets routed alone and detached around each global route; chains on the tree with 97 lockup latches, 5,313 shift cycles a pattern; hold only where missed with delay cells: 667 hold cells; 19 sign-off groups pass on a scratch configuration (no DRC, LVS or function groups); own power 5.878 mW"
