@@ -1072,8 +1072,9 @@ at FF:
      - 7 ps
      - ends that miss
 
-The ECO's 7 ps is the 3.9 ps kept at sign-off plus the 2.6 ps that the
-router may read better, rounded up. The estimates on global routes read
+The ECO's 7 ps is the 3.9 ps kept at sign-off plus what the router may
+read better, 2.6 ps on the rebuild of release 1.0 and 2.8 ps on release
+1.1's layout, rounded up. The estimates on global routes read
 hold pessimistically (a route at -6.1 ps there read +4.5 ps once
 extracted), so 3 ps there pads fewer ends than the ECO would have to. The
 setup margin of 2 ps covers the router's 1.0 ps, also at the input ports,
