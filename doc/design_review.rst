@@ -4,7 +4,7 @@ Design review
 Before design work the plan was worked through case by case against the
 requirements: area and pins against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. Rows R1 to R11 are the faults found then. Rows C1 to C5 were
+hazards. Rows R1 to R11 are the faults found then. Rows C1 to C7 were
 found later, when changes to the architecture went through the same
 review. Each row gives the failing case, the fix now in the plan and the
 interface specification, and the run that covers it.
@@ -180,3 +180,23 @@ made yet.
        logic is reset one cycle later.
      - ``+test=core_reset``, with no handshake from the third edge after
        ``rst_n`` falls
+   * - C6
+     - Balancing the scan chains put the top's flops between partitions,
+       so three partitions' scan inputs no longer follow the RTL's links,
+       and a chain that passes from one clock leaf to another needs hold
+       that the skew between the leaves may not leave.
+     - Minor
+     - The chains are stitched on the built tree by leaf, with a lockup
+       latch where a hop would miss hold. The functional comparison holds
+       the partitions' scan inputs at 0, since a partition reads them only
+       while ``scan_en`` is 1.
+     - Scan shift check on the routed top (5,313 shift cycles a pattern,
+       97 latches); sign-off's rtl check (runs cluster-clock-route-1)
+   * - C7
+     - The designed clock trunk and H-tree were free to move in every later
+       global route, and a new placement sent a branch round the die
+       (125.1 ps of skew).
+     - Serious
+     - The designed nets are routed alone in a step of their own and kept,
+       and the clock tree check fails when one grows over 10%.
+     - Clock tree check on the routed top (runs cluster-clock-route-1)
