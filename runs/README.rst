@@ -61,3 +61,4 @@ Records
 - ``cluster-clock-route-1.rst``: the designed clock nets routed first and
   kept, lockup latches only where a hop misses hold, and hold repaired only
   where it misses, with the figures against release 1.0.
+- ``signoff-make-6.rst``: the record run of release 1.1's flow.

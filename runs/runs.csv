@@ -26,3 +26,4 @@ release-1.0,both,sign-off,147.6,0.0,3.9,0,0,5025,30824,"make signoff SIGNOFF_FLA
 cluster-extraction-1,svot_cluster,sign-off timing,106.5,0.0,10.0,0,,5031,31024,"route and ECO rebuilt from release 1.0's tree with extraction by OpenROAD and the SDC read after the wires; sign-off timing group only (8 of 8 passed); router within 1.0 ps setup and 2.6 ps hold of sign-off; 6291 hold cells"
 cluster-scan-2,svot_cluster,ECO,130.5,0.0,10.0,0,0,4916,28364,"chains stitched again on the clock tree by leaf, 633 lockup latches; chains 0-8 5,300 to 5,313 flops, 5,313 shift cycles a pattern; 10 scan wires at each cut; 2,865 hold cells, 11 ending at SI; sign-off structure, crossings, slack pass, rtl fails on 24 partition scan inputs; five earlier builds left 5 to 3,405 router violations at the column 1 and 2 scan pins"
 cluster-clock-route-1,svot_cluster,sign-off groups,38.8,0.0,7.3,0,,4621,25676,"designed clock nets routed alone and detached around each global route; chains on the tree with 97 lockup latches, 5,313 shift cycles a pattern; hold only where missed with delay cells: 667 hold cells; 19 sign-off groups pass on a scratch configuration (no DRC, LVS or function groups); own power 5.878 mW"
+signoff-make-6,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff --record from a clean clone of 4edc813, 35 min: SIGNOFF PASS at both levels, own checks and release targets pass; 667 hold cells, 97 lockup latches, 5,313 shift cycles a pattern; own power 5.878 mW; partition as release 1.0"

@@ -8,19 +8,19 @@ svot_cluster,bench_step_rate_ten_rays_lowest_bound,0.9455
 svot_cluster,bench_window_end_ns,5388
 svot_cluster,bench_window_min_resident,303
 svot_cluster,bench_window_start_ns,2612
-svot_cluster,cell_area_um2,5025.06
+svot_cluster,cell_area_um2,4620.58
 svot_cluster,core_area_um2,137573
 svot_cluster,die_area_um2,142256
 svot_cluster,excepted_endpoints,1014
 svot_cluster,exceptions,14
-svot_cluster,hold_slack_ns,0.003915
+svot_cluster,hold_slack_ns,0.007265
 svot_cluster,max_delays_ns,1.111
 svot_cluster,period_ns,1.111
-svot_cluster,power_mw,187.908
-svot_cluster,setup_slack_ns,0.147636
+svot_cluster,power_mw,187.686
+svot_cluster,setup_slack_ns,0.038783
 svot_cluster,synth_cells,16956
-svot_cluster,timed_endpoints,35824
-svot_cluster,wire_length_um,304391
+svot_cluster,timed_endpoints,36018
+svot_cluster,wire_length_um,312457
 svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
