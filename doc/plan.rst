@@ -566,7 +566,8 @@ counts are from synthesis at the RTL freeze and from the placed layouts of
        clock tree and the hold cells
    * - Top cells of its own
      - 15,000, of which 4,000 in the west margin
-     - 16,956 from synthesis, 30,824 placed with 6,066 hold cells
+     - 16,956 from synthesis, 25,676 placed with 667 hold cells and 97
+       lockup latches (30,824 with 6,066 hold cells in release 1.0)
    * - Mean standard-cell area
      - 0.14 um²
      - 0.182 um² (2,973.3 um² over 16,317 partition cells, LEF areas)

@@ -62,3 +62,5 @@ Records
   kept, lockup latches only where a hop misses hold, and hold repaired only
   where it misses, with the figures against release 1.0.
 - ``signoff-make-6.rst``: the record run of release 1.1's flow.
+- ``release-1.1.rst``: release 1.1, its figures against release 1.0's, the
+  router's timing beside sign-off's and what the release leaves out.

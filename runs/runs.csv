@@ -27,3 +27,4 @@ cluster-extraction-1,svot_cluster,sign-off timing,106.5,0.0,10.0,0,,5031,31024,"
 cluster-scan-2,svot_cluster,ECO,130.5,0.0,10.0,0,0,4916,28364,"chains stitched again on the clock tree by leaf, 633 lockup latches; chains 0-8 5,300 to 5,313 flops, 5,313 shift cycles a pattern; 10 scan wires at each cut; 2,865 hold cells, 11 ending at SI; sign-off structure, crossings, slack pass, rtl fails on 24 partition scan inputs; five earlier builds left 5 to 3,405 router violations at the column 1 and 2 scan pins"
 cluster-clock-route-1,svot_cluster,sign-off groups,38.8,0.0,7.3,0,,4621,25676,"designed clock nets routed alone and detached around each global route; chains on the tree with 97 lockup latches, 5,313 shift cycles a pattern; hold only where missed with delay cells: 667 hold cells; 19 sign-off groups pass on a scratch configuration (no DRC, LVS or function groups); own power 5.878 mW"
 signoff-make-6,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff --record from a clean clone of 4edc813, 35 min: SIGNOFF PASS at both levels, own checks and release targets pass; 667 hold cells, 97 lockup latches, 5,313 shift cycles a pattern; own power 5.878 mW; partition as release 1.0"
+release-1.1,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff SIGNOFF_FLAGS=--release from a clean clone of d846cb6, 34 min: SIGNOFF PASS with the release bars at both levels, record within 2% of run 6, own checks and release targets pass; make handoff wrote 39 files"
