@@ -28,10 +28,13 @@ partition's layout of release 1.0 and changes the top's flow: the designed
 clock trunk and H-tree are routed first and kept, the scan chains are
 stitched on the built clock tree and balanced, and hold is repaired only
 where it misses, on parasitics extracted as sign-off extracts them
-(runs/release-1.1.rst, runs/cluster-clock-route-1.rst). `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone gave SIGNOFF PASS at both levels
-with every own check and release target met (runs/signoff-make-6.rst), and
-the figures below come from that run unless the table names another. RTL
+(runs/cluster-clock-route-1.rst). `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone gave SIGNOFF PASS at both levels with every own check
+and release target met (runs/signoff-make-6.rst), and the figures below
+come from that run unless the table names another. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of `d846cb6` then gave SIGNOFF
+PASS with the release bars at both levels, found run 6's figures again, and
+`make handoff` wrote the hand-off set (runs/release-1.1.rst). RTL
 is frozen (runs/rtl-freeze.rst). Nothing is pending (signoff/pending is
 absent).
 
