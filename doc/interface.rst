@@ -421,10 +421,23 @@ and changes nothing, and ``SNAPSHOT`` reads zero.
      - R
      - 0
      - ``clk`` cycles since the core reset ended
+   * - 0x02C
+     - ``RAY_STARVED``
+     - R
+     - 0
+     - Cycles with ``ray_ready`` high and ``ray_valid`` low (release 1.2 on)
+   * - 0x030
+     - ``INTERVAL_STALLS``
+     - R
+     - 0
+     - Cycles with ``ivl_valid`` high and ``ivl_ready`` low (release 1.2 on)
 
-The counters are 32 bits, count on ``clk``, wrap, and are cleared by the
-core reset. The count registers at 0x010 to 0x028 hold the values of the
-last completed snapshot and are cleared by ``presetn``.
+The counters are 32 bits, count on ``clk``, wrap modulo 2^32, and are
+cleared by the core reset. The count registers at 0x010 to 0x030 hold the
+values of the last completed snapshot and are cleared by ``presetn``.
+``RAY_STARVED`` and ``INTERVAL_STALLS`` are present from release 1.2. In
+releases 1.0 and 1.1 the addresses 0x02C and 0x030 are not listed, so an
+access to them completes with ``apb_pslverr`` set and reads zero.
 
 ``CTRL`` has two copies. The core works from its copy on ``clk``, which
 only ``rst_n`` resets. An APB write to ``CTRL`` is passed to the core by a
@@ -446,6 +459,89 @@ every partition is out of reset, and ``rays_resident`` while any ray is in
 the cluster. The
 ``STATUS`` bits cross into ``pclk`` through synchronizers and may lag the
 core by three ``pclk`` cycles.
+
+Stall counters
+~~~~~~~~~~~~~~
+
+``RAY_STARVED`` and ``INTERVAL_STALLS`` count the cycles in which a stream
+port waits for the other side. Each ``clk`` cycle is judged from the port's
+own values in that cycle, at the rising edge that ends it:
+
+- ``RAY_STARVED`` counts a cycle with ``ray_ready`` high and ``ray_valid``
+  low, in which the cluster could take a ray and none is offered.
+- ``INTERVAL_STALLS`` counts a cycle with ``ivl_valid`` high and
+  ``ivl_ready`` low, in which a record waits for the sampler.
+
+Only the port's signals decide, whatever the cause inside the cluster, so
+``RAY_STARVED`` never advances in a cycle in which ``ray_ready`` is low.
+The special cases then follow from the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``RAY_STARVED``
+     - ``INTERVAL_STALLS``
+   * - Core reset
+     - Cleared and held at zero. After the reset it stays unchanged until
+       the first node load is complete, because ``ray_ready`` is low.
+     - Cleared and held at zero. After the reset it stays unchanged until
+       the first record is offered.
+   * - Node load
+     - Unchanged from the cycle in which ``ray_ready`` falls for the load
+       until it rises after the end mark, through the drain, the writes and
+       the wait after the end mark.
+     - Counts as usual while the resident rays drain. Unchanged during the
+       writes, since no ray is resident and ``ivl_valid`` is low.
+   * - ``intake_enable`` clear
+     - Unchanged while ``ray_ready`` is held low.
+     - Counts as usual: the resident rays finish and send their records.
+   * - Every ``partition_mask`` bit clear
+     - Counts as usual until two rays have been accepted, one in the input
+       register and one behind it. ``ray_ready`` is then low and the count
+       stops until a mask bit is set.
+     - Counts as usual while the resident rays finish.
+
+A core reset loses whatever the counters held, including cycles counted
+just before ``ray_ready`` and ``ivl_valid`` fell. An APB reset clears only
+the count registers, as for the other counters.
+
+A snapshot copies each stall count as a prefix of the port's cycles: every
+cycle up to one rising edge of ``clk`` and none after it. That edge depends
+on the handshake. Take edge 1 as the first rising edge of ``clk`` after the
+rising ``pclk`` edge at which the slave registers the ``SNAPSHOT`` write.
+That ``pclk`` edge ends the write's setup phase, or comes later when the
+write waits for the previous handshake to settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Always included
+     - Either way
+     - Never included
+   * - ``RAY_STARVED``
+     - Cycles that end at edge 1 or earlier
+     - The cycle that ends at edge 2
+     - Cycles that end at edge 3 or later
+   * - ``INTERVAL_STALLS``
+     - Cycles that end before edge 1
+     - The cycle that ends at edge 1
+     - Cycles that end at edge 2 or later
+
+The request synchronizer has two stages, so the request is seen after edge
+2, or after edge 3 when its first stage misses edge 1, and the counts are
+copied at the next edge (3 or 4). Each count lags its port. The ray
+port's condition is registered once before it reaches its counter, and the
+interval port's twice (at the east edge and again beside the counter), so a
+copy at edge 3 holds the ray port's cycles up to edge 1 and the interval
+port's up to the last edge before edge 1.
+
+In terms of the APB transfer, a snapshot therefore includes every port
+cycle that ended by the end of the write's setup phase. It includes none
+that ended after the rising ``pclk`` edge two cycles before the one at
+which ``apb_pready`` rises, because the acknowledge needs its own two
+synchronizer stages and one more ``pclk`` edge to raise ``apb_pready``.
 
 Resets
 ------
