@@ -429,15 +429,15 @@ foreach {tag port domain leaf_pattern gate_anchor} $eco_clocks {
     set inst [$iterm getInst]
     $iterm disconnect
     $iterm connect $gate_net
-    # The gate's own output feeds its flops through leaves of the cell that the gate it
-    # copies drives.
+    # The gate's own output feeds its flops through new leaves beside it, so that the
+    # weak gate drives no long wire.
     set gated [[$inst findITerm GCLK] getNet]
     set template [leaf_driver [nearest_leaf $gated_leaf_pattern [centre $inst]]]
     lassign [sinks_on $gated] gated_flops -
     foreach gated_iterm $gated_flops {
       dict set flop_domain [[$gated_iterm getInst] getName] $domain
     }
-    hang_leaves $gated_flops $gated [$template getMaster] {}
+    hang_leaves $gated_flops $gated [$template getMaster] [centre $inst]
     $gated setSigType CLOCK
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
