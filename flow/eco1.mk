@@ -171,3 +171,25 @@ check-bad-inputs-eco1:
 	  --synth-after tests/cases/eco_targets_bad/after.stat --signoff tests/cases/eco_targets_bad/signoff \
 	  --flat-timing tests/cases/eco_targets_bad/flat_timing --scan-lengths tests/cases/eco_targets_bad/lengths.txt \
 	  --stage-times tests/cases/eco_targets_bad/times.txt $(ECO1_TARGETS),FAIL cells added$(comma) start cells$(comma) hold shift FF)
+
+# IR MAPS OF THE ECO
+ir-maps-eco1:
+	$(IR_MAP) -rd partition=$(SIGNOFF_BUILD)/svot_partition -rd top=$(SIGNOFF_BUILD)/svot_cluster-eco1 \
+	  -rd top_def=$(ECO1_BUILD)/final.def -rd partition_lef=$(IR_PARTITION_LEF) -rd out=$(ECO1_CHECKS)/ir
+
+# HAND-OFF VIEWS OF THE ECO
+# As the release's own views, from the ECO's routed top.
+ECO1_OWN_VIEWS := $(ECO1_BUILD)/views
+ECO1_OWN_VIEW_FILES := $(addprefix $(ECO1_OWN_VIEWS)/$(CLUSTER),.lef .v) \
+  $(foreach corner,slow typical fast,$(ECO1_OWN_VIEWS)/$(CLUSTER)_$(corner).lib)
+.PHONY: eco1-own-views ir-maps-eco1
+eco1-own-views: $(ECO1_OWN_VIEW_FILES)
+$(ECO1_OWN_VIEW_FILES) &: $(CLUSTER_VIEW_STAMPS) $(call cluster_hashed,$(ECO1_BUILD)/final.odb \
+  $(ECO1_BUILD)/final.spef $(CLUSTER_FLOW)/views.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC))
+	mkdir -p $(ECO1_OWN_VIEWS)
+	grep -v set_driving_cell $(CLUSTER_SDC) > $(ECO1_OWN_VIEWS)/$(CLUSTER)_model.sdc
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(ECO1_OWN_VIEWS)/$(CLUSTER)_model.sdc CLUSTER_VIEW_DIR=$(ECO1_OWN_VIEWS) \
+	    CLUSTER_BUILD=$(ECO1_BUILD) PARTITION_LIB_TYPICAL=$(CLUSTER_VIEW_TYPICAL) $(CLUSTER_VIEW_ENV) \
+	    $(call layout,$(CLUSTER_FLOW)/views.tcl,$(ECO1_OWN_VIEWS)/views_$$corner.log) || exit 1; \
+	done
