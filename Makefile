@@ -35,9 +35,10 @@ ci:
 	bash scripts/ci_checks.sh
 
 # SIGN-OFF
-# Every level from RTL to GDS, a whole sign-off run of the partition and then of the top
-# (whose levels check reads the partition's run), the own checks and the IR maps. Each
-# step runs even when one before it failed, and the target fails if any did.
+# Every level from RTL to GDS, release 1.1's top and then the ECO of release 1.2 on it, a
+# whole sign-off run of the partition, of release 1.1's top and of the ECO's top (whose
+# levels checks read the partition's run), the own checks and the IR maps. Each step runs
+# even when one before it failed, and the target fails if any did.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
@@ -48,36 +49,45 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAG
 signoff:
 	$(MAKE) macro-views partition-final
 	$(MAKE) cluster-gds cluster-spine
-	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); \
-	$(MAKE) -k checks ir-maps > $(BUILD)/signoff_checks.log 2>&1; status_checks=$$?; \
+	$(MAKE) eco1-sources eco1-synth eco1-gds
+	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \
+	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 > $(BUILD)/signoff_checks.log 2>&1; status_checks=$$?; \
 	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
-	echo "partition sign-off exit $$status_svot_partition, top sign-off exit $$status_svot_cluster, own checks exit $$status_checks"; \
-	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_checks -eq 0
+	echo "partition sign-off exit $$status_svot_partition, release 1.1 top sign-off exit $$status_svot_cluster," \
+	  "ECO top sign-off exit $$status_svot_cluster_eco1, own checks exit $$status_checks"; \
+	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_svot_cluster_eco1 -eq 0 \
+	  -a $$status_checks -eq 0
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
-# each mode, of both levels, in build/handoff with their checksums. The SDC files are
-# written by the timer after it has read the mode's own file on the routed layout, so
-# that they source nothing. As for sign-off, the top is made in a second call.
+# each mode, of both levels, in build/handoff with their checksums. The top is release
+# 1.2's, the ECO's layout; the partition's files are release 1.1's, which the ECO leaves
+# as they are. The SDC files are written by the timer after it has read the mode's own
+# file on the routed layout, so that they source nothing. As for sign-off, the top is
+# made in a second call.
 HANDOFF := $(BUILD)/handoff
 handoff:
 	$(MAKE) macro-views partition-final
-	$(MAKE) cluster-gds cluster-own-views handoff-files
+	$(MAKE) cluster-gds
+	$(MAKE) eco1-sources eco1-gds eco1-own-views handoff-files
 
 # The routed DEF and database, the voltage tables and IR maps of the virus run, the limits
 # and the power and bump tables come from the last make signoff. The tables' script fails
 # when one of them is missing or empty, or was made from another layout than this one.
-HANDOFF_IR := $(CHECKS_BUILD)/ir
+HANDOFF_IR := $(ECO1_CHECKS)/ir
+HANDOFF_TOP := $(ECO1_BUILD)
+HANDOFF_TOP_RUN := $(SIGNOFF_BUILD)/svot_cluster-eco1
 BUMP_PAD_UM := 16
-HANDOFF_LAYOUTS := $(PART_BUILD)/final.def $(PART_BUILD)/final.odb $(CLUSTER_BUILD)/final.def \
-  $(CLUSTER_BUILD)/final.odb $(PART_BUILD)/final.gds $(CLUSTER_BUILD)/final.gds $(PART_VIEWS)/$(PART).lef \
+HANDOFF_LAYOUTS := $(PART_BUILD)/final.def $(PART_BUILD)/final.odb $(HANDOFF_TOP)/final.def \
+  $(HANDOFF_TOP)/final.odb $(PART_BUILD)/final.gds $(HANDOFF_TOP)/final.gds $(PART_VIEWS)/$(PART).lef \
   $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
-HANDOFF_IR_FILES := $(foreach level,$(PART) $(CLUSTER),$(foreach rail,VDD VSS,\
-  $(SIGNOFF_BUILD)/$(level)/ir/$(rail).voltage.csv $(HANDOFF_IR)/$(level)_$(rail).png $(HANDOFF_IR)/$(level)_$(rail).csv))
+HANDOFF_IR_FILES := $(foreach rail,VDD VSS,$(SIGNOFF_BUILD)/$(PART)/ir/$(rail).voltage.csv \
+  $(HANDOFF_TOP_RUN)/ir/$(rail).voltage.csv) $(foreach level,$(PART) $(CLUSTER),$(foreach rail,VDD VSS,\
+  $(HANDOFF_IR)/$(level)_$(rail).png $(HANDOFF_IR)/$(level)_$(rail).csv))
 HANDOFF_TABLES = python3 scripts/handoff_tables.py --partition-run $(SIGNOFF_BUILD)/$(PART) \
-  --top-run $(SIGNOFF_BUILD)/$(CLUSTER) --config signoff/$(PART).toml --config signoff/$(CLUSTER).toml \
+  --top-run $(HANDOFF_TOP_RUN) --config signoff/$(PART).toml --config signoff/$(CLUSTER)_eco1.toml \
   --ir-inputs $(HANDOFF_IR)/inputs.sha256 $(addprefix --require ,$(HANDOFF_LAYOUTS) $(HANDOFF_IR_FILES)) \
-  --top-layout $(CLUSTER_BUILD)/final.def --bumps signoff/$(CLUSTER)_bumps.toml --bump-pad $(BUMP_PAD_UM) \
+  --top-layout $(HANDOFF_TOP)/final.def --bumps signoff/$(CLUSTER)_bumps.toml --bump-pad $(BUMP_PAD_UM) \
   --power-table $(HANDOFF)/power.csv --power-settings $(HANDOFF)/power_settings.toml \
   --bump-table $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_bumps.csv
 
@@ -88,18 +98,20 @@ handoff-files:
 	cp $(PART_BUILD)/final.gds $(HANDOFF)/$(PART)/$(PART).gds
 	cp $(addprefix $(PART_VIEWS)/$(PART),.lef .v .spef) \
 	  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF)/$(PART)/
-	cp $(CLUSTER_BUILD)/final.gds $(HANDOFF)/$(CLUSTER)/$(CLUSTER).gds
-	cp $(CLUSTER_BUILD)/final.spef $(HANDOFF)/$(CLUSTER)/$(CLUSTER).spef
-	cp $(addprefix $(CLUSTER_OWN_VIEWS)/$(CLUSTER),.lef .v) \
-	  $(foreach corner,slow typical fast,$(CLUSTER_OWN_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/$(CLUSTER)/$(CLUSTER).gds
+	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/$(CLUSTER)/$(CLUSTER).spef
+	cp $(addprefix $(ECO1_OWN_VIEWS)/$(CLUSTER),.lef .v) \
+	  $(foreach corner,slow typical fast,$(ECO1_OWN_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
 	cp $(PART_BUILD)/final.def $(HANDOFF)/$(PART)/$(PART).def
 	cp $(PART_BUILD)/final.odb $(HANDOFF)/$(PART)/$(PART).odb
-	cp $(CLUSTER_BUILD)/final.def $(HANDOFF)/$(CLUSTER)/$(CLUSTER).def
-	cp $(CLUSTER_BUILD)/final.odb $(HANDOFF)/$(CLUSTER)/$(CLUSTER).odb
+	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/$(CLUSTER)/$(CLUSTER).def
+	cp $(HANDOFF_TOP)/final.odb $(HANDOFF)/$(CLUSTER)/$(CLUSTER).odb
+	cp $(HANDOFF_TOP)/scan_chains.txt $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
 	for level in $(PART) $(CLUSTER); do \
 	  cp signoff/$$level.limits.toml $(HANDOFF)/$$level/ || exit 1; \
+	  run=$(SIGNOFF_BUILD)/$$level; test $$level = $(CLUSTER) && run=$(HANDOFF_TOP_RUN); \
 	  for rail in VDD VSS; do \
-	    cp $(SIGNOFF_BUILD)/$$level/ir/$$rail.voltage.csv $(HANDOFF)/$$level/$${level}_$$rail.voltage.csv && \
+	    cp $$run/ir/$$rail.voltage.csv $(HANDOFF)/$$level/$${level}_$$rail.voltage.csv && \
 	    cp $(HANDOFF_IR)/$${level}_$$rail.png $(HANDOFF)/$$level/$${level}_$${rail}_ir.png && \
 	    cp $(HANDOFF_IR)/$${level}_$$rail.csv $(HANDOFF)/$$level/$${level}_$${rail}_ir.csv || exit 1; \
 	  done; \
@@ -108,8 +120,8 @@ handoff-files:
 	  HANDOFF_SDC=constraints/$(PART)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(PART)/$(PART)_$$mode.sdc \
 	    $(call layout,$(PART_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(PART)_$$mode.log) || exit 1; \
 	  HANDOFF_SDC=constraints/$(CLUSTER)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(CLUSTER)/$(CLUSTER)_$$mode.sdc \
-	    $(CLUSTER_VIEW_ENV) $(call layout,$(CLUSTER_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(CLUSTER)_$$mode.log) \
-	    || exit 1; \
+	    CLUSTER_BUILD=$(HANDOFF_TOP) $(CLUSTER_VIEW_ENV) \
+	    $(call layout,$(CLUSTER_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(CLUSTER)_$$mode.log) || exit 1; \
 	done
 	! grep -l "/opt/\|at_mean_arrival" $(HANDOFF)/*/*.sdc
 	cd $(HANDOFF) && sha256sum power.csv power_settings.toml $(PART)/* $(CLUSTER)/* > MANIFEST.sha256

@@ -21,6 +21,10 @@ run model python3 -m pytest -q tests
 run cases_current bash scripts/check_cases.sh
 run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_partition"
 run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_cluster"
+# Release 1.2's RTL and bench are the frozen ones with the ECO's patches applied.
+run eco1_function bash -c "make eco1-sources && \
+  signoff run signoff/svot_cluster_eco1.toml -j 3 --only lock,design,bench --out $out/signoff_eco1 && \
+  make check-bad-inputs-eco1"
 
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
