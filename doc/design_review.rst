@@ -6,7 +6,10 @@ requirements: area and pins against the floorplan, budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R11 are the faults found then. Rows C1 to C7 were
 found later, when changes to the architecture went through the same
-review. Each row gives the failing case, the fix now in the plan and the
+review. Rows E1 to E5 came with the request for release 1.2's functional
+ECO (two stall counters), and rows E6 to E17 from a review of the ECO's
+plan (doc/eco1.rst) that was given only the requirements, the plan and the
+request. Each row gives the failing case, the fix now in the plan and the
 interface specification, and the run that covers it.
 
 A serious fault loses data, hangs the cluster or makes a sign-off figure
@@ -200,3 +203,136 @@ made yet.
      - The designed nets are routed alone in a step of their own and kept,
        and the clock tree check fails when one grows over 10%.
      - Clock tree check on the routed top (runs cluster-clock-route-1)
+   * - E1
+     - Counting ``ray_valid`` high and ``ray_ready`` low shows the cycles in
+       which rays waited on the cluster, never those in which the cluster
+       could take a ray and none came. Runs with 20% and 0% starvation read
+       the same.
+     - Serious
+     - ``RAY_STARVED`` counts ``ray_ready`` high and ``ray_valid`` low.
+     - Bench, idle-then-offering snapshots in the workload and
+       back-pressure runs; a copy with the condition inverted fails
+   * - E2
+     - Wrap at 2^32 can't be reached by a bench run, and the bench can't
+       preload a counter.
+     - Serious
+     - The specification states the wrap, equivalence with the patched RTL
+       covers the netlist, and the upper counter bits are listed as
+       survivors that no run reaches.
+     - Sign-off equiv of ``svot_cluster-eco1`` (runs eco-1-2); mutants
+   * - E3
+     - The reference model has no cycles, and a stall count depends on the
+       merge's arbitration and on the snapshot's phase between ``pclk``
+       and ``clk``.
+     - Serious
+     - The bench's own monitors of both port conditions are the reference,
+       exact at snapshots after a steady stretch and within the specified
+       window otherwise.
+     - Bench, every snapshot of six runs
+   * - E4
+     - With ``ray_ready`` and ``ray_valid`` of different cycles, a ray taken
+       in one cycle counts in the next.
+     - Minor
+     - The condition is formed in the cycle and registered.
+     - Bench, exact counts at snapshots; equiv
+   * - E5
+     - The new westward net crosses the spine where it is full on every
+       horizontal signal layer.
+     - Minor
+     - A repeater chain at the north ends of the margins and channels takes
+       the net along the partitions' north edge, clear of the spine.
+     - Route of the ECO: the wires run between y = 256.1 and 258.4 um, and
+       the path has 383.7 ps of setup slack at SS (runs eco-1-2)
+   * - E6
+     - The plan named no test enable for the new clock gate and no scan
+       enable for the new flops, so a chain would break in shift mode.
+     - Serious
+     - The gate's test enable joins ``scan_mode`` at the existing
+       snapshot's gate, and the flops take scan enable through one new
+       buffer a leaf from the flop that their run follows.
+     - Scan shift check of the ECO's netlist (5,431 shift cycles)
+   * - E7
+     - Synthesis with inferred clock gating would gate each counter and
+       could merge the new snapshot gate with the old one.
+     - Serious
+     - None needed: the synthesis infers no clock gates, and the one new
+       gate comes from the RTL's ``gated_register``, kept as it is in both
+       the reference and the block.
+     - Synthesis reports (73 gates against 72); equiv
+   * - E8
+     - A new leaf buffer on a leaf's parent net adds wire and load there,
+       and the leaves already on it arrive later.
+     - Serious
+     - The first trial put the new leaf buffers at their flops, and a scan
+       hop into an existing counter on a sibling leaf kept only 2.9 ps of
+       hold at FF, where release 1.1 had 7.3 ps at worst. The new leaf buffers now stand beside the
+       leaf that they copy, and the new clock gate's leaves beside the
+       gate.
+     - Clock tree check of the ECO: skew 58.1 ps against 58.0, insertion
+       536.5 ps against 536.2, designed nets unchanged (runs eco-1-1,
+       eco-1-2)
+   * - E9
+     - Taking decap cells out and putting them back could count as moving
+       start cells.
+     - Serious
+     - None needed: the frozen check on release 1.1's DEF with one decap
+       removed and another moved passed its placement item. Filler and
+       decap cells are taken out and put back.
+     - Frozen check of ``svot_cluster-eco1``
+   * - E10
+     - The east event's delay was not budgeted, and on M2 a 135 um segment
+       takes about 80 ps.
+     - Serious
+     - The plan gives the budget (about 0.9 ns for seven buffers and
+       800 um), and repair sizes the chain.
+     - 651 ps from clock to D at SS, 383.7 ps of slack (runs eco-1-2)
+   * - E11
+     - Writes to 0x02C and 0x030 must complete without ``pslverr`` too, as
+       a write to any listed register that is not a handshake does.
+     - Serious
+     - The block clears the D input of ``apb_pslverr`` for any transfer
+       that starts at those addresses and is not a handshake write.
+     - Bench ``+test=registers`` (writes without ``pslverr``); equiv
+   * - E12
+     - The snapshot enables and the new words' crossing were not named.
+     - Serious
+     - The anchors name the existing snapshot gate's enable and the flops
+       whose outputs make the count registers' load. The new snapshot
+       words are listed with the existing ones as a qualified crossing.
+     - Crossings and equiv of ``svot_cluster-eco1``
+   * - E13
+     - The west condition register is a port register, and on a new leaf
+       its skew to the ray port registers would differ.
+     - Minor
+     - It stands beside ``ray_ready``'s register and hangs on its leaf; the
+       east register hangs on the interval output's leaf.
+     - Flat timing of the ECO (hold +7.3 ps at FF)
+   * - E14
+     - Existing nets gain loads, and their slew or capacitance may break a
+       limit while start cells can't be resized.
+     - Minor
+     - Slew and load repair runs on every net that a new cell touches, the
+       anchor nets included, with buffers only.
+     - Electrical check of ``svot_cluster-eco1``
+   * - E15
+     - The latency from a port cycle to its counter decides the snapshot
+       window.
+     - Minor
+     - The specification states the window from the two registers of the
+       east event and the one of the west condition.
+     - Bench, every snapshot of six runs
+   * - E16
+     - 130 flops in one chain could break the longest-chain bound or the
+       balance.
+     - Minor
+     - Chain 8 goes from 5,300 to 5,431 flops and chain 9 from 286 to 350,
+       2.1% from the mean of chains 0 to 8.
+     - Scan shift check of the ECO's netlist
+   * - E17
+     - The block could take many SLVT cells, and the power virus hardly
+       makes the counters count.
+     - Minor
+     - None needed for SLVT (7.2% of all cells). The counters add their own
+       clock and leakage power only; IR is analysed again on the ECO's
+       layout.
+     - SLVT share check; ir of ``svot_cluster-eco1``
