@@ -120,17 +120,18 @@ flops, and chain 9 the ``pclk`` flops.
      - 5,300 to 5,313
    * - 8
      - ``clk``
-     - 5,300
+     - 5,431
    * - 9
      - ``pclk``
-     - 286
+     - 350
 
-A pattern takes 5,313 shift cycles, set by the longest chain. The chains
-hold 97 lockup latches (``scan_lockup_*``) where they pass from one clock
-leaf to another with too little hold. Each is transparent while its clock
-is low, so it adds no shift cycle. The order of the flops and latches in
-each chain follows from the stitched netlist and from
-``build/cluster/scan_chains_cts.txt``.
+Release 1.2's ECO added 131 flops to chain 8 (5,300 in release 1.1) and 64
+to chain 9 (286). A pattern takes 5,431 shift cycles, set by the longest
+chain. The chains hold 97 lockup latches (``scan_lockup_*``) where they
+pass from one clock leaf to another with too little hold. Each is
+transparent while its clock is low, so it adds no shift cycle. The order of
+the flops and latches in each chain is in
+``svot_cluster/svot_cluster_scan_chains.txt`` of the hand-off.
 
 Supplies and bumps
 ------------------
@@ -147,7 +148,10 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout and
 gathers them in ``build/handoff/svot_cluster`` and
 ``build/handoff/svot_partition``, with a SHA-256 list of the files
-(``MANIFEST.sha256``). Each Liberty corner is written in a session of its
+(``MANIFEST.sha256``). The top's files are release 1.2's, from the layout
+of its ECO (``build/eco1``) and the sign-off run of ``svot_cluster-eco1``.
+The partition's files are release 1.1's, which release 1.2 leaves as they
+are. Each Liberty corner is written in a session of its
 own, from the mode's constraints without driving cells. The SDC files are
 written by the timer after it has read the mode's own constraints on the
 routed layout at SS: they source no helper, and each port budget keeps as
@@ -199,7 +203,10 @@ In the table, ``LEVEL`` is ``svot_partition`` or ``svot_cluster`` and
    * - ``LEVEL/LEVEL.def``
      - The routed layout after the ECO stage, the DEF that sign-off read
      - ``make signoff`` (``build/partition/final.def``,
-       ``build/cluster/final.def``)
+       ``build/eco1/final.def``)
+   * - ``svot_cluster/svot_cluster_scan_chains.txt``
+     - Each chain's flops, partitions and lockup latches in shift order
+     - ``make signoff`` (``build/eco1/scan_chains.txt``)
    * - ``LEVEL/LEVEL.odb``
      - The router's database, written with that DEF
      - ``make signoff`` (``final.odb`` beside the DEF)

@@ -21,6 +21,28 @@ svot_cluster,setup_slack_ns,0.038783
 svot_cluster,synth_cells,16956
 svot_cluster,timed_endpoints,36018
 svot_cluster,wire_length_um,312457
+svot_cluster-eco1,bench_cycles,14241
+svot_cluster-eco1,bench_interval_rate,0.87
+svot_cluster-eco1,bench_ray_rate,0.966
+svot_cluster-eco1,bench_step_rate,0.999
+svot_cluster-eco1,bench_step_rate_ten_rays,0.9932
+svot_cluster-eco1,bench_step_rate_ten_rays_lowest_bound,0.9455
+svot_cluster-eco1,bench_window_end_ns,5388
+svot_cluster-eco1,bench_window_min_resident,303
+svot_cluster-eco1,bench_window_start_ns,2612
+svot_cluster-eco1,cell_area_um2,4744.58
+svot_cluster-eco1,core_area_um2,137573
+svot_cluster-eco1,die_area_um2,142256
+svot_cluster-eco1,excepted_endpoints,1274
+svot_cluster-eco1,exceptions,14
+svot_cluster-eco1,hold_slack_ns,0.007265
+svot_cluster-eco1,max_delays_ns,1.111
+svot_cluster-eco1,period_ns,1.111
+svot_cluster-eco1,power_mw,187.813
+svot_cluster-eco1,setup_slack_ns,0.037994
+svot_cluster-eco1,synth_cells,17795
+svot_cluster-eco1,timed_endpoints,36800
+svot_cluster-eco1,wire_length_um,325130
 svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
