@@ -164,3 +164,15 @@ Targets
   router.
 - The stage takes at most an hour on 8 threads, from release 1.1's routed database to the
   ECO's GDS, and repeats exactly at a pinned thread count.
+
+Result
+------
+
+The stage as planned gave release 1.2's layout (runs/eco-1-2.rst): 813 cells added
+against a bound of 1,258, no start cell moved, removed or resized, setup +38.0 ps and hold
++7.3 ps at sign-off, skew 58.1 ps, the designed clock nets unchanged, and 5,431 shift
+cycles a pattern, in 103 s on 8 threads. Two points of the plan changed on the way
+(runs/eco-1-1.rst): the new leaf buffers stand beside the leaves that they copy rather
+than at their flops, and the new clock gate's leaves beside the gate. The east event's
+repeaters stand at the planned points, and its wires run along the partitions' north
+edge between y = 256.1 and 258.4 um, over their edge rather than in the margin above it.

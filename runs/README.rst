@@ -64,3 +64,7 @@ Records
 - ``signoff-make-6.rst``: the record run of release 1.1's flow.
 - ``release-1.1.rst``: release 1.1, its figures against release 1.0's, the
   router's timing beside sign-off's and what the release leaves out.
+- ``eco-1-1.rst``, ``eco-1-2.rst``: release 1.2's functional ECO on release
+  1.1's routed top, its failed trials and its layout.
+- ``release-1.2.rst``: release 1.2, the three configurations' verdicts, the
+  ECO against release 1.1 and the hand-off.

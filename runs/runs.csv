@@ -28,3 +28,5 @@ cluster-scan-2,svot_cluster,ECO,130.5,0.0,10.0,0,0,4916,28364,"chains stitched a
 cluster-clock-route-1,svot_cluster,sign-off groups,38.8,0.0,7.3,0,,4621,25676,"designed clock nets routed alone and detached around each global route; chains on the tree with 97 lockup latches, 5,313 shift cycles a pattern; hold only where missed with delay cells: 667 hold cells; 19 sign-off groups pass on a scratch configuration (no DRC, LVS or function groups); own power 5.878 mW"
 signoff-make-6,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff --record from a clean clone of 4edc813, 35 min: SIGNOFF PASS at both levels, own checks and release targets pass; 667 hold cells, 97 lockup latches, 5,313 shift cycles a pattern; own power 5.878 mW; partition as release 1.0"
 release-1.1,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff SIGNOFF_FLAGS=--release from a clean clone of d846cb6, 34 min: SIGNOFF PASS with the release bars at both levels, record within 2% of run 6, own checks and release targets pass; make handoff wrote 39 files"
+eco-1-1,svot_cluster,ECO trials,30.0,0.0,2.9,,0,4746,26529,"ECO stage trials on release 1.1's routed top: repair of untouched nets (868 cells), name bookkeeping, a sibling leaf's scan hop at +2.9 ps of hold, gated leaves 50 ps late (skew 103.8 ps), BUFx12f repeaters; router figures, no sign-off run"
+eco-1-2,svot_cluster,sign-off,38.0,0.0,7.3,0,0,4745,26489,"ECO of release 1.2 on release 1.1's routed top, 103 s at 8 threads, repeats exactly: 813 cells added (logic 668, clock 10, hold 8, repeaters 127), no start cell changed; SIGNOFF PASS of svot_cluster-eco1 with --record (30 checks); skew 58.1 ps; 5,431 shift cycles a pattern; own power 6.004 mW"
