@@ -1,5 +1,5 @@
 ECO 1, trials: repair on start nets, a sibling leaf's hold and the gated leaves' skew
-===================================================================================
+=====================================================================================
 
 These builds ran the ECO stage of ``flow/eco1`` on release 1.1's routed top (build
 folder of the release run, final DEF SHA-256 ``8da3067d...``) with the patched RTL of

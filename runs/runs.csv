@@ -30,3 +30,4 @@ signoff-make-6,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff --record 
 release-1.1,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff SIGNOFF_FLAGS=--release from a clean clone of d846cb6, 34 min: SIGNOFF PASS with the release bars at both levels, record within 2% of run 6, own checks and release targets pass; make handoff wrote 39 files"
 eco-1-1,svot_cluster,ECO trials,30.0,0.0,2.9,,0,4746,26529,"ECO stage trials on release 1.1's routed top: repair of untouched nets (868 cells), name bookkeeping, a sibling leaf's scan hop at +2.9 ps of hold, gated leaves 50 ps late (skew 103.8 ps), BUFx12f repeaters; router figures, no sign-off run"
 eco-1-2,svot_cluster,sign-off,38.0,0.0,7.3,0,0,4745,26489,"ECO of release 1.2 on release 1.1's routed top, 103 s at 8 threads, repeats exactly: 813 cells added (logic 668, clock 10, hold 8, repeaters 127), no start cell changed; SIGNOFF PASS of svot_cluster-eco1 with --record (30 checks); skew 58.1 ps; 5,431 shift cycles a pattern; own power 6.004 mW"
+release-1.2,all,sign-off,38.0,0.0,7.3,0,0,4745,26489,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 3a84c5b, 65 min: release 1.1's partition and top rebuilt byte for byte, the ECO on the top; SIGNOFF PASS with the release bars for svot_partition, svot_cluster and svot_cluster-eco1, own checks, release 1.1's and the ECO's targets pass; make handoff wrote 40 files from the ECO's layout"

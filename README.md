@@ -16,65 +16,85 @@ every pin on the south edge.
 
 ![Routed top](doc/images/cluster_routed.png)
 
-The routed top of release 1.1: the eight partitions in two rows, the top
+The routed top of release 1.2: the eight partitions in two rows, the top
 logic in the spine between them and in the channels, inputs on the west
-edge and interval outputs on the east edge.
+edge and interval outputs on the east edge. The ECO's cells sit in the
+west margin north of the register block, and its east event runs along
+the partitions' north edge.
 
 ## Status
 
-Release 1.1 is commit `d846cb6`, and release 1.0 is commit `10f6770`
-(the repository holds no tag). Release 1.1 keeps the RTL, the bench and the
-partition's layout of release 1.0 and changes the top's flow: the designed
-clock trunk and H-tree are routed first and kept, the scan chains are
-stitched on the built clock tree and balanced, and hold is repaired only
-where it misses, on parasitics extracted as sign-off extracts them
-(runs/cluster-clock-route-1.rst). `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone gave SIGNOFF PASS at both levels with every own check
-and release target met (runs/signoff-make-6.rst), and the figures below
-come from that run unless the table names another. `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of `d846cb6` then gave SIGNOFF
-PASS with the release bars at both levels, found run 6's figures again, and
-`make handoff` wrote the hand-off set (runs/release-1.1.rst). RTL
+Release 1.2 is commit `3a84c5b`, release 1.1 is commit `d846cb6`
+and release 1.0 is commit `10f6770` (the repository holds no tag).
+Release 1.2 adds two APB count registers, `RAY_STARVED` (0x02C) and
+`INTERVAL_STALLS` (0x030), as a functional ECO on release 1.1's routed top
+(doc/eco1.rst, runs/eco-1-2.rst). The RTL and the bench stay frozen as in
+release 1.1; their changes are the patches in `eco/`, which the build
+applies to copies. `make signoff` rebuilds release 1.1's partition and top
+byte for byte, makes the ECO on that top, and runs sign-off on
+`svot_partition`, `svot_cluster` (release 1.1's top) and
+`svot_cluster-eco1` (release 1.2's top). `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of `3a84c5b` gave
+SIGNOFF PASS with the release bars for all three, with every own check,
+release 1.1's targets and the ECO's targets met, and `make handoff` wrote
+the hand-off set from the ECO's layout (runs/release-1.2.rst). The figures
+below are release 1.2's from that run unless the table names another. RTL
 is frozen (runs/rtl-freeze.rst). Nothing is pending (signoff/pending is
 absent).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | 900 MHz | partition +28.6 ps, top +38.8 ps, flat +20.0 ps | signoff-make-6, `make check-flat-timing` |
-| Hold at FF with 8 ps uncertainty, every mode | met; top at least +3.9 ps, flat at least +4.6 ps (release 1.1) | partition +8.0 ps, top +7.3 ps in both modes, flat +7.2 ps | signoff-make-6, `make check-targets` |
-| Hold cells at the top | at most 2,000 (release 1.1) | 667 (6,066 in release 1.0) | signoff-make-6, `make check-targets` |
-| Top cell area and own power at the workload | below release 1.0's (release 1.1) | 4,620.6 um² against 5,025.1; 5.878 mW against 6.099 | signoff-make-6, `make check-targets` |
-| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | timed in `func` and `shift`, met | signoff-make-6 |
-| Input delay: rays / node load / APB | 390 ps / 500 ps / 4.5 ns | met (port budgets in the SDC) | signoff-make-6 |
-| Output delay: intervals | 555 ps | met | signoff-make-6 |
-| Full scan and clock gating | full scan, clock gates | 10 chains, 48,042 flops and 97 lockup latches, shift passes | signoff-make-6, `make check-scan-cluster` |
-| Longest scan chain | at most 5,850 flops (release 1.1) | 5,313 flops, so 5,313 shift cycles a pattern (7,860 in release 1.0) | signoff-make-6, `make check-scan-cluster` |
-| Clock insertion / skew over the cluster | 595 ps / 100 ps | 536.2 ps / 58.0 ps (SS) | signoff-make-6, `make check-clock-tree-cluster` |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | 900 MHz | partition +28.6 ps, top +38.0 ps (release 1.1 +38.8), flat +20.0 ps | release-1.2, `make check-flat-timing-eco1` |
+| Hold at FF with 8 ps uncertainty, every mode | met; top at least +3.9 ps, flat at least +4.6 ps | partition +8.0 ps, top +7.3 ps in both modes, flat +7.3 ps | release-1.2, `make check-targets-eco1` |
+| ECO: cells added | at most 1.5 times the patch's 839 synthesis cells (1,258) | 813: logic 668, clock 10, hold 8, lockup 0, repeaters 127; no start cell moved, removed or resized | release-1.2, `make check-targets-eco1` |
+| ECO: setup against release 1.1 | at most 20 ps worse | +38.0 against +38.8 ps | same |
+| ECO: stage time, routed database to GDS | at most 1 hour on 8 threads, repeatable | 103 s in the working build, 110 s in the release run; a second build and the release run gave the same DEF | eco-1-2, release-1.2 |
+| ECO: frozen items | ports, pins, pin order, outline, placement, clock tree | kept; the tree's 205 changes are the ECO's new clock cells and sinks | release-1.2 (frozen) |
+| Hold cells at the top | at most 2,000 (release 1.1) | 675 (667 in release 1.1, 8 added by the ECO) | release-1.2 |
+| Top cell area and own power at the workload | release 1.1 target: below release 1.0's | 4,744.6 um² and 6.004 mW (release 1.1 4,620.6 and 5.878; release 1.0 5,025.1 and 6.099) | release-1.2 |
+| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | timed in `func` and `shift`, met | release-1.2 |
+| Input delay: rays / node load / APB | 390 ps / 500 ps / 4.5 ns | met (port budgets in the SDC) | release-1.2 |
+| Output delay: intervals | 555 ps | met | release-1.2 |
+| Full scan and clock gating | full scan, clock gates | 10 chains, 48,237 flops and 97 lockup latches, shift passes | release-1.2, `make check-scan-eco1` |
+| Longest scan chain | at most 5,850 flops; chains 0 to 8 within 10% of their mean | 5,431 flops (chain 8), 5,431 shift cycles a pattern; 2.1% from the mean | same |
+| Clock insertion / skew over the cluster | 595 ps / 100 ps | 536.5 ps / 58.1 ps (SS) | release-1.2, `make check-clock-tree-eco1` |
 | Skew within a partition / at the partition pins | 80 ps / 20 ps | 34.8 ps / 5.6 ps (SS) | same |
-| Designed clock nets, wire growth after their own route | at most 10% | 0.3% | same |
-| Top outline | about 2:1, at most 142,260 um² | 542.052 x 262.440 um, 2.07:1, 142,256 um² | signoff-make-6 |
-| Partition outline | near square at 54%, at most 14,580 um² | 120.528 x 120.960 um, 53.7% planned, 55.5% after layout | signoff-make-6 |
-| Channels and spine | at most 12 um | 11.88 um | signoff-make-6 |
-| Pin edges and routing layers | west in, east out; M1-M6, top M7, M8/M9 power | met (floorplan checks, sign-off routing) | signoff-make-6, `make cluster-ci` |
-| SLVT share | at most 32% | 7.1% (partition), 7.1% (cluster) | signoff-make-6, `make check-slvt-cluster` |
-| Static IR drop per rail, partition (FF, 0.77 V) | 0.8% | 0.545% VDD, 0.415% VSS | signoff-make-6 |
-| Static IR drop per rail, top (TT, 0.7 V) | 1.6% | 0.998% VDD, 1.034% VSS | signoff-make-6 |
-| Both levels combined, at the virus power | 2.4% (3% at 1.25 times) | 1.544% VDD at `u_partition_2`, 1.449% VSS | signoff-make-6, `make ir-maps` |
-| Power over the workload's steady window | estimate | 22.73 mW a partition (FF), 187.69 mW in all (TT) | signoff-make-6 |
-| Step rate, every slot full | at least 0.98 per partition | 0.999 | signoff-make-6 (bench) |
-| Step rate, ten rays in flight a partition | at least 0.98 per partition | 0.9932 mean, 0.9914 lowest (partition 2, `make bench-rates`) | signoff-make-6 (bench) |
-| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | signoff-make-6 (bench) |
-| Next step of a ray | at most 9 cycles | assertion live in every bench run | signoff-make-6 (bench) |
-| SRAM macros | 96 | 96 (12 per partition) | signoff-make-6 |
-| Partition cells | about 26,000 estimated | 16,317 (synthesis), 19,903 placed | signoff-make-6 |
-| Top cells of its own | about 15,000 estimated | 16,956 (synthesis), 25,676 placed | signoff-make-6 |
-| Cells in all | about 223,000 estimated | 184,900 placed | signoff-make-6, `make check-slvt-cluster` |
-| No control output unknown after reset | none | none, on RTL and the partition's netlist | signoff-make-6, `make check-x-reset` |
-| Line / branch coverage, mutants caught (all / control) | 90%, 85% / 70% | 98.5% / 97.6% and 96.7% / 100% (partition), 98.8% / 98.0% and 96.7% / 90% (top) | signoff-make-6 |
+| Designed clock nets' wire | within 1% of release 1.1's | unchanged (0.0%) | same |
+| Top outline | about 2:1, at most 142,260 um² | 542.052 x 262.440 um, 2.07:1, 142,256 um² | release-1.2 |
+| Partition outline | near square at 54%, at most 14,580 um² | 120.528 x 120.960 um, 53.7% planned, 55.5% after layout | release-1.2 |
+| Channels and spine | at most 12 um | 11.88 um | release-1.2 |
+| Pin edges and routing layers | west in, east out; M1-M6, top M7, M8/M9 power | met (floorplan checks, sign-off routing) | release-1.2 |
+| SLVT share | at most 32% | 7.1% (partition), 7.2% (cluster) | release-1.2, `make check-slvt-eco1` |
+| Static IR drop per rail, partition (FF, 0.77 V) | 0.8% | 0.545% VDD, 0.415% VSS | release-1.2 |
+| Static IR drop per rail, top (TT, 0.7 V) | 1.6% | 0.998% VDD, 1.034% VSS | release-1.2 |
+| Both levels combined, at the virus power | 2.4% (3% at 1.25 times) | 1.544% VDD at `u_partition_2`, 1.449% VSS | release-1.2, `make ir-maps-eco1` |
+| Power over the workload's steady window | estimate | 22.73 mW a partition (FF), 187.81 mW in all (TT) | release-1.2 |
+| Step rate, every slot full | at least 0.98 per partition | 0.999 | release-1.2 (bench) |
+| Step rate, ten rays in flight a partition | at least 0.98 per partition | 0.9932 mean, 0.9914 lowest (partition 2, `make bench-rates`, release 1.1's RTL) | release-1.2 (bench) |
+| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | release-1.2 (bench) |
+| Next step of a ray | at most 9 cycles | assertion live in every bench run | release-1.2 (bench) |
+| SRAM macros | 96 | 96 (12 per partition) | release-1.2 |
+| Partition cells | about 26,000 estimated | 16,317 (synthesis), 19,903 placed | release-1.2 |
+| Top cells of its own | about 15,000 estimated | 17,795 (synthesis), 26,489 placed | release-1.2 |
+| Cells in all | about 223,000 estimated | 185,713 placed | release-1.2, `make check-slvt-eco1` |
+| No control output unknown after reset | none | none, on the patched RTL and the partition's netlist | release-1.2, `make check-x-reset-eco1` |
+| Line / branch coverage, mutants caught (all / control) | 90%, 85% / 70% | 98.5% / 97.6% and 96.7% / 100% (partition), 98.9% / 98.0% and 96.7% / 90% (release 1.2's top) | release-1.2 |
 
 ### Open items and known weaknesses
 
-- Setup at the top fell from +147.6 to +38.8 ps at SS. Its input ports'
+- Release 1.2's functional comparison, like release 1.1's, holds the
+  partitions' scan inputs at 0.
+- The stall counters' upper bits (15 to 31 of `RAY_STARVED`, 14 to 31 of
+  `INTERVAL_STALLS`) are beyond every bench run; wrap at 2^32 is stated in
+  the specification and covered by equivalence in the netlist only.
+- The ECO's slew repair added 110 buffers, most behind new drivers whose
+  wires pass the partitions' edges, which the router holds to a tighter
+  slew than the limits do.
+- The bench reads the snapshot window from the `apb_pready` timing; in
+  zero-delay simulation the copy always lands on the same `clk` edge, so
+  the window's "either way" cycle is never taken the other way.
+- Setup at the top fell from +147.6 ps (release 1.0) to +38.8 ps (release
+  1.1) and +38.0 ps (release 1.2) at SS. Its input ports'
   hold is now read as sign-off reads it, and the hold cells that it needs
   sit on the worst setup path (`nld_valid` into `u_node_load.ready_q`).
 - The spine at the partitions' scan pins of columns 1 and 2 is full on
@@ -139,18 +159,22 @@ Other targets:
 | `make bench-rates` | the ten-rays run with a probe of each partition's step rate |
 | `make bench-mutants` | plants the mutants in `tests/cases/mutants/` and requires the bench to fail on each |
 | `make mutant-equiv` | equivalence of the `reset_store_n` mutant with the RTL from reset |
-| `make signoff` | every level to GDS, both whole sign-off runs, the own checks, the release targets and the IR maps |
+| `make signoff` | every level to GDS, release 1.1's top and the ECO on it, the three whole sign-off runs, the own checks, the release and ECO targets and the IR maps |
+| `make eco1-sources` | copies `rtl/` and `tb/` to `build/eco1/src` and applies the patches in `eco/` |
+| `make eco1-gds` | the ECO of release 1.2 on release 1.1's routed top, to GDS (doc/eco1.rst) |
+| `make checks-eco1` | the own checks and the ECO's targets on the ECO's layout, after its sign-off run |
 | `make cluster-slack` | sign-off's slack and electrical groups (or `CLUSTER_SLACK_CHECKS`) on the routed top |
 | `make cluster-correlation` | the router's timing of the routed top beside a sign-off run's |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, power and bump tables of both levels in `build/handoff` (doc/integration.rst) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, power and bump tables of both levels in `build/handoff`, the top from the ECO's layout (doc/integration.rst) |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl/` | SystemVerilog of both levels, one module per file (frozen at release 1.1) |
 | `macros/` | simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench of `svot_cluster` |
+| `tb/` | the self-checking testbench of `svot_cluster` (frozen at release 1.1) |
+| `eco/` | release 1.2's RTL and bench patches, the ECO's blocks and its anchor nets |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, inputs of the own checks |
 | `constraints/` | SDC by level and mode |
