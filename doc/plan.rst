@@ -620,19 +620,22 @@ hold cells.
 
 Inside the partition (spine side south):
 
-- The four node banks stand in two columns of two, 24 um apart, facing a
-  central channel that holds ``slab_test``, ``step_control`` and the
+- The four node banks stand in two columns of two, 26.48 um apart, facing
+  a central channel that holds ``slab_test``, ``step_control`` and the
   next-node address table. The west column is mirrored (MY) so that all
   bank pins face the channel, which keeps the bank mux and the
   next-address loop short.
-- The banks start 16.2 um above the south edge. That band holds setup, the
-  input queue and the interval queue, next to the pins.
+- The lower banks start 4.32 um above the south edge, on the 2.16 um core
+  margin and a 2.16 um south channel that is the halo alone. Setup, the
+  input queue, the interval queue and the pin registers are placed beside
+  the banks, at the south ends of the central channel and of the flanks,
+  next to the pins.
 - The five ray-state macros sit along the north edge near the scheduler,
   in two back-to-back pairs and one single macro, so that every pin edge
   faces a cell region.
 - The stack macros stand on the flanks against the core edge, two on the
   west (mirrored) and one on the east, pins facing the logic.
-- Each macro has a 1.08 um halo. Any row segment left beside a halo is at
+- Each macro has a 2.16 um halo. Any row segment left beside a halo is at
   least 14 um long, because shorter rows get no tap cells and the cells
   there would sit farther than the kit's tap distance.
 
@@ -759,6 +762,201 @@ centred on the spine, with APB, resets and scan above and below them.
 
 Partitions route on M1 to M6 and the top's signals reach M7. M8 and M9
 carry power only.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels carry groups of unused cells, so that a fix
+found after the base layers are fixed can be made in metal alone. The
+groups are added to each level's routed database as released (the
+partition of release 1.1 and the top of release 1.2) by the stage in
+``flow/spares/``. The function, its netlist, its placement, its clock tree
+and its scan chains stay as released. The partition is hardened once, so
+its eight instances carry the same spares, and a metal change to the
+partition changes all eight.
+
+**Mix.** A late fix is most often an inverted or gated condition, a
+select, a repaired enable or one more register. Release 1.2's ECO is one
+data point: its 668 logic cells were 208 INVx1, 195 SDFHx1, 65 AO32x1,
+35 OA211x2, 32 AO221x1, 15 AOI211x1 and 118 other AND, OR, NAND, NOR and
+AO/OA cells, mostly the adders of two 32-bit counters. A metal fix is
+much smaller than that, so one group holds the simple gates twice and
+one complex gate of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - INVx1, INVx3
+     - 2, 1
+     - Inversion, the select's complement, a weak and a stronger driver
+   * - BUFx2, BUFx4
+     - 1, 1
+     - Delay or drive on a rerouted net
+   * - NAND2xp5, NOR2xp33
+     - 2, 2
+     - Gating and qualifying conditions
+   * - AO21x1, OA21x2
+     - 1, 1
+     - An AND-OR and an OR-AND term in one cell
+   * - XOR2xp5
+     - 1
+     - Parity, compare and polarity fixes
+   * - AO22x1
+     - 1
+     - A 2-to-1 selection with an INVx1 on the select (the kit has no mux
+       cell)
+   * - DFFHQNx1
+     - 2 for each clock near the group
+     - One more register, or a retimed one
+
+The flops are DFFHQNx1, not the design's SDFHx1 scan flop. The scan
+flop's SE pin runs 1.02 um along M2 and its SI pin lies 0.46 um from the
+cell's west edge, so no tie beside it reaches D, SE and SI within one
+gcell (0.57 um). The DFFHQNx1's D lies 0.23 to 0.29 um from its west
+edge. The cells are RVT like most of the design, which keeps the SLVT
+share where it is. A group without flops takes 1.589 um², with two flops
+2.260 um² and with four flops 2.931 um², ties included.
+
+**Names.** The spares are ``spare_<group>_<cell>`` (for example
+``spare_m2_nand2_1`` or ``spare_s06_clk_flop_0``) and their ties
+``spare_<group>_tie_<n>``, each driving the net
+``spare_<group>_tie_<n>_low``. The pattern ``spare_*`` names exactly the
+cells that release 1.3 adds.
+
+**Ties.** Each spare cell has its own TIELOx1 abutting its west side,
+whose output ties every input of that cell except a flop's clock. All
+inputs are tied low, since no input state of these gates matters more
+than another and a flop's D at 0 holds it at a known value. The global
+route works on 0.57 um gcells and 0.27 um rows, so only rows that lie
+inside one row of gcells are used (10 of every 19), and each tie and its
+cell are set so that the tie's output and the cell's input pins fall in
+one gcell column. The tie's output pin spans 0.067 to 0.144 um of its
+0.162 um width, and the farthest input pin of the mix ends 0.360 um into
+its cell (XOR2xp5's A), so every pair spans at most 0.455 um and fits a
+column. A tie net then crosses no gcell edge, and a metal change cuts one
+short wire. Outputs are left open.
+
+**Flops and clocks.** Each spare flop's clock pin is on a leaf of its own
+clock that the tree already routes past the group, because a tied clock
+pin is an unclocked register to the timer and a stub from a far leaf
+moves that leaf's arrival (110 um of clock wire is about 45 ps). Only
+groups with a leaf within 15 um carry flops. The leaf keeps its wire, and
+the router adds only the stub. Among the leaves within 15 um, those of
+port registers are taken last, because their arrival sets the partition
+pins' skew and the port budgets. Next come leaves whose registers have
+less than 15 ps of hold slack at the fast corner in either mode, because
+hold repair left most registers near its 10 ps margin, and a later leaf
+takes hold from the paths that end on it. Gated leaves come after
+free-running ones, and two flops of a group take two leaves where there
+are two. Each added flop puts its clock pin (0.47 fF) and a stub, mostly
+under 10 um, on one leaf. A stub's delay grows with its length, so a
+15 um stub is worth a few ps at the spare flop itself but well under 1 ps
+at the leaf's other sinks, which see only the added load. The clock tree
+check measures the change against release 1.2.
+``clk`` flops go where ``clk`` registers are, and ``pclk`` flops into the
+west margin's groups beside the register block.
+
+**Scan.** Spare flops stay out of the chains. A metal change that uses
+one puts it into a chain hop between two members on the same leaf as the
+spare, so that the new hops keep the hold of the hop they replace and
+need no lockup latch: the group's AO22x1 and an INVx1 form the scan mux
+in front of D (D when ``scan_en`` is low, the previous member's QN when
+high), ``scan_en`` comes from that member's SE net, and the next member's
+SI takes the spare's QN. The chain then grows by one flop, and the change
+records the new chain list. If the change leaves it out, the faults of
+its D input lose capture and the logic behind its QN loses control from
+the chain, and the change states both and names the flop to the scan
+shift check. The check tells an unused spare (no output connected) from
+a missing chain member, and fails on a used spare that is in no chain and
+not named.
+
+**Size and spread.** Spare area is held between 1% and 3% of the level's
+placed standard-cell area (every standard cell but fill and decap, taps
+included), in complete groups. Every placed cell of the function (taps
+left out, since no fix reaches them) must lie within 30 um of a complete
+group, measured in a straight line from the cell's centre to the mean of
+the group's cell centres, and every register within 30 um of a spare
+flop of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells (um²)
+     - Groups
+     - Flops
+     - Spare cells and ties
+     - Spare area (um²)
+   * - Partition
+     - 3,359.0
+     - 19, each with two ``clk`` flops
+     - 38 ``clk``
+     - 285 and 285
+     - 42.94 (1.28%)
+   * - Top
+     - 5,021.9
+     - 41: 30 with two ``clk`` flops, 5 with two ``clk`` and two
+       ``pclk`` flops, 6 without flops
+     - 70 ``clk``, 10 ``pclk``
+     - 613 and 613
+     - 91.99 (1.83%)
+
+The groups' places are listed in ``flow/spares/groups_partition.txt`` and
+``flow/spares/groups_cluster.txt``:
+
+- Partition. Four groups on the central channel between the node banks
+  (the step loop, m0 to m3 at x = 60 um and y = 8, 30, 52 and 74 um) and
+  m4 at its north end (56, 97.5), five on each flank between the banks
+  and the stack macros (x = 19 and 100 um, y = 8, 30, 52, 74 and 92 um),
+  n0 and n3 in the north corners (18, 104) and (102, 104), and n1 and n2
+  on the band between the banks and the ray-state macros (30, 97) and
+  (80, 97.5). The groups at y = 8 um serve the logic beside the pins.
+- Top. Sixteen groups along the spine (y = 131.2 um) at x = 35, 75, 115,
+  142.7, 180, 215, 253, 275.1, 310, 345, 376, 407.5, 440, 475, 510 and
+  538 um, at most 40 um apart, five on each of the three channels
+  (y = 70, 100, 165, 195 and 245 um), seven on the west margin (x = 8 um,
+  y = 25, 75, 105, 131.2, 160, 190 and 245 um) and three on the east
+  margin (x = 538 um, y = 105, 165 and 245 um). Six groups carry no flops,
+  since no leaf lies within 15 um of them: wm0 at the trunk's start,
+  wm6, em2 and the three channel groups at y = 245 um, which serve the
+  ECO's repeaters at the channels' north ends. The spine is full on every
+  horizontal layer at the scan pins of columns 1 and 2 (x = 246 to
+  260 um and near 376 um), so a group 28 um away would need two more
+  wires across cuts with no track left. Groups s06 and s10 stand inside
+  those stretches, and their cells are reached on the vertical layers.
+  Their flops hang on leaves that pass within 1 um. Tie nets stay inside
+  one gcell on M1 to M3, so the spares take none of the spine's
+  budgeted M4 and M6 tracks.
+
+**Stage.** From each level's released routed database, the stage:
+
+1. Reads the released DEF and picks each cell's site nearest its group's
+   place in the free rows (fill and decap sites), clear by 1 um of every
+   designed clock wire, on whole-gcell rows and with its tie's column
+   rule (``flow/spares/plan.py``).
+2. Removes the fill and decap cells (placed by fill placement and named
+   ``FILLER_*``), locks every start cell, creates the spares and their
+   ties there, locked, and joins the tie nets and the flops' clock pins.
+3. Routes the tie nets and the stubs of the leaves that took flops by an
+   incremental global and detailed route (at the top around the designed
+   clock nets, as the release's own rounds do), then places fill again.
+4. Checks that no start cell moved, changed or went, extracts as the
+   level's sign-off does, and writes the database, DEF, netlist and SPEF.
+   The GDS is written without time stamps, and the partition's LEF and
+   Liberty views are written again from its new layout for the top.
+
+Sign-off's frozen placement item compares the cells of the start layout
+other than fill, as release 1.2's ECO showed when it replaced the fill
+and kept placement. The fill and decap that the spares displace are
+recorded as decap area taken. Only the metal-only trial keeps
+``base_layers``, which compares fill too.
+
+The partition's views of release 1.3 differ from release 1.1's only in
+leakage (the spares' and ties' own) and in what the abstract writes from
+the new cells' shapes. Its pins and timing arcs are the same.
 
 Power
 -----
