@@ -140,7 +140,8 @@ ir-maps:
 
 # BAD INPUTS
 comma := ,
-# Each script must fail on its bad input, and for the reason given.
+# Each script must fail on its bad input, and for the reason given. The spare cell case holds
+# a handful of cells, so its spare share fails as well.
 must_fail = mkdir -p $(CHECKS_BUILD) && if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
   echo "$(1): the bad input passed"; exit 1; fi; tail -1 $(CHECKS_BUILD)/$(1).log; \
   grep -q "$(3)" $(CHECKS_BUILD)/$(1).log || { echo "$(1): failed for another reason"; exit 1; }
@@ -158,6 +159,9 @@ check-bad-inputs:
 	  --netlist tests/cases/scan_shift_lockup_bad/scan_lockup_block.v --top scan_lockup --chains 2 \
 	  --chain-list tests/cases/scan_shift_lockup_bad/chains.txt $(CHECK_GATE_MODELS) \
 	  --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/bad_scan_record,FAIL chain 0 differs from its record)
+	@$(call must_fail,bad_scan_spare,python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_spare_bad/scan_spare.v \
+	  --top scan_spare --chains 1 $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' \
+	  --out $(CHECKS_BUILD)/bad_scan_spare,FAIL spare flop spare_c0_clk_flop_0 is used but in no chain)
 	@$(call must_fail,bad_x_after_reset,python3 scripts/x_after_reset.py --bench tests/x_after_reset_partition_tb.sv \
 	  --top x_after_reset_partition_tb --netlist tests/cases/x_after_reset_bad/svot_partition.v \
 	  $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --out $(CHECKS_BUILD)/bad_x_after_reset,ivl_valid is x)
@@ -181,6 +185,10 @@ check-bad-inputs:
 	  --flat-timing tests/cases/release_targets_bad/flat_timing --signoff tests/cases/release_targets_bad/signoff \
 	  --hold-cells-max 2 --chain-max 12 --hold-min-ps 3.9 --flat-hold-min-ps 4.6 --area-before-um2 12.0 \
 	  --power-before-mw 0.001,FAIL hold cells$(comma) longest chain$(comma) hold shift FF$(comma) flat hold)
+	@$(call must_fail,bad_spare_check,python3 scripts/spare_check.py --def tests/cases/spare_check_bad/small.def \
+	  $(addprefix --lef ,$(CLUSTER_LEFS)) --logic "INVx1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R" \
+	  --flop DFFHQNx1_ASAP7_75t_R --flops 1 --tie TIELOx1_ASAP7_75t_R --clock clk \
+	  --csv $(CHECKS_BUILD)/bad_spare_check.csv,FAIL (spare share 158.54%$(comma) incomplete group b1$(comma) tie net spare_a0_tie_1 across a gcell edge))
 	@$(call must_fail,bad_ir_map,$(IR_MAP) -rd partition=tests/cases/ir_map_bad/partition \
 	  -rd top=tests/cases/ir_map_bad/top -rd top_def=tests/cases/ir_map_bad/small_top.def \
 	  -rd partition_lef=tests/cases/ir_map_bad/small_block.lef -rd out=$(CHECKS_BUILD)/bad_ir_map,combined VDD 2.571%)

@@ -164,12 +164,26 @@ class Design:
         return self.clock_root(flop[:-1], pins["CLK"]) if "CLK" in pins else None
 
     def registers(self, path=()):
-        """Every register in the hierarchy, as (flop path, whether it has a scan input)."""
+        """Every register in the hierarchy, unconnected spare flops too, as (flop path,
+        whether it has a scan input)."""
         for instance, (cell, pins) in self.module_at(path).instances.items():
             if cell in self.modules:
                 yield from self.registers(path + (instance,))
-            elif "CLK" in pins and ("Q" in pins or "QN" in pins):
+            elif "CLK" in pins and ("Q" in pins or "QN" in pins or ("D" in pins and instance.startswith("spare_"))):
                 yield path + (instance,), "SI" in pins
+
+    def drives(self, flop):
+        """Whether an output of a flop reaches another pin or a port of its module."""
+        module = self.module_at(flop[:-1])
+        pins = module.instances[flop[-1]][1]
+        for pin in ("Q", "QN"):
+            if pin not in pins:
+                continue
+            if any(instance != flop[-1] for instance, _, _ in self.connections(module, pins[pin])):
+                return True
+            if any(bit.split("[")[0] in module.directions for bit in self.alias(module, pins[pin])):
+                return True
+        return False
 
     def module_at(self, path):
         module = self.modules[self.top]
@@ -354,6 +368,8 @@ def main():
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--unchained-spare", action="append", default=[],
+                        help="a used spare flop that a metal change leaves out of the chains")
     args = parser.parse_args()
     stale = os.path.join(args.out, "lengths.txt")
     if os.path.exists(stale):
@@ -427,16 +443,32 @@ def main():
 
     # COVERAGE
     # A scan flop that no chain reaches would leave the traced chains intact and shift
-    # nothing, so every one must be found on a chain.
+    # nothing, so every one must be found on a chain. A spare flop whose output drives
+    # nothing is left out, but one that a metal change has put to use must be on a chain.
     chained = {stage for stages, _ in traced for kind, stage in stages if kind == "flop"}
     latches = {stage for stages, _ in traced for kind, stage in stages if kind == "lockup"}
     registers = list(design.registers())
-    loose = [flop for flop, scan in registers if scan and flop not in chained]
-    plain = [flop for flop, scan in registers if not scan and flop not in latches]
+    spares = {flop for flop, _ in registers if flop[-1].startswith("spare_") and flop not in chained}
+    used = [flop for flop, _ in registers if flop in spares and design.drives(flop)]
+    # A metal change may leave a used spare out of the chains, with its coverage stated,
+    # and names it here.
+    listed = [flop for flop in used if ".".join(flop) in args.unchained_spare]
+    used = [flop for flop in used if flop not in listed]
+    loose = [flop for flop, scan in registers if scan and flop not in chained and flop not in spares]
+    plain = [flop for flop, scan in registers if not scan and flop not in latches and flop not in spares]
     print(f"{len(chained)} scan flops and {len(latches)} lockup latches on the chains, "
           f"{len(plain)} registers without scan")
+    if spares:
+        print(f"unused spare flops: {len(spares) - len(used) - len(listed)}")
+    if listed:
+        print(f"used spare flops left out of the chains, as named: {', '.join('.'.join(flop) for flop in listed)}")
     if loose:
         print(f"scan_shift: FAIL {len(loose)} scan flops are on no chain, first {'.'.join(loose[0])}")
+        return 1
+    if used:
+        for flop in used[1:]:
+            print(f"  spare flop {'.'.join(flop)} is used but in no chain")
+        print(f"scan_shift: FAIL spare flop {'.'.join(used[0])} is used but in no chain")
         return 1
 
     # CLOCK DOMAINS
@@ -504,6 +536,8 @@ def main():
     figure = (f"{min(lengths):,} to {max(lengths):,} flops a chain, {sum(lengths):,} in all, {sum(lockups)} lockup "
               f"latches; {max(lengths):,} shift cycles a pattern, the longest chain; {cycles:,} cycles simulated "
               f"with a margin of {args.margin}")
+    if spares:
+        figure += f"; {len(spares) - len(listed)} unused spare flops"
     if failed:
         label, verb = ("chain", "shifts") if len(failed) == 1 else ("chains", "shift")
         print(f"scan_shift: FAIL {label} {', '.join(map(str, failed))} of {args.chains} {verb} wrongly ({figure})")
