@@ -11,14 +11,15 @@ THREADS ?= 8
 -include tools/mutant_equiv.mk
 -include flow/*.mk
 
-.PHONY: help ci model-test cases bench lock signoff handoff handoff-files
+.PHONY: help ci model-test cases bench lock signoff signoff-layouts signoff-earlier handoff handoff-files
 
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     every level from RTL to GDS, then sign-off"
+	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.3's levels"
+	@echo "make signoff-earlier  sign-off of releases 1.1 and 1.2's levels"
 	@echo "make handoff     every level to GDS, and the views for chip integration in build/handoff"
 
 # MODEL AND CASES
@@ -35,10 +36,12 @@ ci:
 	bash scripts/ci_checks.sh
 
 # SIGN-OFF
-# Every level from RTL to GDS, release 1.1's top and then the ECO of release 1.2 on it, a
-# whole sign-off run of the partition, of release 1.1's top and of the ECO's top (whose
-# levels checks read the partition's run), the own checks and the IR maps. Each step runs
-# even when one before it failed, and the target fails if any did.
+# Every level from RTL to GDS, in the order of the releases: release 1.1's partition and
+# top, the ECO of release 1.2 on that top, then release 1.3's spares on the partition and
+# on the ECO's top. A whole sign-off run of each level of the newest release (the top's
+# levels check reads the partition's run), the own checks and the IR maps. Each step runs
+# even when one before it failed, and the target fails if any did. make signoff-earlier
+# runs sign-off and the own checks of releases 1.1 and 1.2 on the same build.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
@@ -46,10 +49,21 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAG
 
 # The top is made in a second call, because make picks the partition's routed views only
 # if they exist when it starts; otherwise the top is built on the placed abstract.
-signoff:
+signoff-layouts:
 	$(MAKE) macro-views partition-final
 	$(MAKE) cluster-gds cluster-spine
 	$(MAKE) eco1-sources eco1-synth eco1-gds
+	$(MAKE) spares
+
+signoff: signoff-layouts
+	@$(call signoff_run,svot_partition_spares); $(call signoff_run,svot_cluster_spares); \
+	$(MAKE) -k checks-spares ir-maps-spares > $(BUILD)/signoff_checks_spares.log 2>&1; status_checks=$$?; \
+	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_spares.log; \
+	echo "partition sign-off exit $$status_svot_partition_spares, top sign-off exit $$status_svot_cluster_spares," \
+	  "own checks exit $$status_checks"; \
+	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_spares -eq 0 -a $$status_checks -eq 0
+
+signoff-earlier: signoff-layouts
 	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \
 	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 > $(BUILD)/signoff_checks.log 2>&1; status_checks=$$?; \
 	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
@@ -60,32 +74,37 @@ signoff:
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
-# each mode, of both levels, in build/handoff with their checksums. The top is release
-# 1.2's, the ECO's layout; the partition's files are release 1.1's, which the ECO leaves
-# as they are. The SDC files are written by the timer after it has read the mode's own
-# file on the routed layout, so that they source nothing. As for sign-off, the top is
-# made in a second call.
+# each mode, of both levels, in build/handoff with their checksums, and the list of each
+# level's spare cells. Both levels are release 1.3's, with their spares. The SDC files are
+# written by the timer after it has read the mode's own file on the routed layout, so that
+# they source nothing. As for sign-off, the top is made in a second call.
 HANDOFF := $(BUILD)/handoff
 handoff:
 	$(MAKE) macro-views partition-final
 	$(MAKE) cluster-gds
-	$(MAKE) eco1-sources eco1-gds eco1-own-views handoff-files
+	$(MAKE) eco1-sources eco1-gds
+	$(MAKE) spares $(SPARES_TOP_VIEW_FILES) handoff-files
 
-# The routed DEF and database, the voltage tables and IR maps of the virus run, the limits
-# and the power and bump tables come from the last make signoff. The tables' script fails
-# when one of them is missing or empty, or was made from another layout than this one.
-HANDOFF_IR := $(ECO1_CHECKS)/ir
-HANDOFF_TOP := $(ECO1_BUILD)
-HANDOFF_TOP_RUN := $(SIGNOFF_BUILD)/svot_cluster-eco1
+# The routed DEF and database, the voltage tables and IR maps of the virus run, the limits,
+# the spare lists and the power and bump tables come from the last make signoff. The
+# tables' script fails when one of them is missing or empty, or was made from another
+# layout than this one.
+HANDOFF_IR := $(SPARES_CHECKS)/ir
+HANDOFF_PART := $(SPARES_PART)
+HANDOFF_PART_VIEWS := $(SPARES_PART_VIEWS)
+HANDOFF_TOP := $(SPARES_TOP)
+HANDOFF_PART_RUN := $(SIGNOFF_BUILD)/svot_partition-spares
+HANDOFF_TOP_RUN := $(SIGNOFF_BUILD)/svot_cluster-spares
 BUMP_PAD_UM := 16
-HANDOFF_LAYOUTS := $(PART_BUILD)/final.def $(PART_BUILD)/final.odb $(HANDOFF_TOP)/final.def \
-  $(HANDOFF_TOP)/final.odb $(PART_BUILD)/final.gds $(HANDOFF_TOP)/final.gds $(PART_VIEWS)/$(PART).lef \
-  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
-HANDOFF_IR_FILES := $(foreach rail,VDD VSS,$(SIGNOFF_BUILD)/$(PART)/ir/$(rail).voltage.csv \
+HANDOFF_SPARES := $(foreach level,$(PART) $(CLUSTER),$(SPARES_CHECKS)/$(level)_spares.csv)
+HANDOFF_LAYOUTS := $(HANDOFF_PART)/final.def $(HANDOFF_PART)/final.odb $(HANDOFF_TOP)/final.def \
+  $(HANDOFF_TOP)/final.odb $(HANDOFF_PART)/final.gds $(HANDOFF_TOP)/final.gds $(HANDOFF_PART_VIEWS)/$(PART).lef \
+  $(foreach corner,$(PART_CORNERS),$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF_SPARES)
+HANDOFF_IR_FILES := $(foreach rail,VDD VSS,$(HANDOFF_PART_RUN)/ir/$(rail).voltage.csv \
   $(HANDOFF_TOP_RUN)/ir/$(rail).voltage.csv) $(foreach level,$(PART) $(CLUSTER),$(foreach rail,VDD VSS,\
   $(HANDOFF_IR)/$(level)_$(rail).png $(HANDOFF_IR)/$(level)_$(rail).csv))
-HANDOFF_TABLES = python3 scripts/handoff_tables.py --partition-run $(SIGNOFF_BUILD)/$(PART) \
-  --top-run $(HANDOFF_TOP_RUN) --config signoff/$(PART).toml --config signoff/$(CLUSTER)_eco1.toml \
+HANDOFF_TABLES = python3 scripts/handoff_tables.py --partition-run $(HANDOFF_PART_RUN) \
+  --top-run $(HANDOFF_TOP_RUN) --config signoff/$(PART)_spares.toml --config signoff/$(CLUSTER)_spares.toml \
   --ir-inputs $(HANDOFF_IR)/inputs.sha256 $(addprefix --require ,$(HANDOFF_LAYOUTS) $(HANDOFF_IR_FILES)) \
   --top-layout $(HANDOFF_TOP)/final.def --bumps signoff/$(CLUSTER)_bumps.toml --bump-pad $(BUMP_PAD_UM) \
   --power-table $(HANDOFF)/power.csv --power-settings $(HANDOFF)/power_settings.toml \
@@ -95,21 +114,24 @@ handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(CLUSTER)
 	$(HANDOFF_TABLES)
-	cp $(PART_BUILD)/final.gds $(HANDOFF)/$(PART)/$(PART).gds
-	cp $(addprefix $(PART_VIEWS)/$(PART),.lef .v .spef) \
-	  $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF)/$(PART)/
+	cp $(HANDOFF_PART)/final.gds $(HANDOFF)/$(PART)/$(PART).gds
+	cp $(addprefix $(HANDOFF_PART_VIEWS)/$(PART),.lef .v .spef) \
+	  $(foreach corner,$(PART_CORNERS),$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF)/$(PART)/
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/$(CLUSTER)/$(CLUSTER).gds
 	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/$(CLUSTER)/$(CLUSTER).spef
-	cp $(addprefix $(ECO1_OWN_VIEWS)/$(CLUSTER),.lef .v) \
-	  $(foreach corner,slow typical fast,$(ECO1_OWN_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
-	cp $(PART_BUILD)/final.def $(HANDOFF)/$(PART)/$(PART).def
-	cp $(PART_BUILD)/final.odb $(HANDOFF)/$(PART)/$(PART).odb
+	cp $(addprefix $(SPARES_TOP_VIEWS)/$(CLUSTER),.lef .v) \
+	  $(foreach corner,slow typical fast,$(SPARES_TOP_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
+	cp $(HANDOFF_PART)/final.def $(HANDOFF)/$(PART)/$(PART).def
+	cp $(HANDOFF_PART)/final.odb $(HANDOFF)/$(PART)/$(PART).odb
 	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/$(CLUSTER)/$(CLUSTER).def
 	cp $(HANDOFF_TOP)/final.odb $(HANDOFF)/$(CLUSTER)/$(CLUSTER).odb
-	cp $(HANDOFF_TOP)/scan_chains.txt $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
+	cp $(ECO1_BUILD)/scan_chains.txt $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
+	for level in $(PART) $(CLUSTER); do \
+	  cp $(SPARES_CHECKS)/$${level}_spares.csv $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
+	done
 	for level in $(PART) $(CLUSTER); do \
 	  cp signoff/$$level.limits.toml $(HANDOFF)/$$level/ || exit 1; \
-	  run=$(SIGNOFF_BUILD)/$$level; test $$level = $(CLUSTER) && run=$(HANDOFF_TOP_RUN); \
+	  run=$(HANDOFF_PART_RUN); test $$level = $(CLUSTER) && run=$(HANDOFF_TOP_RUN); \
 	  for rail in VDD VSS; do \
 	    cp $$run/ir/$$rail.voltage.csv $(HANDOFF)/$$level/$${level}_$$rail.voltage.csv && \
 	    cp $(HANDOFF_IR)/$${level}_$$rail.png $(HANDOFF)/$$level/$${level}_$${rail}_ir.png && \
@@ -118,9 +140,9 @@ handoff-files:
 	done
 	for mode in func shift; do \
 	  HANDOFF_SDC=constraints/$(PART)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(PART)/$(PART)_$$mode.sdc \
-	    $(call layout,$(PART_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(PART)_$$mode.log) || exit 1; \
+	    PARTITION_BUILD=$(HANDOFF_PART) $(call layout,$(PART_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(PART)_$$mode.log) || exit 1; \
 	  HANDOFF_SDC=constraints/$(CLUSTER)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(CLUSTER)/$(CLUSTER)_$$mode.sdc \
-	    CLUSTER_BUILD=$(HANDOFF_TOP) $(CLUSTER_VIEW_ENV) \
+	    CLUSTER_BUILD=$(HANDOFF_TOP) $(SPARES_VIEW_ENV) \
 	    $(call layout,$(CLUSTER_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(CLUSTER)_$$mode.log) || exit 1; \
 	done
 	! grep -l "/opt/\|at_mean_arrival" $(HANDOFF)/*/*.sdc

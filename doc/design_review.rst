@@ -9,6 +9,9 @@ found later, when changes to the architecture went through the same
 review. Rows E1 to E5 came with the request for release 1.2's functional
 ECO (two stall counters), and rows E6 to E17 from a review of the ECO's
 plan (doc/eco1.rst) that was given only the requirements, the plan and the
+request. Rows S1 to S7 came with the request for release 1.3's spare
+cells, and rows S8 to S15 from a review of the spare cells' plan (the plan,
+Spare cells) that was given only the requirements, the plan and the
 request. Each row gives the failing case, the fix now in the plan and the
 interface specification, and the run that covers it.
 
@@ -336,3 +339,123 @@ made yet.
        clock and leakage power only; IR is analysed again on the ECO's
        layout.
      - SLVT share check; ir of ``svot_cluster-eco1``
+   * - S1
+     - A spare flop with a tied clock pin is an unclocked register to the
+       timer, which sign-off's constraint check reads, so the partition's
+       release bars could not pass.
+     - Serious
+     - Each spare flop's clock pin is on a near leaf of its own clock, and
+       D is tied. A scratch run of the constraint and clock checks on a
+       partition with one spare flop's clock pin tied low passed both
+       (runs/spares-1-1.rst): with D tied too, the flop has no timed
+       path, so the refusal was not seen. The fix stands, since a used
+       spare needs its clock and a metal change can't bring one from far.
+     - Sign-off of both spares configurations
+   * - S2
+     - A top group 65 to 110 um from any ``clk`` leaf would need a stub of
+       about 45 ps, past the 2 ps bound on insertion and skew.
+     - Serious
+     - Only groups with a leaf within 15 um carry flops, and registers,
+       not all cells, set the flops' 30 um rule. Six top groups carry
+       none.
+     - Clock tree check against release 1.2
+   * - S3
+     - A trial on the spares configurations (except ``spare_*``, start
+       before the spares) passes even if it resizes a spare, and fails on
+       moved fill.
+     - Serious
+     - The trial has its own configuration on release 1.3's DEF with
+       ``base_layers`` and no except, and touches no fill.
+     - The trial's frozen run
+   * - S4
+     - Where the spine is full on M2, M4 and M6, a fix from a group 28 um
+       away needs two more wires across full cuts.
+     - Serious
+     - Groups s06 and s10 stand inside the full stretches, each tie
+       against its inputs, and the top's trial uses s06.
+     - The trial's global route
+   * - S5
+     - The partition GDS has four checksums in four manifests with one DEF
+       and database.
+     - Minor
+     - Rebuilds are compared on the DEF and the database, and the spares
+       stage writes its GDS without time stamps.
+     - The release run's checksums
+   * - S6
+     - The plan put the banks 16.2 um up with a 1.08 um halo, and the
+       floorplan script uses a 2.16 um south channel and halo.
+     - Minor
+     - The plan follows the layout.
+     - The plan beside the partition's picture
+   * - S7
+     - A used spare flop left out of a chain fails the scan shift check.
+     - Minor
+     - The check tells an unused spare from a missing member, takes a used
+       one that a change names, and the plan says how a used one joins a
+       chain.
+     - The scan shift check's bad case
+   * - S8
+     - A 15 um stub at 0.41 ps/um (110 um for 45 ps) would move a leaf by
+       about 6 ps, three times the 2 ps bound, and more with two flops on
+       one leaf.
+     - Serious
+     - The 45 ps is the far sink's own delay along the stub. The leaf's
+       other sinks see only the added load (0.47 fF and the stub's wire),
+       well under 1 ps on the tree's drivers. The leaf now keeps its wire
+       and gains only the stub, the plan takes leaves with hold margin
+       first and puts each flop on its own leaf where it can. The clock
+       tree check measures the change.
+     - Clock tree checks of both levels against release 1.2
+   * - S9
+     - Removing all fill and placing it again would fail the stage's own
+       check and the frozen placement item, and the names were not given.
+     - Serious
+     - No fault: the stage's check and sign-off's placement item compare
+       the start cells other than fill, as release 1.2's ECO showed when it
+       replaced the fill. Fill and decap are placed by fill placement and
+       named ``FILLER_*``. The names are now in the plan. Only the trial
+       keeps ``base_layers``.
+     - Frozen check of both spares configurations
+   * - S10
+     - The scan shift check would fail a change that leaves a used spare
+       out of the chains, which the plan allows, and the coverage left out
+       the flop's QN side.
+     - Minor
+     - The check takes a used spare that the change names, and the plan
+       states both the capture of D and the control of the logic behind QN.
+     - The scan shift check on a named spare
+   * - S11
+     - A spare flop joined into a chain between two leaves has no lockup
+       latch and may miss shift hold.
+     - Minor
+     - The plan joins it at a hop between two members on its own leaf.
+     - None yet: no change has used a spare flop
+   * - S12
+     - Three of six top groups without flops were not named, nor whether
+       s06 and s10 carry flops, nor that the spares keep off the spine's
+       budgeted tracks.
+     - Minor
+     - The plan names all six, gives s06 and s10 their flops on leaves
+       within 1 um, and keeps tie nets in one gcell on M1 to M3.
+     - Spare cell check; global route of the top's stage
+   * - S13
+     - The spine groups' spacing, 35 to 40 um, can't hold with s06 at
+       246 um and sixteen groups on a 542 um die.
+     - Minor
+     - The plan gives every group's place. The spine groups stand at most
+       40 um apart.
+     - Spare cell check, cell reach
+   * - S14
+     - The tie rule was shown only for the flop. A cell whose farthest
+       input is over 0.57 um from the tie would break it.
+     - Minor
+     - The plan gives the widest pair (0.455 um, XOR2xp5), and the stage
+       places each pair by the pins of its own cell.
+     - Spare cell check, tie nets in one gcell
+   * - S15
+     - The 30 um rule couldn't be checked from the plan, which gave no
+       coordinates or distance measure.
+     - Minor
+     - The plan gives every group's place and the measure, a straight line
+       to the mean of the group's cell centres.
+     - Spare cell check, cell reach

@@ -148,10 +148,10 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout and
 gathers them in ``build/handoff/svot_cluster`` and
 ``build/handoff/svot_partition``, with a SHA-256 list of the files
-(``MANIFEST.sha256``). The top's files are release 1.2's, from the layout
-of its ECO (``build/eco1``) and the sign-off run of ``svot_cluster-eco1``.
-The partition's files are release 1.1's, which release 1.2 leaves as they
-are. Each Liberty corner is written in a session of its
+(``MANIFEST.sha256``). Both levels' files are release 1.3's, from the
+layouts with spare cells (``build/spares/partition`` and
+``build/spares/cluster``) and the sign-off runs of
+``svot_partition-spares`` and ``svot_cluster-spares``. Each Liberty corner is written in a session of its
 own, from the mode's constraints without driving cells. The SDC files are
 written by the timer after it has read the mode's own constraints on the
 routed layout at SS: they source no helper, and each port budget keeps as
@@ -201,9 +201,13 @@ In the table, ``LEVEL`` is ``svot_partition`` or ``svot_cluster`` and
      - The constraints of the ``func`` and ``shift`` modes
      - ``make handoff-files``, from the routed layout
    * - ``LEVEL/LEVEL.def``
-     - The routed layout after the ECO stage, the DEF that sign-off read
-     - ``make signoff`` (``build/partition/final.def``,
-       ``build/eco1/final.def``)
+     - The routed layout with its spare cells, the DEF that sign-off read
+     - ``make signoff`` (``build/spares/partition/final.def``,
+       ``build/spares/cluster/final.def``)
+   * - ``LEVEL/LEVEL_spares.csv``
+     - Every spare cell and tie: instance, cell, group, place in um,
+       orientation, tie net, and a spare flop's clock and leaf net
+     - ``make signoff``, spare cell check
    * - ``svot_cluster/svot_cluster_scan_chains.txt``
      - Each chain's flops, partitions and lockup latches in shift order
      - ``make signoff`` (``build/eco1/scan_chains.txt``)
@@ -244,3 +248,45 @@ In the table, ``LEVEL`` is ``svot_partition`` or ``svot_cluster`` and
        ``layer``, ``pad_um``, ``feed_points``)
      - ``make handoff-files``, by ``scripts/cluster_bumps.py`` on the routed
        top, checked against ``signoff/svot_cluster_bumps.toml``
+
+Spare cells
+-----------
+
+From release 1.3 both levels hold groups of spare cells for a fix made in
+metal alone. Each group holds two INVx1, an INVx3, a BUFx2, a BUFx4, two
+NAND2xp5, two NOR2xp33, an AO21x1, an OA21x2, an XOR2xp5 and an AO22x1,
+all RVT, and where a leaf of a clock lies within 15 um, two DFFHQNx1 flops
+of that clock. Every spare input is tied low by a TIELOx1 of its own that
+abuts the cell on its west side, within one global-route gcell. Outputs
+are open, and spare flops are on no scan chain. The places are in
+``LEVEL_spares.csv`` and in the plan (section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+   * - Partition
+     - 19, each with two ``clk`` flops
+     - The central channel between the node banks, both flanks, the band
+       below the ray-state macros and the north corners
+   * - Top
+     - 41, with 70 ``clk`` and 10 ``pclk`` flops
+     - The spine (16, two inside its full stretches at the scan pins of
+       columns 1 and 2), each channel (5), the west margin (7, the
+       ``pclk`` flops beside the register block) and the east margin (3)
+
+A gate is used by cutting its tie wire at the input pin and joining the
+input to the net it must take, and its output to the load it must drive.
+A gate inserted in a wire cuts the load's pin off the old net. A spare
+flop already has its clock: its D is cut from the tie and joined to the
+new logic, and its QN drives the loads. A used flop joins the nearest
+scan chain at a hop between two flops on its own leaf, with the group's
+AO22x1 and an INVx1 as the scan mux in front of D and ``scan_en`` from
+that hop's SE net. A flop left out of the chains is named to the scan
+shift check, and the change states the faults it leaves uncovered.
+
+The partition is hardened once, so a metal change to the partition
+changes all eight instances together, and their spares with them. A fix
+that only one instance needs must be made at the top.

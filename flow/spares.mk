@@ -161,7 +161,7 @@ spares_logged = mkdir -p $(SPARES_CHECKS) && { $(1); } > $(2) 2>&1; status=$$?; 
 
 checks-spares: check-spares-cells check-scan-spares check-clock-tree-spares check-flat-timing-spares \
   check-slvt-spares check-x-reset-partition check-x-reset-eco1 check-bad-inputs check-bad-inputs-spares \
-  check-targets-spares
+  check-targets-spares spares-maps
 
 # SPARE CELLS
 check-spares-cells:
@@ -174,9 +174,12 @@ check-spares-cells:
 # SCAN SHIFT
 # The chains must equal the released lists: the partition's of release 1.1 and the top's
 # of release 1.2.
+# The partition's list names no clock, which is clk for all eight chains.
 check-scan-spares:
+	mkdir -p $(SPARES_CHECKS)
+	sed 's/^chain \([0-9]*\) /chain \1 clk /' $(PART_BUILD)/scan_chains.txt > $(SPARES_CHECKS)/partition_chains.txt
 	python3 scripts/scan_shift.py --netlist $(SPARES_PART)/final.v --top svot_partition --chains 8 \
-	  --chain-list $(PART_BUILD)/scan_chains.txt $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' \
+	  --chain-list $(SPARES_CHECKS)/partition_chains.txt $(CHECK_GATE_MODELS) --simulator '$(CHECK_SIM_NETLIST)' \
 	  --out $(SPARES_CHECKS)/scan_partition
 	python3 scripts/scan_shift.py --netlist $(SPARES_TOP)/final.v --netlist $(SPARES_PART)/final.v \
 	  --top svot_cluster --chains 10 --clock clk --clock pclk --chain-clock 9=pclk --hold rst_n=1 \
@@ -235,6 +238,17 @@ check-bad-inputs-spares:
 	  --congestion tests/cases/spares_targets_bad/congestion.rpt --stage-time tests/cases/spares_targets_bad/times.txt \
 	  --setup-before-ps 28.6 --hold-before-ps 8.0 --clock tests/cases/spares_targets_bad/clock.txt \
 	  --clock-before insertion=200.4,FAIL bad: cells added$(comma) start cells$(comma) router DRC$(comma) hold func FF$(comma) clock insertion)
+
+# MAPS OF THE GROUPS
+.PHONY: spares-maps
+SPARES_MAP = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/spare_map.py -rd width=700
+spares-maps: check-spares-cells
+	$(SPARES_MAP) -rd def_file=$(SPARES_PART)/final.def -rd spares=$(SPARES_CHECKS)/$(PART)_spares.csv \
+	  -rd lefs="$(SPARES_KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64))" \
+	  -rd title="$(PART), release 1.3: spare cell groups" -rd out=$(SPARES_CHECKS)/$(PART)_spares.png
+	$(SPARES_MAP) -rd def_file=$(SPARES_TOP)/final.def -rd spares=$(SPARES_CHECKS)/$(CLUSTER)_spares.csv \
+	  -rd lefs="$(SPARES_KIT_LEFS) $(SPARES_PART_LEF)" -rd title="$(CLUSTER), release 1.3: spare cell groups" \
+	  -rd out=$(SPARES_CHECKS)/$(CLUSTER)_spares.png
 
 # IR MAPS
 ir-maps-spares:

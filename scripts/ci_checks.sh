@@ -21,10 +21,13 @@ run model python3 -m pytest -q tests
 run cases_current bash scripts/check_cases.sh
 run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_partition"
 run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_cluster"
-# Release 1.2's RTL and bench are the frozen ones with the ECO's patches applied.
-run eco1_function bash -c "make eco1-sources && \
-  signoff run signoff/svot_cluster_eco1.toml -j 3 --only lock,design,bench --out $out/signoff_eco1 && \
-  make check-bad-inputs-eco1"
+# The newest release's configurations: release 1.3's partition on the frozen RTL, and its
+# top on the frozen RTL and bench with the ECO's patches applied, as release 1.2's.
+run spares_partition_function signoff run signoff/svot_partition_spares.toml -j 2 --only lock,design,bench \
+  --out "$out/signoff_partition_spares"
+run spares_cluster_function bash -c "make eco1-sources && \
+  signoff run signoff/svot_cluster_spares.toml -j 3 --only lock,design,bench --out $out/signoff_cluster_spares && \
+  make check-bad-inputs-eco1 check-bad-inputs-spares"
 
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
