@@ -159,9 +159,17 @@ spares_logged = mkdir -p $(SPARES_CHECKS) && { $(1); } > $(2) 2>&1; status=$$?; 
 .PHONY: check-spares-cells check-scan-spares check-clock-tree-spares check-flat-timing-spares check-slvt-spares \
   check-targets-spares check-bad-inputs-spares ir-maps-spares
 
-checks-spares: check-spares-cells check-scan-spares check-clock-tree-spares check-flat-timing-spares \
+checks-spares: check-rebuilt check-spares-cells check-scan-spares check-clock-tree-spares check-flat-timing-spares \
   check-slvt-spares check-x-reset-partition check-x-reset-eco1 check-bad-inputs check-bad-inputs-spares \
   check-targets-spares spares-maps
+
+# EARLIER RELEASES REBUILT
+# Release 1.1's partition and top and release 1.2's top must come out of make byte for byte
+# as their hand-off manifests list them (runs/excerpts). GDS files are left out, since
+# the release 1.1 partition's carries a time stamp.
+.PHONY: check-rebuilt
+check-rebuilt:
+	cd $(BUILD) && sha256sum -c $(CURDIR)/flow/released_layouts.sha256 && echo "rebuilt: PASS 6 layouts"
 
 # SPARE CELLS
 check-spares-cells:

@@ -68,3 +68,6 @@ Records
   1.1's routed top, its failed trials and its layout.
 - ``release-1.2.rst``: release 1.2, the three configurations' verdicts, the
   ECO against release 1.1 and the hand-off.
+- ``spares-1-1.rst``, ``spares-1-2.rst``: release 1.3's spares stage, its
+  failed trials and its layouts at both levels.
+- ``spares-1-3.rst``: the metal-only trial on one group at each level.

@@ -31,3 +31,6 @@ release-1.1,both,sign-off,38.8,0.0,7.3,0,0,4621,25676,"make signoff SIGNOFF_FLAG
 eco-1-1,svot_cluster,ECO trials,30.0,0.0,2.9,,0,4746,26529,"ECO stage trials on release 1.1's routed top: repair of untouched nets (868 cells), name bookkeeping, a sibling leaf's scan hop at +2.9 ps of hold, gated leaves 50 ps late (skew 103.8 ps), BUFx12f repeaters; router figures, no sign-off run"
 eco-1-2,svot_cluster,sign-off,38.0,0.0,7.3,0,0,4745,26489,"ECO of release 1.2 on release 1.1's routed top, 103 s at 8 threads, repeats exactly: 813 cells added (logic 668, clock 10, hold 8, repeaters 127), no start cell changed; SIGNOFF PASS of svot_cluster-eco1 with --record (30 checks); skew 58.1 ps; 5,431 shift cycles a pattern; own power 6.004 mW"
 release-1.2,all,sign-off,38.0,0.0,7.3,0,0,4745,26489,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 3a84c5b, 65 min: release 1.1's partition and top rebuilt byte for byte, the ECO on the top; SIGNOFF PASS with the release bars for svot_partition, svot_cluster and svot_cluster-eco1, own checks, release 1.1's and the ECO's targets pass; make handoff wrote 40 files from the ECO's layout"
+spares-1-1,both,spares trials,20.0,0.0,9.0,,2135,3308,20473,"spares stage trials on release 1.1's partition: SDFHx1 spares left 26 flop tie nets across two gcells; fill locked under the spares (2,135 router violations); ideal clocks in the session (+38.7 ps); rerouted leaves took hold to +9.0 ps; a tied clock pin passed sign-off's constraint and clock checks in a scratch run; router figures"
+spares-1-2,both,sign-off,37.8,0.0,7.3,0,0,4837,27715,"release 1.3's spares in the working build, 5 s and 52 s at 8 threads, repeats exactly: partition 570 and top 1,226 cells added (19 and 41 groups, 1.28% and 1.83% of placed area), no start cell changed; SIGNOFF PASS of svot_partition-spares (29 checks) and svot_cluster-spares (30) with --record; partition setup +28.6 and hold +8.0 ps; skew 58.7 ps, insertion 537.1 ps"
+spares-1-3,both,metal-only trial,,,,0,0,,,"scratch trial, not released: one group at each level (m2, s06) wired into a nearby net by metal alone; frozen check with base_layers and no except passes at both levels, fails on a resized spare; routing check passes; no new overflow edge"

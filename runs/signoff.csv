@@ -43,6 +43,28 @@ svot_cluster-eco1,setup_slack_ns,0.037994
 svot_cluster-eco1,synth_cells,17795
 svot_cluster-eco1,timed_endpoints,36800
 svot_cluster-eco1,wire_length_um,325130
+svot_cluster-spares,bench_cycles,14241
+svot_cluster-spares,bench_interval_rate,0.87
+svot_cluster-spares,bench_ray_rate,0.966
+svot_cluster-spares,bench_step_rate,0.999
+svot_cluster-spares,bench_step_rate_ten_rays,0.9932
+svot_cluster-spares,bench_step_rate_ten_rays_lowest_bound,0.9455
+svot_cluster-spares,bench_window_end_ns,5388
+svot_cluster-spares,bench_window_min_resident,303
+svot_cluster-spares,bench_window_start_ns,2612
+svot_cluster-spares,cell_area_um2,4836.57
+svot_cluster-spares,core_area_um2,137573
+svot_cluster-spares,die_area_um2,142256
+svot_cluster-spares,excepted_endpoints,1274
+svot_cluster-spares,exceptions,14
+svot_cluster-spares,hold_slack_ns,0.007265
+svot_cluster-spares,max_delays_ns,1.111
+svot_cluster-spares,period_ns,1.111
+svot_cluster-spares,power_mw,188.258
+svot_cluster-spares,setup_slack_ns,0.037801
+svot_cluster-spares,synth_cells,17795
+svot_cluster-spares,timed_endpoints,36800
+svot_cluster-spares,wire_length_um,325620
 svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
@@ -64,3 +86,24 @@ svot_partition,setup_slack_ns,0.028566
 svot_partition,synth_cells,16317
 svot_partition,timed_endpoints,26877
 svot_partition,wire_length_um,180951
+svot_partition-spares,bench_cycles,9122
+svot_partition-spares,bench_interval_rate,0.87
+svot_partition-spares,bench_ray_rate,0.966
+svot_partition-spares,bench_step_rate,0.999
+svot_partition-spares,bench_step_rate_ten_rays,0.9932
+svot_partition-spares,bench_step_rate_ten_rays_lowest_bound,0.9455
+svot_partition-spares,bench_window_end_ns,5388
+svot_partition-spares,bench_window_min_resident,303
+svot_partition-spares,bench_window_start_ns,2612
+svot_partition-spares,cell_area_um2,3308.36
+svot_partition-spares,core_area_um2,13554.5
+svot_partition-spares,die_area_um2,14579.1
+svot_partition-spares,excepted_endpoints,0
+svot_partition-spares,exceptions,2
+svot_partition-spares,hold_slack_ns,0.008023
+svot_partition-spares,period_ns,1.111
+svot_partition-spares,power_mw,22.7753
+svot_partition-spares,setup_slack_ns,0.028564
+svot_partition-spares,synth_cells,16317
+svot_partition-spares,timed_endpoints,26877
+svot_partition-spares,wire_length_um,181178

@@ -44,8 +44,11 @@ def spare_count(path):
 
 
 def congestion_edges(path):
-    edges = set(re.findall(r"bbox = \(([^)]*)\) - \(([^)]*)\)", read_text(path)))
-    if "violation type" in read_text(path) and not edges:
+    text = read_text(path)
+    if text.strip() == "no gcell edge over capacity":
+        return set()
+    edges = set(re.findall(r"bbox = \(([^)]*)\) - \(([^)]*)\)", text))
+    if not edges or text.count("violation type") != len(re.findall(r"bbox = ", text)):
         raise TargetError(f"{path}: cannot read its edges")
     return edges
 
@@ -155,8 +158,9 @@ def main():
             floor = args.hold_before_ps - args.loss_max_ps
             judge(f"hold {mode} FF", hold >= floor,
                   f"{hold:+.1f} ps against {args.hold_before_ps:+.1f} before, at least {floor:+.1f}")
-            shift_setup = 1e3 * figures[f"setup_slack_{mode}_SS_ns"]
-            judge(f"setup {mode} SS met", shift_setup >= 0, f"{shift_setup:+.1f} ps")
+            if mode != "func":
+                mode_setup = 1e3 * figures[f"setup_slack_{mode}_SS_ns"]
+                judge(f"setup {mode} SS", mode_setup >= 0, f"{mode_setup:+.1f} ps")
         if args.flat_timing:
             value, mode = flat_worst(args.flat_timing, "SS", "setup_ps")
             floor = args.flat_setup_before_ps - args.loss_max_ps

@@ -97,8 +97,17 @@ puts "spares: [llength $spare_cells] cells, [llength $tie_nets] tie nets, [dict 
 # ROUTE
 # Tie nets are new. A leaf that takes a spare flop keeps its wire, and the router adds the
 # stub to it. At the top the designed clock nets keep their wires.
+set congestion_report $report_dir/spares_congestion.rpt
+file delete $congestion_report
 global_route_start
-global_route_end $report_dir/spares_congestion.rpt
+global_route_end $congestion_report
+
+# The router writes the report only when some gcell edge is over capacity.
+if {![file exists $congestion_report]} {
+  set handle [open $congestion_report w]
+  puts $handle "no gcell edge over capacity"
+  close $handle
+}
 
 # Each tie net must stay inside one gcell, so that a metal change cuts one short wire.
 set crossing 0
