@@ -71,3 +71,5 @@ Records
 - ``spares-1-1.rst``, ``spares-1-2.rst``: release 1.3's spares stage, its
   failed trials and its layouts at both levels.
 - ``spares-1-3.rst``: the metal-only trial on one group at each level.
+- ``release-1.3.rst``: release 1.3, the five configurations' verdicts, release 1.2
+  against 1.3 and the hand-off.

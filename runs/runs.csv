@@ -34,3 +34,4 @@ release-1.2,all,sign-off,38.0,0.0,7.3,0,0,4745,26489,"make signoff SIGNOFF_FLAGS
 spares-1-1,both,spares trials,20.0,0.0,9.0,,2135,3308,20473,"spares stage trials on release 1.1's partition: SDFHx1 spares left 26 flop tie nets across two gcells; fill locked under the spares (2,135 router violations); ideal clocks in the session (+38.7 ps); rerouted leaves took hold to +9.0 ps; a tied clock pin passed sign-off's constraint and clock checks in a scratch run; router figures"
 spares-1-2,both,sign-off,37.8,0.0,7.3,0,0,4837,27715,"release 1.3's spares in the working build, 5 s and 52 s at 8 threads, repeats exactly: partition 570 and top 1,226 cells added (19 and 41 groups, 1.28% and 1.83% of placed area), no start cell changed; SIGNOFF PASS of svot_partition-spares (29 checks) and svot_cluster-spares (30) with --record; partition setup +28.6 and hold +8.0 ps; skew 58.7 ps, insertion 537.1 ps"
 spares-1-3,both,metal-only trial,,,,0,0,,,"scratch trial, not released: one group at each level (m2, s06) wired into a nearby net by metal alone; frozen check with base_layers and no except passes at both levels, fails on a resized spare; routing check passes; no new overflow edge"
+release-1.3,all,sign-off,37.8,0.0,7.3,0,0,4837,27715,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 975862d, 50 min: releases 1.1 and 1.2 rebuilt byte for byte (DEF and database), the spares at both levels equal to the working build; SIGNOFF PASS with the release bars for svot_partition-spares (30) and svot_cluster-spares (31), own checks and targets pass; make signoff-earlier with the release bars passed svot_partition, svot_cluster and svot_cluster-eco1 (55 min); make handoff wrote 42 files from release 1.3's layouts"
