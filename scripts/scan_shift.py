@@ -13,6 +13,8 @@ BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 LATCH = re.compile(r"^DLL")
+AND_OR = re.compile(r"^AO22x")
+LEGS = (("A1", "A2"), ("B1", "B2"))
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL)\b")
 
 
@@ -31,6 +33,7 @@ class Design:
         self.aliases = {}
         self.driven = {}
         self.roots = {}
+        self.muxes = {}
 
     def alias(self, module, net):
         table = self.aliases.get(module.name)
@@ -69,8 +72,8 @@ class Design:
         return None
 
     def next_stages(self, path, net):
-        """Scan inputs, lockup latches and scan outputs reached from a net through buffers
-        and inverters."""
+        """Scan inputs, lockup latches, spare scan muxes and scan outputs reached from a net
+        through buffers and inverters, each with the input pins reached."""
         found = {}
         todo = [(path, net, 0, 0)]
         seen = set()
@@ -89,9 +92,13 @@ class Design:
                     continue
                 pins = module.instances[instance][1]
                 if pin == "SI":
-                    found[path + (instance,)] = ("flop", path, instance, parity)
+                    found[path + (instance,)] = ("flop", path, instance, parity, (pin,))
                 elif pin == "D" and LATCH.match(cell) and "Q" in pins:
-                    found[path + (instance,)] = ("lockup", path, instance, parity)
+                    found[path + (instance,)] = ("lockup", path, instance, parity, (pin,))
+                elif (AND_OR.match(cell) and any(pin in leg for leg in LEGS)
+                      and self.spare_load(module, pins.get("Y"))):
+                    reached = found.get(path + (instance,), (None,) * 4 + ((),))[4]
+                    found[path + (instance,)] = ("mux", path, instance, parity, reached + (pin,))
                 elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins:
                     todo.append((path, pins["Y"], parity ^ bool(INVERTER.match(cell)), depth + 1))
             port = self.scan_output(module, net)
@@ -102,8 +109,115 @@ class Design:
                     if port in pins:
                         todo.append((path[:-1], pins[port], parity, depth + 1))
                 else:
-                    found[("port", port)] = ("port", path, port, parity)
+                    found[("port", port)] = ("port", path, port, parity, ())
         return list(found.values())
+
+    # SPARE SCAN MUX
+    def spare_load(self, module, net):
+        """The spare flop without scan input whose D a net reaches, if any."""
+        if net is None:
+            return None
+        for instance, cell, pin in self.connections(module, net):
+            if cell in self.modules or pin != "D" or not instance.startswith("spare_"):
+                continue
+            pins = module.instances[instance][1]
+            if "CLK" in pins and "SI" not in pins and ("Q" in pins or "QN" in pins):
+                return instance
+        return None
+
+    def net_key(self, path, net):
+        """A net named where it stands highest in the hierarchy, so that two names of one
+        net compare equal."""
+        while True:
+            module = self.module_at(path)
+            group = self.alias(module, net)
+            if path:
+                pins = remap_pins(self.module_at(path[:-1]), path[-1], module)
+                port = next((bit for bit in sorted(group) if bit in pins), None)
+                if port is not None:
+                    path, net = path[:-1], pins[port]
+                    continue
+            return path, min(group)
+
+    def inverter_of(self, module, net):
+        """The inverter that drives a net and the net at its input, if an inverter does."""
+        for instance, cell, pin in self.connections(module, net):
+            if pin == "Y" and cell not in self.modules and INVERTER.match(cell):
+                return instance, module.instances[instance][1].get("A")
+        return None
+
+    def scan_enable(self, stage):
+        if stage is None:
+            return None
+        pins = self.module_at(stage[:-1]).instances[stage[-1]][1]
+        return self.net_key(stage[:-1], pins["SE"]) if "SE" in pins else None
+
+    def gated_pins(self, path, mux, reached, enables):
+        """The pins of a mux, among those reached, whose partner in the leg is one of the
+        scan enables."""
+        pins = self.module_at(path).instances[mux][1]
+        result = []
+        for pin in reached:
+            leg = next(leg for leg in LEGS if pin in leg)
+            partner = leg[1 - leg.index(pin)]
+            if partner in pins and self.net_key(path, pins[partner]) in enables:
+                result.append(pin)
+        return result
+
+    def check_mux(self, hop, path, mux, reached, before, after):
+        """The spare flop that a spare scan mux feeds. Exactly this is accepted: an AO22
+        whose output drives only the spare flop's D, one leg the hop's scan enable and the
+        scan data, the other an inverter of that scan enable and the functional term."""
+        module = self.module_at(path)
+        pins = module.instances[mux][1]
+        label = lambda key: ".".join(key[0] + (key[1],))
+        missing = [pin for leg in LEGS for pin in leg + ("Y",) if pin not in pins]
+        if missing:
+            raise ChainError(f"{hop}: spare mux {mux} has nothing on {', '.join(missing)}")
+
+        # OUTPUT
+        spare = self.spare_load(module, pins["Y"])
+        others = [f"{instance}.{pin}" for instance, _, pin in self.connections(module, pins["Y"])
+                  if instance != mux and (instance, pin) != (spare, "D")]
+        others += [bit for bit in sorted(self.alias(module, pins["Y"])) if bit.split("[")[0] in module.directions]
+        if others:
+            raise ChainError(f"{hop}: spare mux {mux} drives {others[0]} besides {spare}.D")
+
+        # SCAN ENABLE OF THE HOP
+        enables = {key for key in (self.scan_enable(before), self.scan_enable(after)) if key}
+        if not enables:
+            raise ChainError(f"{hop}: neither member has a scan enable to hold spare mux {mux} to")
+        names = " or ".join(sorted(label(key) for key in enables))
+
+        # LEGS
+        # The scan data may reach the functional leg as well, through the member's own
+        # logic; the pin that the scan enable gates is then the scan data's.
+        gated = self.gated_pins(path, mux, reached, enables)
+        if len(reached) > 1 and len(gated) != 1:
+            raise ChainError(f"{hop}: the scan data reaches spare mux {mux} on {' and '.join(sorted(reached))}")
+        data = gated[0] if len(reached) > 1 else reached[0]
+        leg = next(leg for leg in LEGS if data in leg)
+        partner = leg[1 - leg.index(data)]
+        function = next(other for other in LEGS if other is not leg)
+        gate = self.net_key(path, pins[partner])
+        if gate not in enables:
+            inverter = self.inverter_of(module, pins[partner])
+            if (inverter and inverter[1] and self.net_key(path, inverter[1]) in enables
+                    and any(self.net_key(path, pins[pin]) in enables for pin in function)):
+                raise ChainError(f"{hop}: spare mux {mux} has its legs swapped, the scan data on {data} "
+                                 f"is gated by the inverted scan enable on {partner}")
+            raise ChainError(f"{hop}: spare mux {mux} gates the scan data on {data} with {label(gate)}, "
+                             f"not the hop's scan enable {names}")
+        inverters = [(pin, self.inverter_of(module, pins[pin])) for pin in function]
+        inverters = [(pin, found) for pin, found in inverters if found]
+        if not inverters:
+            raise ChainError(f"{hop}: spare mux {mux} has no inverted scan enable on {' or '.join(function)}")
+        if not any(source and self.net_key(path, source) == gate for _, (_, source) in inverters):
+            pin, (inverter, source) = inverters[0]
+            taken = label(self.net_key(path, source)) if source else "nothing"
+            raise ChainError(f"{hop}: inverter {inverter} on {mux}.{pin} takes {taken}, "
+                             f"not the scan enable {label(gate)}")
+        return spare, label(gate)
 
     def drivers(self, module):
         """Nets driven by a buffer, an inverter, a clock gate or a submodule's output."""
@@ -201,15 +315,39 @@ class Design:
             last = ".".join(stages[-1][1]) if stages else f"scan_in[{chain}]"
             if not found:
                 raise ChainError(f"chain {chain} is broken after {last}: no scan input or scan_out follows")
+
+            # A member's output may also reach the functional leg of a spare mux, which
+            # is no second scan path, so a mux is kept beside other stages only where the
+            # member's own scan enable gates the pin reached.
+            if len(found) > 1 and stages:
+                enable = self.scan_enable(stages[-1][1])
+                found = [entry for entry in found if entry[0] != "mux" or enable is None
+                         or self.gated_pins(entry[1], entry[2], entry[4], {enable})]
             if len(found) > 1:
                 names = ", ".join(".".join(s[1] + (s[2],)) for s in found[:4])
                 raise ChainError(f"chain {chain} forks after {last} into {names}")
-            kind, path, name, step = found[0]
+            kind, path, name, step, reached = found[0]
             parity ^= step
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     raise ChainError(f"chain {chain} ends at {name}")
                 return stages, parity
+
+            # A spare flop joins the chain through its mux, which is checked against both
+            # members of the hop, so the member after the spare is looked up first.
+            if kind == "mux":
+                module = self.module_at(path)
+                spare = self.spare_load(module, module.instances[name][1]["Y"])
+                outputs = module.instances[spare][1]
+                following = self.next_stages(path, outputs.get("QN", outputs.get("Q")))
+                if len(following) == 1:
+                    after = following[0][1] + (following[0][2],)
+                    hop = f"chain {chain} hop {last} -> {'.'.join(after)}"
+                    before = stages[-1][1] if stages else None
+                    _, enable = self.check_mux(hop, path, name, reached, before,
+                                               after if following[0][0] != "port" else None)
+                    self.muxes[path + (spare,)] = (chain, ".".join(path + (name,)), last, ".".join(after), enable)
+                kind, name = "flop", spare
             stage = path + (name,)
             if stage in seen:
                 raise ChainError(f"chain {chain} loops at {'.'.join(stage)}")
@@ -407,6 +545,9 @@ def main():
     for chain, (length, parity) in enumerate(zip(lengths, parities)):
         print(f"chain {chain}: {length} flops and {lockups[chain]} lockup latches on {chain_clocks[chain]}, "
               f"{'inverting' if parity else 'non-inverting'}")
+    for spare, (chain, mux, before, after, enable) in design.muxes.items():
+        print(f"chain {chain}: spare flop {'.'.join(spare)} between {before} and {after}, "
+              f"through scan mux {mux} on {enable}")
 
     # RECORD
     # The flow's list must say what the netlist holds: each chain's clock, length and order,
@@ -455,13 +596,21 @@ def main():
     listed = [flop for flop in used if ".".join(flop) in args.unchained_spare]
     used = [flop for flop in used if flop not in listed]
     loose = [flop for flop, scan in registers if scan and flop not in chained and flop not in spares]
-    plain = [flop for flop, scan in registers if not scan and flop not in latches and flop not in spares]
-    print(f"{len(chained)} scan flops and {len(latches)} lockup latches on the chains, "
+    plain = [flop for flop, scan in registers
+             if not scan and flop not in latches and flop not in spares and flop not in chained]
+    print(f"{len(chained) - len(design.muxes)} scan flops and {len(latches)} lockup latches on the chains, "
           f"{len(plain)} registers without scan")
     if spares:
         print(f"unused spare flops: {len(spares) - len(used) - len(listed)}")
     if listed:
         print(f"used spare flops left out of the chains, as named: {', '.join('.'.join(flop) for flop in listed)}")
+    if design.muxes:
+        print(f"spare flops on the chains through a scan mux: {', '.join('.'.join(flop) for flop in design.muxes)}")
+    named = [flop for flop in design.muxes if ".".join(flop) in args.unchained_spare]
+    if named:
+        print(f"scan_shift: FAIL spare flop {'.'.join(named[0])} is named as left out of the chains but is on "
+              f"chain {design.muxes[named[0]][0]}")
+        return 1
     if loose:
         print(f"scan_shift: FAIL {len(loose)} scan flops are on no chain, first {'.'.join(loose[0])}")
         return 1
@@ -536,6 +685,8 @@ def main():
     figure = (f"{min(lengths):,} to {max(lengths):,} flops a chain, {sum(lengths):,} in all, {sum(lockups)} lockup "
               f"latches; {max(lengths):,} shift cycles a pattern, the longest chain; {cycles:,} cycles simulated "
               f"with a margin of {args.margin}")
+    if design.muxes:
+        figure += f"; {len(design.muxes)} spare {'flop' if len(design.muxes) == 1 else 'flops'} through a scan mux"
     if spares:
         figure += f"; {len(spares) - len(listed)} unused spare flops"
     if failed:

@@ -222,6 +222,36 @@ def read_def(path):
     return design
 
 
+# CONNECTION LIST
+def read_connections(path):
+    """Taps (net to its description) and pin lines (line, instance, pin, net) of a metal change."""
+    taps = {}
+    pins = []
+    seen = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "tap" and len(words) >= 3:
+                if words[1] in taps:
+                    raise CheckError(f"{path}:{number}: net {words[1]} is tapped on line {taps[words[1]][0]} too")
+                taps[words[1]] = (number, " ".join(words[2:]))
+            elif words[0] == "pin" and len(words) == 4:
+                key = (words[1], words[2])
+                if key in seen:
+                    raise CheckError(f"{path}:{number}: {words[1]} {words[2]} is listed on line {seen[key]} too")
+                seen[key] = number
+                pins.append((number, words[1], words[2], words[3]))
+            else:
+                raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+    return taps, pins
+
+
 def route_points(text):
     """Segment ends and via places of a routed net. Patches (RECT) are read over but left out
     of the extent, which is taken from the wire's center lines."""
@@ -347,12 +377,15 @@ def main():
     parser.add_argument("--cell-reach-um", type=float, default=30.0, help="from any cell to a complete group")
     parser.add_argument("--register-reach-um", type=float, default=30.0, help="from any register to a spare flop")
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--connections", help="connection list of a metal change that uses spares")
+    parser.add_argument("--new-net-prefix", default="eco2_", help="prefix of the nets that the change creates")
     parser.add_argument("--details", type=int, default=20, help="lines of each kind of fault")
     args = parser.parse_args()
 
     try:
         masters = read_lefs(args.lef)
         design = read_def(args.def_file)
+        connections = read_connections(args.connections) if args.connections else None
     except CheckError as error:
         print(f"spare_check: {error}")
         print("spare cells: FAIL (input unreadable)")
@@ -452,12 +485,55 @@ def main():
         return [pin for pin, info in masters[master]["pins"].items()
                 if info["direction"] == direction and info["use"] not in POWER_USES]
 
+    def has_wire(net):
+        try:
+            return bool(route_points("".join(design["routes"].get(net, []))))
+        except ValueError:
+            return True
+
+    # CONNECTION LIST AGAINST THE LAYOUT
+    listed = defaultdict(dict)
+    listed_on = defaultdict(set)
+    if connections is not None:
+        taps, pin_lines = connections
+        prefix = args.new_net_prefix
+        for number, inst, pin, net in pin_lines:
+            listed[inst][pin] = net
+            listed_on[net].add((inst, pin))
+            where = f"{args.connections}:{number}"
+            component = components.get(inst)
+            master = masters.get(component["master"]) if component else None
+            actual = pins_of[inst].get(pin)
+            if component is None:
+                fault("connections", f"{where}: no cell {inst} in the layout")
+            elif master is not None and pin not in master["pins"]:
+                fault("connections", f"{where}: {inst} ({component['master']}) has no pin {pin}")
+            elif actual is None:
+                fault("connections", f"{where}: {inst} {pin} is unconnected, not on {net}")
+            elif actual != net:
+                fault("connections", f"{where}: {inst} {pin} is on {actual}, not on {net}")
+        for net, (number, _) in sorted(taps.items()):
+            where = f"{args.connections}:{number}"
+            if net.startswith(prefix):
+                fault("connections", f"{where}: tapped net {net} has the prefix of a new net")
+            elif net not in nets:
+                fault("connections", f"{where}: tapped net {net} is not in the layout")
+            elif net not in listed_on:
+                fault("connections", f"{where}: no pin line reads tapped net {net}")
+
+        # Every pin of a new net was joined by the change, so the list must name each one.
+        for net in sorted(name for name in nets if name.startswith(prefix)):
+            others = sorted(f"{inst} {pin}" for inst, pin in nets[net] if (inst, pin) not in listed_on[net])
+            if others:
+                fault("connections", f"new net {net}: {listing(others)} not in the list")
+
     # SPARE SHARE
     spare_area = sum(area(name) for name in spares)
     function_area = sum(area(name) for name in function)
     share = 100.0 * spare_area / function_area if function_area else 0.0
     lines.append(f"spare area: {spare_area:.2f} um2, {share:.2f}% of the function's {function_area:.2f} um2 "
-                 f"in {len(function)} cells (limits {args.share_min_pct:g} to {args.share_max_pct:g}%)")
+                 f"in {len(function)} cells (limits {args.share_min_pct:g} to {args.share_max_pct:g}%)"
+                 + ("" if connections is None else ", used spares counted as spare area"))
     if not args.share_min_pct <= share <= args.share_max_pct:
         reasons.append(f"spare share {share:.2f}%")
 
@@ -474,6 +550,130 @@ def main():
     roles = {}
     tie_net_of = {}
     incomplete = {}
+    used = set()
+    cut_ties = {}
+    exempt_ties = set()
+    rewired = set()
+    misused = set()
+    tied_pins = {}
+    tie_of_cell = {}
+    tie_output = signal_pins(args.tie, "OUTPUT") if args.tie in masters else []
+    tie_output = tie_output[0] if len(tie_output) == 1 else None
+
+    # A spare is used when the list names any of its pins. Its own tie is the one that abuts
+    # its west side, since a cut tie no longer shares a net with it.
+    def check_use(group, cells, ties, missing):
+        abutting = {}
+        for tie in ties:
+            width, _ = footprint(components[tie], masters[args.tie], dbu)
+            abutting[(components[tie]["x"] + width, components[tie]["y"])] = tie
+        own_tie = {}
+        for name in sorted(cells):
+            tie = abutting.pop((components[name]["x"], components[name]["y"]), None)
+            if tie is None:
+                missing.append(f"no tie abuts {name}")
+            else:
+                own_tie[tie] = name
+        for tie in sorted(abutting.values()):
+            missing.append(f"tie {tie} abuts no spare cell")
+        tie_of = {name: tie for tie, name in own_tie.items()}
+        tie_of_cell.update(tie_of)
+
+        for name in sorted(cells):
+            master = components[name]["master"]
+            named = listed.get(name, {})
+            if named:
+                used.add(name)
+            inputs = [pin for pin in signal_pins(master, "INPUT") if not (roles[name] == "flop" and pin == "CLK")]
+            if not inputs:
+                missing.append(f"{master} has no input in the LEF")
+            tie = tie_of.get(name)
+            tie_net = pins_of[tie].get(tie_output) if tie else None
+            tied_pins[name] = {(name, pin) for pin in inputs if pin not in named}
+            changes = []
+            for pin in inputs:
+                net = pins_of[name].get(pin)
+                if pin in named or tie is None:
+                    continue
+                if net is None:
+                    changes.append(f"{pin} unconnected")
+                elif net != tie_net:
+                    changes.append(f"{pin} on {net}, not on its tie {tie}")
+            for pin in signal_pins(master, "OUTPUT"):
+                net = pins_of[name].get(pin)
+                if pin not in named and net is not None and len(nets[net]) > 1:
+                    changes.append(f"{pin} drives {net}")
+            if named:
+                if tie_net is not None and any(pins_of[name].get(pin) == tie_net for _, pin in tied_pins[name]):
+                    tie_net_of[name] = tie_net
+                if changes:
+                    misused.add(name)
+                    fault("used", f"used spare {name}: {'; '.join(changes)}, on pins that the list does not name")
+            else:
+                tie_nets = {pins_of[name][pin] for pin in inputs if pin in pins_of[name]}
+                if len(tie_nets) == 1:
+                    tie_net_of[name] = next(iter(tie_nets))
+                if changes:
+                    rewired.add(name)
+                    fault("rewired", f"spare {name} is not in the list but is rewired: {'; '.join(changes)}")
+
+        # A used spare's tie is cut when no load is left on its net. Pins that the list puts
+        # on a tie net count as loads of that tie.
+        for tie in sorted(ties):
+            name = own_tie.get(tie)
+            net = pins_of[tie].get(tie_output) if tie_output else None
+            if net is None and name not in used:
+                rewired.add(tie)
+                fault("rewired", f"tie {tie} of {name} drives nothing, and the list does not name it")
+                continue
+            loads = {(inst, pin) for inst, pin in nets.get(net, []) if inst not in (tie, "PIN")}
+            if net is not None:
+                tie_net_of[tie] = net
+            if tie in listed:
+                used.add(tie)
+                exempt_ties.add(tie)
+            extra = loads - tied_pins.get(name, set()) - listed_on.get(net, set())
+            if name in used and not loads:
+                cut_ties[tie] = name
+                exempt_ties.add(tie)
+            elif extra:
+                text = f"tie {tie} of {name} also ties {listing(f'{inst} {pin}' for inst, pin in extra)}"
+                if name in used:
+                    misused.add(tie)
+                    fault("used", f"{text}, which the list does not name")
+                else:
+                    rewired.add(tie)
+                    fault("rewired", f"{text}, which the list does not name")
+
+    def use_report(groups, taken):
+        kind = {name: components[name]["master"].split("_")[0] for name in spares}
+        by_group = []
+        for group, members in sorted(groups.items()):
+            names = sorted(name for name in members if name in used and roles[name] != "tie")
+            if names:
+                by_group.append(f"{group} {' '.join(kind[name] for name in names)}")
+        cells = sorted(name for name in used if roles[name] != "tie")
+        wired = [tie for tie in sorted(cut_ties) if tie in tie_net_of and has_wire(tie_net_of[tie])]
+        report = [f"used spares: {plural(len(cells), 'cell')} in {plural(len(by_group), 'group')} "
+                  f"({'; '.join(by_group) or 'none'}), {plural(len(cut_ties), 'cut tie')}, "
+                  f"{len(wired)} of them with wire left"]
+        for name in cells:
+            named = " ".join(sorted(listed[name]))
+            kept = " ".join(sorted(pin for inst, pin in tied_pins.get(name, ())))
+            tie = tie_of_cell.get(name, "no tie")
+            state = "cut" if tie in cut_ties else f"ties {kept or 'nothing'}"
+            report.append(f"used {name} ({kind[name]}): {named} listed; tie {tie} {state}")
+        for tie in sorted(name for name in used if roles[name] == "tie"):
+            report.append(f"used tie {tie}: {' '.join(sorted(listed[tie]))} listed")
+        others = sorted(name for name in taken if name not in used)
+        if others:
+            report.append(f"rewired without a pin line: {listing(others)}")
+        taps, pin_lines = connections
+        created = {net for _, _, _, net in pin_lines if net.startswith(args.new_net_prefix)}
+        report.append(f"connection list: {plural(len(pin_lines), 'pin line')}, {plural(len(taps), 'tapped net')}, "
+                      f"{plural(len(created), 'new net')}")
+        return report
+
     for group, members in sorted(groups.items()):
         missing = []
         logic = Counter()
@@ -509,38 +709,41 @@ def main():
         if len(ties) != len(cells):
             missing.append(f"{len(ties)} ties for {len(cells)} cells")
 
-        # Each logic cell and flop takes its inputs from exactly one tie of the group.
-        for name in sorted(cells):
-            master = components[name]["master"]
-            inputs = [pin for pin in signal_pins(master, "INPUT") if not (roles[name] == "flop" and pin == "CLK")]
-            if not inputs:
-                missing.append(f"{master} has no input in the LEF")
-            loose = [pin for pin in inputs if pin not in pins_of[name]]
-            if loose:
-                missing.append(f"{name} {' '.join(loose)} unconnected")
-            tie_nets = {pins_of[name][pin] for pin in inputs if pin in pins_of[name]}
-            for net in sorted(tie_nets):
-                source = driver.get(net, ("", ""))[0]
-                if roles.get(source) != "tie" or not source.startswith(f"spare_{group}_"):
-                    missing.append(f"{name} input on {net}, not on a tie of {group}")
-            if len(tie_nets) > 1:
-                missing.append(f"{name} inputs on {len(tie_nets)} nets")
-            elif tie_nets:
-                tie_net_of[name] = next(iter(tie_nets))
-            for pin in signal_pins(master, "OUTPUT"):
-                net = pins_of[name].get(pin)
-                if net is not None and len(nets[net]) > 1:
-                    missing.append(f"{name} {pin} drives {net}")
-        for name in ties:
-            outputs = signal_pins(args.tie, "OUTPUT")
-            net = pins_of[name].get(outputs[0]) if len(outputs) == 1 else None
-            if net is None:
-                missing.append(f"tie {name} drives nothing")
-                continue
-            tie_net_of[name] = net
-            loads = {inst for inst, _ in nets[net] if inst not in (name, "PIN")}
-            if len(loads) != 1:
-                missing.append(f"tie {name} ties {len(loads)} cells")
+        if connections is None:
+            # Each logic cell and flop takes its inputs from exactly one tie of the group.
+            for name in sorted(cells):
+                master = components[name]["master"]
+                inputs = [pin for pin in signal_pins(master, "INPUT") if not (roles[name] == "flop" and pin == "CLK")]
+                if not inputs:
+                    missing.append(f"{master} has no input in the LEF")
+                loose = [pin for pin in inputs if pin not in pins_of[name]]
+                if loose:
+                    missing.append(f"{name} {' '.join(loose)} unconnected")
+                tie_nets = {pins_of[name][pin] for pin in inputs if pin in pins_of[name]}
+                for net in sorted(tie_nets):
+                    source = driver.get(net, ("", ""))[0]
+                    if roles.get(source) != "tie" or not source.startswith(f"spare_{group}_"):
+                        missing.append(f"{name} input on {net}, not on a tie of {group}")
+                if len(tie_nets) > 1:
+                    missing.append(f"{name} inputs on {len(tie_nets)} nets")
+                elif tie_nets:
+                    tie_net_of[name] = next(iter(tie_nets))
+                for pin in signal_pins(master, "OUTPUT"):
+                    net = pins_of[name].get(pin)
+                    if net is not None and len(nets[net]) > 1:
+                        missing.append(f"{name} {pin} drives {net}")
+            for name in ties:
+                outputs = signal_pins(args.tie, "OUTPUT")
+                net = pins_of[name].get(outputs[0]) if len(outputs) == 1 else None
+                if net is None:
+                    missing.append(f"tie {name} drives nothing")
+                    continue
+                tie_net_of[name] = net
+                loads = {inst for inst, _ in nets[net] if inst not in (name, "PIN")}
+                if len(loads) != 1:
+                    missing.append(f"tie {name} ties {len(loads)} cells")
+        else:
+            check_use(group, cells, ties, missing)
         if missing:
             incomplete[group] = missing
             fault("groups", f"group {group}: {'; '.join(missing)}")
@@ -557,15 +760,41 @@ def main():
     kind_text = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"
     lines.insert(0, f"spare cells: {len(spares) - tie_count} in {len(groups)} groups ({kind_text}) "
                     f"and {tie_count} ties; flops {flop_text}")
-    lines.append(f"groups complete: {len(complete)} of {len(groups)}")
+    if connections is None:
+        lines.append(f"groups complete: {len(complete)} of {len(groups)}")
+    else:
+        taken = used | rewired
+        touched = sorted(group for group in groups if any(name in taken for name in groups[group]))
+        reach_groups = [group for group in complete if group not in touched]
+        lines.append(f"groups complete: {len(complete)} of {len(groups)}, {len(complete) - len(reach_groups)} of them "
+                     f"with used cells, which still count as complete")
+        unused_flops = Counter()
+        for name, role in roles.items():
+            match = FLOP_ROLE.match(SPARE_NAME.match(name).group(2))
+            if role == "flop" and name not in taken and match:
+                unused_flops[match.group(1)] += 1
+        flop_text = ", ".join(f"{count} on {clock}" for clock, count in sorted(unused_flops.items())) or "none"
+        lines.append(f"reach figures over unused spares: {plural(len(reach_groups), 'complete group')} without a used "
+                     f"cell; unused spare flops {flop_text}")
+        lines.extend(use_report(groups, taken))
     if incomplete:
         reasons.append(f"incomplete group{'s' if len(incomplete) > 1 else ''} {listing(incomplete)}")
     if not groups:
         reasons.append("no spare group")
+    if faults["connections"]:
+        reasons.append(f"connection list differs from the layout ({plural(len(faults['connections']), 'fault')})")
+    if rewired:
+        reasons.append(f"unlisted spare{'s' if len(rewired) > 1 else ''} rewired: {listing(rewired)}")
+    if misused:
+        reasons.append(f"used spare{'s' if len(misused) > 1 else ''} not as listed: {listing(misused)}")
 
     # CELL REACH
+    # Under a connection list the reach is a figure of the release, measured over what is
+    # still unused, and the bound is not judged.
+    judged = connections is None
+    label = "" if judged else " (unused spares, not judged)"
     centroids = {}
-    for group in complete:
+    for group in complete if judged else reach_groups:
         points = [center(components[name], masters[components[name]["master"]], dbu) for name in groups[group]]
         centroids[(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))] = group
     worst = None
@@ -578,19 +807,20 @@ def main():
             break
         if best[0] > args.cell_reach_um * dbu:
             far += 1
-            fault("reach", f"{name} at {place(point)} is {um(best[0]):.2f} um from group {centroids[best[1]]}")
+            if judged:
+                fault("reach", f"{name} at {place(point)} is {um(best[0]):.2f} um from group {centroids[best[1]]}")
         if worst is None or best[0] > worst[0]:
             worst = (best[0], name, point, centroids[best[1]])
     if worst is None:
-        lines.append("cell reach: no complete group")
-        if logic:
+        lines.append(f"cell reach{label}: no complete group")
+        if logic and judged:
             reasons.append("cell reach")
     else:
         distance, name, point, group = worst
-        lines.append(f"cell reach: worst {um(distance):.2f} um from {name} ({components[name]['master']}) "
+        lines.append(f"cell reach{label}: worst {um(distance):.2f} um from {name} ({components[name]['master']}) "
                      f"at {place(point)} to group {group}; {far} of {len(logic)} cells beyond {args.cell_reach_um:g} um"
                      f" (tap cells left out)")
-        if far:
+        if far and judged:
             reasons.append(f"cell reach {um(distance):.1f} um")
 
     # REGISTER REACH
@@ -603,6 +833,8 @@ def main():
         clock = clock_of(net) if net else None
         match = FLOP_ROLE.match(SPARE_NAME.match(name).group(2))
         named = match.group(1) if match else None
+        if "CLK" in listed.get(name, {}):
+            continue
         if net is None:
             fault("flops", f"spare flop {name} CLK unconnected")
         elif source and source != "PIN" and TIE_MASTERS.match(components[source]["master"]):
@@ -611,7 +843,7 @@ def main():
             fault("flops", f"spare flop {name} CLK on {net}, which reaches no clock port")
         elif clock != named:
             fault("flops", f"spare flop {name} CLK on {net}, which is on {clock}")
-        if clock is not None:
+        if clock is not None and (judged or name not in (used | rewired)):
             point = center(components[name], masters[components[name]["master"]], dbu)
             spare_flops[clock][point] = name
     if faults["flops"]:
@@ -632,11 +864,12 @@ def main():
         reasons.append("registers on no clock")
     for clock in args.clock:
         if not registers[clock]:
-            lines.append(f"register reach {clock}: no register")
+            lines.append(f"register reach {clock}{label}: no register")
             continue
         if not spare_flops[clock]:
-            lines.append(f"register reach {clock}: no spare flop for {len(registers[clock])} registers")
-            reasons.append(f"no spare flop on {clock}")
+            lines.append(f"register reach {clock}{label}: no spare flop for {len(registers[clock])} registers")
+            if judged:
+                reasons.append(f"no spare flop on {clock}")
             continue
         worst = None
         far = 0
@@ -645,13 +878,15 @@ def main():
             best = nearest(point, spare_flops[clock])
             if best[0] > args.register_reach_um * dbu:
                 far += 1
-                fault("reach", f"{name} at {place(point)} is {um(best[0]):.2f} um from {spare_flops[clock][best[1]]}")
+                if judged:
+                    fault("reach", f"{name} at {place(point)} is {um(best[0]):.2f} um "
+                                   f"from {spare_flops[clock][best[1]]}")
             if worst is None or best[0] > worst[0]:
                 worst = (best[0], name, point, spare_flops[clock][best[1]])
         distance, name, point, flop = worst
-        lines.append(f"register reach {clock}: worst {um(distance):.2f} um from {name} at {place(point)} to {flop}; "
-                     f"{far} of {len(registers[clock])} registers beyond {args.register_reach_um:g} um")
-        if far:
+        lines.append(f"register reach {clock}{label}: worst {um(distance):.2f} um from {name} at {place(point)} "
+                     f"to {flop}; {far} of {len(registers[clock])} registers beyond {args.register_reach_um:g} um")
+        if far and judged:
             reasons.append(f"register reach {clock} {um(distance):.1f} um")
 
     # TIE WIRES
@@ -664,7 +899,7 @@ def main():
     else:
         for tie in sorted(name for name, role in roles.items() if role == "tie"):
             net = tie_net_of.get(tie)
-            if net is None:
+            if net is None or tie in exempt_ties:
                 continue
             checked += 1
             boxes = []
@@ -708,7 +943,8 @@ def main():
     try:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["instance", "cell", "group", "x_um", "y_um", "orientation", "tie_net", "clock", "clock_net"])
+            writer.writerow(["instance", "cell", "group", "x_um", "y_um", "orientation", "tie_net", "clock", "clock_net",
+                             "used"])
             for name in sorted(spares):
                 component = spares[name]
                 match = SPARE_NAME.match(name)
@@ -716,13 +952,14 @@ def main():
                 clock = clock_of(clock_net) if clock_net else None
                 writer.writerow([name, component["master"], match.group(1) if match else "",
                                  f"{um(component['x']):.3f}", f"{um(component['y']):.3f}", component["orient"],
-                                 tie_net_of.get(name, ""), clock or "", clock_net])
+                                 tie_net_of.get(name, ""), clock or "", clock_net,
+                                 "yes" if name in used or name in cut_ties else "no"])
     except OSError as error:
         fault("input", f"cannot write {args.csv}: {error.strerror}")
         reasons.append("list unwritten")
 
     # SUMMARY
-    for kind in ("input", "groups", "reach", "flops", "registers", "ties"):
+    for kind in ("input", "connections", "groups", "used", "rewired", "reach", "flops", "registers", "ties"):
         for text in faults[kind][:args.details]:
             print(text)
         if len(faults[kind]) > args.details:
