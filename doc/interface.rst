@@ -353,8 +353,11 @@ Registers
 
 APB3 slave on ``pclk``, zero wait states except where noted. An access to
 an address not listed completes with ``apb_pslverr`` set, reads zero and
-changes nothing. A write to a read-only register completes without error
-and changes nothing, and ``SNAPSHOT`` reads zero.
+changes nothing but ``STATUS.access_error``, which it sets (see Access
+error flag). A write to ``STATUS`` completes without error and changes
+nothing but ``access_error``, which it clears; a write to any other
+read-only register completes without error and changes nothing.
+``SNAPSHOT`` reads zero.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +380,11 @@ and changes nothing, and ``SNAPSHOT`` reads zero.
        bits read 0
    * - 0x008
      - ``STATUS``
-     - R
+     - R; a write clears bit 5
      - see text
      - Bit 0 ``core_ready``; bit 1 ``octree_valid``; bit 2
-       ``load_active``; bit 3 ``rays_resident``; bit 4 ``snapshot_busy``
+       ``load_active``; bit 3 ``rays_resident``; bit 4 ``snapshot_busy``;
+       bit 5 ``access_error`` (release 1.4 on)
    * - 0x00C
      - ``SNAPSHOT``
      - W
@@ -459,6 +463,43 @@ every partition is out of reset, and ``rays_resident`` while any ray is in
 the cluster. The
 ``STATUS`` bits cross into ``pclk`` through synchronizers and may lag the
 core by three ``pclk`` cycles.
+
+Access error flag
+~~~~~~~~~~~~~~~~~
+
+An APB2 master has no ``PSLVERR`` input, and a bridge may drop it, so
+``STATUS`` bit 5, ``access_error``, keeps a record of refused accesses
+that software can read and clear. It is present from release 1.4; in
+releases 1.0 to 1.3 bit 5 reads 0.
+
+- Set: by every APB transfer that completes with ``apb_pslverr`` high,
+  that is a read or a write of an address not listed, and a write to
+  ``CTRL`` or ``SNAPSHOT`` while the core is in reset. The flag is set at
+  the rising ``pclk`` edge that ends the transfer's completion cycle (the
+  cycle with ``apb_pready`` high), so it reads 1 from the first transfer
+  that starts after that completion. It then stays set, through any number
+  of further transfers, until it is cleared.
+- Cleared: by any write to ``STATUS`` (0x008), whatever the data, at the
+  rising ``pclk`` edge at which the slave takes the write (the end of its
+  setup phase), so a transfer that starts after the write reads 0. As a
+  write to ``SNAPSHOT`` takes any value, no bit of ``apb_pwdata`` is read.
+  The write completes without error, and the other ``STATUS`` bits stay
+  read-only. A read of ``STATUS`` leaves the flag as it is.
+- A set falls in a transfer's completion cycle, with ``apb_pready`` high,
+  and a write to ``STATUS`` is taken only in a cycle with ``apb_pready``
+  low, once a new transfer has started. A set and a clear therefore never
+  fall in the same ``pclk`` cycle, and neither takes priority over the
+  other.
+- APB reset: the flag is cleared while the slave's reset lasts and reads 0
+  after it, until a transfer sets it again. A refused access that starts in
+  the first cycle after ``presetn`` rises completes once the slave's own
+  reset has ended (see Resets) and sets the flag like any other.
+- Core reset: the flag is not touched. It keeps its value through the core
+  reset and in the first cycle after ``rst_n`` rises, and a write to
+  ``CTRL`` or ``SNAPSHOT`` refused during the core reset sets it. A write
+  to ``STATUS`` clears it during the core reset as at any other time, so
+  one in the first cycle after the reset ends clears a flag set before the
+  reset.
 
 Stall counters
 ~~~~~~~~~~~~~~
@@ -557,7 +598,8 @@ The ports reopen only after every partition reports that it is out of
 reset: ``nld_ready`` rises, and ``ray_ready`` stays low until a complete
 node load. Resident rays, queued intervals and the counters are lost. The
 APB side keeps answering; while the core is in reset a write to ``CTRL``
-or ``SNAPSHOT`` completes with ``apb_pslverr`` set and changes nothing.
+or ``SNAPSHOT`` completes with ``apb_pslverr`` set and changes nothing but
+``STATUS.access_error``, which it sets.
 
 APB reset (``presetn``). ``presetn`` is captured and synchronized into
 ``pclk`` in the same way. It resets the APB slave and its read copies: the
