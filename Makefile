@@ -9,7 +9,8 @@ THREADS ?= 8
 
 -include tools/tools.mk
 -include tools/mutant_equiv.mk
--include flow/*.mk
+# Release 1.4's ECO builds on the spares' layouts, so its includes come last.
+-include $(filter-out flow/eco2%.mk,$(wildcard flow/*.mk)) $(wildcard flow/eco2*.mk)
 
 .PHONY: help ci model-test cases bench lock signoff signoff-layouts signoff-earlier handoff handoff-files
 
@@ -18,8 +19,8 @@ help:
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.3's levels"
-	@echo "make signoff-earlier  sign-off of releases 1.1 and 1.2's levels"
+	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.4's levels"
+	@echo "make signoff-earlier  sign-off of releases 1.1, 1.2 and 1.3's levels"
 	@echo "make handoff     every level to GDS, and the views for chip integration in build/handoff"
 
 # MODEL AND CASES
@@ -37,11 +38,12 @@ ci:
 
 # SIGN-OFF
 # Every level from RTL to GDS, in the order of the releases: release 1.1's partition and
-# top, the ECO of release 1.2 on that top, then release 1.3's spares on the partition and
-# on the ECO's top. A whole sign-off run of each level of the newest release (the top's
-# levels check reads the partition's run), the own checks and the IR maps. Each step runs
-# even when one before it failed, and the target fails if any did. make signoff-earlier
-# runs sign-off and the own checks of releases 1.1 and 1.2 on the same build.
+# top, the ECO of release 1.2 on that top, release 1.3's spares on the partition and on the
+# ECO's top, then release 1.4's metal-only ECO on that top. A whole sign-off run of each
+# level of the newest release (the top's levels check reads the partition's run), the own
+# checks and the IR maps. Each step runs even when one before it failed, and the target
+# fails if any did. make signoff-earlier runs sign-off and the own checks of releases 1.1,
+# 1.2 and 1.3 on the same build, after make signoff.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
@@ -54,28 +56,31 @@ signoff-layouts:
 	$(MAKE) cluster-gds cluster-spine
 	$(MAKE) eco1-sources eco1-synth eco1-gds
 	$(MAKE) spares
+	$(MAKE) eco2-sources eco2-synth eco2-gds
 
 signoff: signoff-layouts
-	@$(call signoff_run,svot_partition_spares); $(call signoff_run,svot_cluster_spares); \
-	$(MAKE) -k checks-spares ir-maps-spares > $(BUILD)/signoff_checks_spares.log 2>&1; status_checks=$$?; \
-	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_spares.log; \
-	echo "partition sign-off exit $$status_svot_partition_spares, top sign-off exit $$status_svot_cluster_spares," \
+	@$(call signoff_run,svot_partition_spares); $(call signoff_run,svot_cluster_eco2); \
+	$(MAKE) -k checks-eco2 > $(BUILD)/signoff_checks_eco2.log 2>&1; status_checks=$$?; \
+	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_eco2.log; \
+	echo "partition sign-off exit $$status_svot_partition_spares, top sign-off exit $$status_svot_cluster_eco2," \
 	  "own checks exit $$status_checks"; \
-	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_spares -eq 0 -a $$status_checks -eq 0
+	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks -eq 0
 
 signoff-earlier: signoff-layouts
 	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \
-	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 > $(BUILD)/signoff_checks.log 2>&1; status_checks=$$?; \
-	grep -hE "^[a-z_ ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
+	$(call signoff_run,svot_cluster_spares); \
+	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 checks-spares ir-maps-spares > $(BUILD)/signoff_checks.log 2>&1; \
+	status_checks=$$?; grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
 	echo "partition sign-off exit $$status_svot_partition, release 1.1 top sign-off exit $$status_svot_cluster," \
-	  "ECO top sign-off exit $$status_svot_cluster_eco1, own checks exit $$status_checks"; \
+	  "ECO top sign-off exit $$status_svot_cluster_eco1, release 1.3 top sign-off exit $$status_svot_cluster_spares," \
+	  "own checks exit $$status_checks"; \
 	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_svot_cluster_eco1 -eq 0 \
-	  -a $$status_checks -eq 0
+	  -a $$status_svot_cluster_spares -eq 0 -a $$status_checks -eq 0
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
 # each mode, of both levels, in build/handoff with their checksums, and the list of each
-# level's spare cells. Both levels are release 1.3's, with their spares. The SDC files are
+# level's spare cells. The partition is release 1.3's, the top release 1.4's. The SDC files are
 # written by the timer after it has read the mode's own file on the routed layout, so that
 # they source nothing. As for sign-off, the top is made in a second call.
 HANDOFF := $(BUILD)/handoff
@@ -83,20 +88,22 @@ handoff:
 	$(MAKE) macro-views partition-final
 	$(MAKE) cluster-gds
 	$(MAKE) eco1-sources eco1-gds
-	$(MAKE) spares $(SPARES_TOP_VIEW_FILES) handoff-files
+	$(MAKE) spares
+	$(MAKE) eco2-sources eco2-gds $(ECO2_VIEW_FILES) $(ECO2_CHAINS) handoff-files
 
 # The routed DEF and database, the voltage tables and IR maps of the virus run, the limits,
 # the spare lists and the power and bump tables come from the last make signoff. The
 # tables' script fails when one of them is missing or empty, or was made from another
 # layout than this one.
-HANDOFF_IR := $(SPARES_CHECKS)/ir
+HANDOFF_IR := $(ECO2_CHECKS)/ir
 HANDOFF_PART := $(SPARES_PART)
 HANDOFF_PART_VIEWS := $(SPARES_PART_VIEWS)
-HANDOFF_TOP := $(SPARES_TOP)
+HANDOFF_TOP := $(ECO2_BUILD)
+HANDOFF_TOP_VIEWS := $(ECO2_VIEWS)
 HANDOFF_PART_RUN := $(SIGNOFF_BUILD)/svot_partition-spares
-HANDOFF_TOP_RUN := $(SIGNOFF_BUILD)/svot_cluster-spares
+HANDOFF_TOP_RUN := $(SIGNOFF_BUILD)/svot_cluster-eco2
 BUMP_PAD_UM := 16
-HANDOFF_SPARES := $(foreach level,$(PART) $(CLUSTER),$(SPARES_CHECKS)/$(level)_spares.csv)
+HANDOFF_SPARES := $(foreach level,$(PART) $(CLUSTER),$(ECO2_CHECKS)/$(level)_spares.csv)
 HANDOFF_LAYOUTS := $(HANDOFF_PART)/final.def $(HANDOFF_PART)/final.odb $(HANDOFF_TOP)/final.def \
   $(HANDOFF_TOP)/final.odb $(HANDOFF_PART)/final.gds $(HANDOFF_TOP)/final.gds $(HANDOFF_PART_VIEWS)/$(PART).lef \
   $(foreach corner,$(PART_CORNERS),$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF_SPARES)
@@ -104,7 +111,7 @@ HANDOFF_IR_FILES := $(foreach rail,VDD VSS,$(HANDOFF_PART_RUN)/ir/$(rail).voltag
   $(HANDOFF_TOP_RUN)/ir/$(rail).voltage.csv) $(foreach level,$(PART) $(CLUSTER),$(foreach rail,VDD VSS,\
   $(HANDOFF_IR)/$(level)_$(rail).png $(HANDOFF_IR)/$(level)_$(rail).csv))
 HANDOFF_TABLES = python3 scripts/handoff_tables.py --partition-run $(HANDOFF_PART_RUN) \
-  --top-run $(HANDOFF_TOP_RUN) --config signoff/$(PART)_spares.toml --config signoff/$(CLUSTER)_spares.toml \
+  --top-run $(HANDOFF_TOP_RUN) --config signoff/$(PART)_spares.toml --config signoff/$(CLUSTER)_eco2.toml \
   --ir-inputs $(HANDOFF_IR)/inputs.sha256 $(addprefix --require ,$(HANDOFF_LAYOUTS) $(HANDOFF_IR_FILES)) \
   --top-layout $(HANDOFF_TOP)/final.def --bumps signoff/$(CLUSTER)_bumps.toml --bump-pad $(BUMP_PAD_UM) \
   --power-table $(HANDOFF)/power.csv --power-settings $(HANDOFF)/power_settings.toml \
@@ -119,15 +126,15 @@ handoff-files:
 	  $(foreach corner,$(PART_CORNERS),$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF)/$(PART)/
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/$(CLUSTER)/$(CLUSTER).gds
 	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/$(CLUSTER)/$(CLUSTER).spef
-	cp $(addprefix $(SPARES_TOP_VIEWS)/$(CLUSTER),.lef .v) \
-	  $(foreach corner,slow typical fast,$(SPARES_TOP_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
+	cp $(addprefix $(HANDOFF_TOP_VIEWS)/$(CLUSTER),.lef .v) \
+	  $(foreach corner,slow typical fast,$(HANDOFF_TOP_VIEWS)/$(CLUSTER)_$(corner).lib) $(HANDOFF)/$(CLUSTER)/
 	cp $(HANDOFF_PART)/final.def $(HANDOFF)/$(PART)/$(PART).def
 	cp $(HANDOFF_PART)/final.odb $(HANDOFF)/$(PART)/$(PART).odb
 	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/$(CLUSTER)/$(CLUSTER).def
 	cp $(HANDOFF_TOP)/final.odb $(HANDOFF)/$(CLUSTER)/$(CLUSTER).odb
-	cp $(ECO1_BUILD)/scan_chains.txt $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
+	cp $(ECO2_CHAINS) $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
 	for level in $(PART) $(CLUSTER); do \
-	  cp $(SPARES_CHECKS)/$${level}_spares.csv $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
+	  cp $(ECO2_CHECKS)/$${level}_spares.csv $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
 	done
 	for level in $(PART) $(CLUSTER); do \
 	  cp signoff/$$level.limits.toml $(HANDOFF)/$$level/ || exit 1; \

@@ -12,8 +12,13 @@ plan (doc/eco1.rst) that was given only the requirements, the plan and the
 request. Rows S1 to S7 came with the request for release 1.3's spare
 cells, and rows S8 to S15 from a review of the spare cells' plan (the plan,
 Spare cells) that was given only the requirements, the plan and the
-request. Each row gives the failing case, the fix now in the plan and the
-interface specification, and the run that covers it.
+request. Rows M1 to M7 came with the request for release 1.4's metal-only
+ECO (the access error flag), and rows M8 to M15 from a review of the ECO's
+plan (doc/eco2.rst) that was given only the requirements, the plan and the
+request. That review read the plan, the connection list and the stage's
+script as it stood after its first run to global route, before the first
+full run of the stage. Each row gives the failing case, the fix now in the
+plan and the interface specification, and the run that covers it.
 
 A serious fault loses data, hangs the cluster or makes a sign-off figure
 wrong. A minor one leaves a budget or a plan short without a functional
@@ -459,3 +464,126 @@ made yet.
      - The plan gives every group's place and the measure, a straight line
        to the mean of the group's cell centres.
      - Spare cell check, cell reach
+   * - M1
+     - The scan shift check followed chains only through buffers and
+       inverters to an SI pin and counted a DFFHQNx1 as unscanned, so the
+       planned hop through the AO22x1 would read as a broken chain.
+     - Serious
+     - The check learns the spare scan mux: an AO22 whose scan leg is gated
+       by the hop's own SE net, the other leg by an inverter of that net,
+       driving only the spare flop's D. Legs swapped, an SE from another
+       branch, a wrong inverter input, a second load and a used spare flop
+       outside the chains each fail.
+     - Scan shift check on release 1.4's netlist; its good case and five
+       bad cases (``make check-bad-inputs-scan-mux``)
+   * - M2
+     - The spare check rejected a used spare (an input off its tie, an
+       output that drives, a tie without load or wire) and then counted its
+       group incomplete, so no own check could pass; the hand-off's list
+       had no used column.
+     - Serious
+     - The check reads the connection list, checks each listed pin against
+       the DEF, reports used cells and cut ties, fails on a rewired spare
+       that the list does not name, and adds a ``used`` column.
+     - Spare check on release 1.4 and its bad case
+       (``make check-bad-inputs-spares-used``)
+   * - M3
+     - A write-one-to-clear would read ``apb_pwdata[5]``, a port without a
+       port buffer since release 1.0, which a metal-only change can't add.
+     - Serious
+     - Any write to ``STATUS`` clears the flag, as a write to ``SNAPSHOT``
+       takes any value, so no new port is read.
+     - Sign-off's electrical check of ``svot_cluster-eco2``
+   * - M4
+     - Three sentences of the specification (an unlisted access and a
+       refused ``CTRL`` or ``SNAPSHOT`` write change nothing, and a write
+       to a read-only register changes nothing) contradict the flag.
+     - Serious
+     - The sentences are reworded, and ``STATUS`` is given its new access.
+     - The patched bench, written from the reworded specification
+   * - M5
+     - A set and a clear can't meet in one cycle, so "set wins" can't be
+       tested and its mutant is equivalent.
+     - Minor
+     - The specification says why (Access error flag). Sign-off's draw
+       did not take the mutant; it is planted by recipe and proved
+       equivalent to the patched register file, and a mutant that drops
+       the clear is rejected by the same job.
+     - ``make mutant-equiv-eco2`` and ``make mutant-equiv-eco2-bad``
+   * - M6
+     - A clear in the first cycle after the APB reset can't fail, since
+       that reset has already cleared the flag.
+     - Minor
+     - After the APB reset the first access is a refused one that sets
+       the flag; after the core reset the first access clears a flag set
+       before it.
+     - The patched bench
+   * - M7
+     - The scan target had no case for a flop left out of the chains.
+     - Minor
+     - The target names both cases: the flop in chain 9 with the list
+       changed by one, or every chain as release 1.3's with the flop
+       named to the check and its coverage listed as open.
+     - Scan shift check and the release's targets
+   * - M8
+     - The stage reroutes every tapped net whole, and the plan timed only
+       paths through the new nets, so the existing paths on the tapped
+       nets (``apb_pwrite`` behind its buffer, ``apb_rst_n``, ``scan_en``,
+       the outputs ``apb_pready`` and ``apb_pslverr``) had no figure.
+     - Serious
+     - Every load of every tapped and new net is timed on release 1.3's
+       and release 1.4's extracted layouts in both modes, and the targets
+       fail on a slack below zero or a hold loss over 2 ps on a tapped
+       path. The stage's estimate covers the tapped loads too.
+     - ``make check-targets-eco2``, tapped and new paths in both modes
+   * - M9
+     - The new paths were timed in functional mode only, so the shift path
+       through the AO22 into the flag register had no hold figure.
+     - Minor
+     - Both modes are timed on the extracted layout, and sign-off's shift
+       mode covers the hop.
+     - Targets' new paths in shift mode; sign-off's slack in shift mode
+   * - M10
+     - The stage's congestion report was not compared with release 1.3's,
+       and nothing failed the stage if a designed clock net moved.
+     - Minor
+     - The targets compare the report's edges with release 1.3's and fail
+       on a new one; the stage stops if a designed clock net is rerouted
+       or moved.
+     - Targets' global-route overflow; the stage
+   * - M11
+     - No repeat run showed that the stage repeats exactly at its pinned
+       thread count.
+     - Minor
+     - The stage runs at 8 threads from make, and ``make eco2-repeat``
+       runs it again in a folder of its own and compares the database,
+       DEF, netlist and SPEF byte for byte.
+     - ``make eco2-repeat``
+   * - M12
+     - The stage did not require that every existing net joined is listed
+       as tapped, that every tap is used, or that a spare input leaves its
+       own tie.
+     - Minor
+     - The stage stops on each of these, before any edit.
+     - The stage
+   * - M13
+     - The read term used a NOR2 of wm4 although wm3's second NOR2 was
+       free, which sent two nets 29 um to wm4 and back.
+     - Minor
+     - The read term's NOR2 is wm3's; only its AO21 is wm4's.
+     - Connection list; spare check's used cells
+   * - M14
+     - The plan described the start tap only as the transfer's start and
+       the APB reset, while its cone also holds ``apb_psel``, ``waiting``,
+       ``apb_pready`` and the APB reset synchronizer's stages.
+     - Minor
+     - The plan lists the cone; sign-off's equivalence with the patched
+       RTL's synthesis confirms the tap.
+     - Sign-off's equiv check
+   * - M15
+     - The plan left out the checks' changes, the sign-off configuration,
+       the Liberty arcs of the rerouted outputs, spares by kind and group,
+       the clock wire, IR and the stage's time budget.
+     - Minor
+     - The plan gives each, or points to where it stands.
+     - The plan (doc/eco2.rst)

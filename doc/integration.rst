@@ -123,10 +123,11 @@ flops, and chain 9 the ``pclk`` flops.
      - 5,431
    * - 9
      - ``pclk``
-     - 350
+     - 351
 
 Release 1.2's ECO added 131 flops to chain 8 (5,300 in release 1.1) and 64
-to chain 9 (286). A pattern takes 5,431 shift cycles, set by the longest
+to chain 9 (286), and release 1.4's ECO one spare flop to chain 9 (350 in
+releases 1.2 and 1.3). A pattern takes 5,431 shift cycles, set by the longest
 chain. The chains hold 97 lockup latches (``scan_lockup_*``) where they
 pass from one clock leaf to another with too little hold. Each is
 transparent while its clock is low, so it adds no shift cycle. The order of
@@ -148,10 +149,11 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout and
 gathers them in ``build/handoff/svot_cluster`` and
 ``build/handoff/svot_partition``, with a SHA-256 list of the files
-(``MANIFEST.sha256``). Both levels' files are release 1.3's, from the
-layouts with spare cells (``build/spares/partition`` and
-``build/spares/cluster``) and the sign-off runs of
-``svot_partition-spares`` and ``svot_cluster-spares``. Each Liberty corner is written in a session of its
+(``MANIFEST.sha256``). The partition's files are release 1.3's, from its
+layout with spare cells (``build/spares/partition``) and the sign-off run
+of ``svot_partition-spares``. The top's are release 1.4's, from the layout
+of its metal-only ECO (``build/eco2``) and the sign-off run of
+``svot_cluster-eco2``. Each Liberty corner is written in a session of its
 own, from the mode's constraints without driving cells. The SDC files are
 written by the timer after it has read the mode's own constraints on the
 routed layout at SS: they source no helper, and each port budget keeps as
@@ -203,14 +205,15 @@ In the table, ``LEVEL`` is ``svot_partition`` or ``svot_cluster`` and
    * - ``LEVEL/LEVEL.def``
      - The routed layout with its spare cells, the DEF that sign-off read
      - ``make signoff`` (``build/spares/partition/final.def``,
-       ``build/spares/cluster/final.def``)
+       ``build/eco2/final.def``)
    * - ``LEVEL/LEVEL_spares.csv``
      - Every spare cell and tie: instance, cell, group, place in um,
-       orientation, tie net, and a spare flop's clock and leaf net
+       orientation, tie net, a spare flop's clock and leaf net, and
+       ``used`` (``yes`` for a cell or tie that a metal change has used)
      - ``make signoff``, spare cell check
    * - ``svot_cluster/svot_cluster_scan_chains.txt``
      - Each chain's flops, partitions and lockup latches in shift order
-     - ``make signoff`` (``build/eco1/scan_chains.txt``)
+     - ``make signoff`` (``build/eco2/scan_chains.txt``)
    * - ``LEVEL/LEVEL.odb``
      - The router's database, written with that DEF
      - ``make signoff`` (``final.odb`` beside the DEF)
@@ -258,8 +261,10 @@ NAND2xp5, two NOR2xp33, an AO21x1, an OA21x2, an XOR2xp5 and an AO22x1,
 all RVT, and where a leaf of a clock lies within 15 um, two DFFHQNx1 flops
 of that clock. Every spare input is tied low by a TIELOx1 of its own that
 abuts the cell on its west side, within one global-route gcell. Outputs
-are open, and spare flops are on no scan chain. The places are in
-``LEVEL_spares.csv`` and in the plan (section Spare cells).
+are open, and unused spare flops are on no scan chain. The places are in
+``LEVEL_spares.csv`` and in the plan (section Spare cells). Release 1.4
+uses ten of the top's spares (see Release 1.4); every other spare is as
+release 1.3 left it.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +295,33 @@ shift check, and the change states the faults it leaves uncovered.
 The partition is hardened once, so a metal change to the partition
 changes all eight instances together, and their spares with them. A fix
 that only one instance needs must be made at the top.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS`` bit 5, ``access_error``, a sticky record of
+refused APB accesses for masters that have no ``PSLVERR`` input (interface
+specification, Registers). It is a metal-only ECO of the top made with
+spare cells: every cell of release 1.3, fill and decap included, keeps its
+master, place and orientation, and the partition is release 1.3's.
+
+- Chip integration. The LEF, the pins, the outline, the clock tree and the
+  bumps are release 1.3's. Only the metal and via masks of the top change,
+  around the west margin's groups wm3 and wm4 (the ECO document, doc/eco2.rst,
+  and ``svot_cluster_spares.csv``, column ``used``). The Liberty views keep
+  every pin and arc of release 1.3; the run record of release 1.4 gives the
+  change in their values, which comes from the rerouted APB nets. Chain 9
+  holds 351 flops, with the flag register between ``count_read[5][3]`` and
+  ``count_read[2][3]``; the other chains are release 1.3's, and a pattern
+  still takes 5,431 shift cycles.
+- Software. A refused access (an address not listed, or a ``CTRL`` or
+  ``SNAPSHOT`` write while the core is in reset) still completes with
+  ``apb_pslverr`` and now also sets ``STATUS.access_error``. Any write to
+  ``STATUS`` clears it, whatever the data, and the APB reset clears it; the
+  core reset does not. Software that wrote ``STATUS`` before, which
+  changed nothing, now clears the flag. Releases 1.0 to 1.3 read bit 5 as 0.
+- Spares left. The top keeps 603 of its 613 spare cells unused: every
+  group but wm3 and wm4 complete, wm3 with its INVx3, one INVx1, its
+  XOR2xp5, both buffers, one ``pclk`` flop and both ``clk`` flops, and wm4
+  with every cell but its AO21x1. The partition's 285 are all unused.
+

@@ -21,13 +21,13 @@ run model python3 -m pytest -q tests
 run cases_current bash scripts/check_cases.sh
 run partition_function signoff run signoff/svot_partition.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_partition"
 run cluster_function signoff run signoff/svot_cluster.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/signoff_cluster"
-# The newest release's configurations: release 1.3's partition on the frozen RTL, and its
-# top on the frozen RTL and bench with the ECO's patches applied, as release 1.2's.
+# The newest release's configurations: release 1.3's partition on the frozen RTL, and
+# release 1.4's top on the frozen RTL and bench with both ECOs' patches applied.
 run spares_partition_function signoff run signoff/svot_partition_spares.toml -j 2 --only lock,design,bench \
   --out "$out/signoff_partition_spares"
-run spares_cluster_function bash -c "make eco1-sources && \
-  signoff run signoff/svot_cluster_spares.toml -j 3 --only lock,design,bench --out $out/signoff_cluster_spares && \
-  make check-bad-inputs-eco1 check-bad-inputs-spares"
+run eco2_cluster_function bash -c "make eco1-sources eco2-sources && \
+  signoff run signoff/svot_cluster_eco2.toml -j 3 --only lock,design,bench --out $out/signoff_cluster_eco2 && \
+  make check-bad-inputs-eco1 check-bad-inputs-spares check-bad-inputs-eco2 && make bench-eco2 bench-eco2-broken"
 
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
