@@ -151,7 +151,7 @@ eco2_logged = mkdir -p $(ECO2_CHECKS) && { $(1); } > $(2) 2>&1; status=$$?; cat 
 
 checks-eco2: check-rebuilt-eco2 check-spares-cells-eco2 check-scan-eco2 check-clock-tree-eco2 \
   check-flat-timing-eco2 check-slvt-eco2 check-x-reset-partition check-x-reset-eco2 ir-maps-eco2 \
-  mutant-equiv-eco2 bench-eco2-broken check-bad-inputs check-bad-inputs-spares check-bad-inputs-eco2 \
+  eco2-repeat mutant-equiv-eco2 bench-eco2-broken check-bad-inputs check-bad-inputs-spares check-bad-inputs-eco2 \
   check-targets-eco2 eco2-maps
 
 # EARLIER RELEASES REBUILT
