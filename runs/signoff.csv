@@ -43,6 +43,28 @@ svot_cluster-eco1,setup_slack_ns,0.037994
 svot_cluster-eco1,synth_cells,17795
 svot_cluster-eco1,timed_endpoints,36800
 svot_cluster-eco1,wire_length_um,325130
+svot_cluster-eco2,bench_cycles,14241
+svot_cluster-eco2,bench_interval_rate,0.87
+svot_cluster-eco2,bench_ray_rate,0.966
+svot_cluster-eco2,bench_step_rate,0.999
+svot_cluster-eco2,bench_step_rate_ten_rays,0.9932
+svot_cluster-eco2,bench_step_rate_ten_rays_lowest_bound,0.9455
+svot_cluster-eco2,bench_window_end_ns,5388
+svot_cluster-eco2,bench_window_min_resident,303
+svot_cluster-eco2,bench_window_start_ns,2612
+svot_cluster-eco2,cell_area_um2,4836.57
+svot_cluster-eco2,core_area_um2,137573
+svot_cluster-eco2,die_area_um2,142256
+svot_cluster-eco2,excepted_endpoints,1274
+svot_cluster-eco2,exceptions,14
+svot_cluster-eco2,hold_slack_ns,0.007265
+svot_cluster-eco2,max_delays_ns,1.111
+svot_cluster-eco2,period_ns,1.111
+svot_cluster-eco2,power_mw,188.258
+svot_cluster-eco2,setup_slack_ns,0.037801
+svot_cluster-eco2,synth_cells,17625
+svot_cluster-eco2,timed_endpoints,36802
+svot_cluster-eco2,wire_length_um,325823
 svot_cluster-spares,bench_cycles,14241
 svot_cluster-spares,bench_interval_rate,0.87
 svot_cluster-spares,bench_ray_rate,0.966
