@@ -434,7 +434,9 @@ made yet.
        latch and may miss shift hold.
      - Minor
      - The plan joins it at a hop between two members on its own leaf.
-     - None yet: no change has used a spare flop
+     - Release 1.4 (runs/eco-2-2.rst): the flag register joins chain 9 on
+       ``clknet_leaf_12_pclk`` between two members of that leaf, with
+       +25.9 ps of shift hold at FF into the next member
    * - S12
      - Three of six top groups without flops were not named, nor whether
        s06 and s10 carry flops, nor that the spares keep off the spine's

@@ -73,3 +73,7 @@ Records
 - ``spares-1-3.rst``: the metal-only trial on one group at each level.
 - ``release-1.3.rst``: release 1.3, the five configurations' verdicts, release 1.2
   against 1.3 and the hand-off.
+- ``eco-2-1.rst``, ``eco-2-2.rst``: release 1.4's metal-only ECO with spare cells,
+  the first mapping at global route and the reviewed stage with its sign-off.
+- ``release-1.4.rst``: release 1.4, its configurations' verdicts, release 1.3 against
+  1.4 and the hand-off.

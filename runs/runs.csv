@@ -35,3 +35,6 @@ spares-1-1,both,spares trials,20.0,0.0,9.0,,2135,3308,20473,"spares stage trials
 spares-1-2,both,sign-off,37.8,0.0,7.3,0,0,4837,27715,"release 1.3's spares in the working build, 5 s and 52 s at 8 threads, repeats exactly: partition 570 and top 1,226 cells added (19 and 41 groups, 1.28% and 1.83% of placed area), no start cell changed; SIGNOFF PASS of svot_partition-spares (29 checks) and svot_cluster-spares (30) with --record; partition setup +28.6 and hold +8.0 ps; skew 58.7 ps, insertion 537.1 ps"
 spares-1-3,both,metal-only trial,,,,0,0,,,"scratch trial, not released: one group at each level (m2, s06) wired into a nearby net by metal alone; frozen check with base_layers and no except passes at both levels, fails on a resized spare; routing check passes; no new overflow edge"
 release-1.3,all,sign-off,37.8,0.0,7.3,0,0,4837,27715,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 975862d, 50 min: releases 1.1 and 1.2 rebuilt byte for byte (DEF and database), the spares at both levels equal to the working build; SIGNOFF PASS with the release bars for svot_partition-spares (30) and svot_cluster-spares (31), own checks and targets pass; make signoff-earlier with the release bars passed svot_partition, svot_cluster and svot_cluster-eco1 (55 min); make handoff wrote 42 files from release 1.3's layouts"
+eco-2-1,svot_cluster,global route,,,,0,,,,"release 1.4's stage to the global route with the first mapping (read term in wm4): 34 pins moved, 10 nets created, 9 ties cut; new paths' hold at FF +43.7 to +60.9 ps on the estimate; no new overflow edge; reviewed before the full stage"
+eco-2-2,svot_cluster,sign-off,37.8,0.0,7.3,0,0,4837,27715,"release 1.4's reviewed stage in the working build, 20 s at 8 threads, repeats exactly: 10 spares of wm3 and wm4 used, no cell added, removed, resized or moved, 31 nets rerouted; frozen with base layers and no except passes; SIGNOFF PASS of svot_cluster-eco2 with --record (30 checks) after a first run that lacked the record row; new paths' hold +25.9 ps at FF; LEF equal, Liberty arcs the same"
+release-1.4,all,sign-off,37.8,0.0,7.3,0,0,4837,27715,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 5b4950a, 45 min: releases 1.1, 1.2 and 1.3 rebuilt byte for byte (release 1.3's GDS too), the ECO equal to the working build; SIGNOFF PASS with the release bars for svot_partition-spares (30) and svot_cluster-eco2 (31, frozen with base layers and no except, record 24 of 24), own checks and all 31 targets pass; make signoff-earlier not run, every earlier layout being byte for byte; make handoff wrote 42 files from release 1.3's partition and release 1.4's top"

@@ -16,106 +16,129 @@ every pin on the south edge.
 
 ![Routed top](doc/images/cluster_routed.png)
 
-The routed top of release 1.3: the eight partitions in two rows, the top logic in the
+The routed top of release 1.4: the eight partitions in two rows, the top logic in the
 spine between them and in the channels, inputs on the west edge and
 interval outputs on the east edge. Release 1.2's ECO cells sit in the west
 margin north of the register block, and its east event runs along the
 partitions' north edge. Release 1.3's spare cell groups are too small to
 see here; their places are mapped in
 [doc/images/spares_partition.png](doc/images/spares_partition.png) and
-[doc/images/spares_cluster.png](doc/images/spares_cluster.png).
+[doc/images/spares_cluster.png](doc/images/spares_cluster.png). Release
+1.4's change is metal in the west margin, shown close in
+[doc/images/eco2_used_groups.png](doc/images/eco2_used_groups.png).
 
 ## Status
 
-Release 1.3 is commit `975862d`, release 1.2 is commit `3a84c5b`,
-release 1.1 is commit `d846cb6` and release 1.0 is commit `10f6770` (the
-repository holds no tag). Release 1.3 adds spare cells to the routed
-layouts of both levels, so that a late fix can be made in metal alone: 19
-groups in the partition (in all eight instances) and 41 at the top, each
-with simple gates, an AND-OR, an OR-AND, an XOR and a selection, and where
-a clock leaf is near, two flops on that leaf (the plan, Spare cells;
-runs/spares-1-2.rst). Nothing else changes: the function, its netlist,
-placement, clock tree and scan chains are release 1.2's, and a metal-only
-trial showed the spares usable (runs/spares-1-3.rst). The RTL and the
-bench stay frozen as in release 1.1, with release 1.2's patches in `eco/`.
-`make signoff` rebuilds release 1.1's partition and top and release 1.2's
-ECO byte for byte (checked against their hand-off manifests), adds the
-spares at both levels, and runs sign-off on `svot_partition-spares` and
-`svot_cluster-spares` with every own check; `make signoff-earlier` runs
-the three earlier configurations. `make signoff SIGNOFF_FLAGS=--release` from a clean clone of `975862d`
-gave SIGNOFF PASS with the release bars for both, with every own check
-and release 1.3's targets met; `make signoff-earlier` with the release
-bars then passed all three earlier configurations on the same build, and
-`make handoff` wrote the hand-off set from release 1.3's layouts
-(runs/release-1.3.rst). The figures below are
-release 1.3's from that run unless the table names another. Nothing is
-pending (signoff/pending is absent).
+Release 1.4 is commit `5b4950a`, release 1.3 is commit `975862d`,
+release 1.2 is commit `3a84c5b`, release 1.1 is commit `d846cb6` and
+release 1.0 is commit `10f6770` (the repository holds no tag). Release 1.4
+adds `STATUS` bit 5, `access_error`, a sticky flag of refused APB accesses
+(doc/interface.rst, Registers), as a metal-only ECO of release 1.3's routed
+top made with ten of its spare cells (doc/eco2.rst): every cell of release
+1.3, fill included, keeps its master, place and orientation, and the
+partition is release 1.3's. The frozen RTL and bench get release 1.4's
+patches after release 1.2's in `eco/`. `make signoff` rebuilds releases
+1.1, 1.2 and 1.3 byte for byte (checked against their hand-off manifests,
+release 1.3's GDS too), makes the ECO, and runs sign-off on
+`svot_partition-spares` and `svot_cluster-eco2` with every own check and
+release 1.4's targets; `make signoff-earlier` runs the four earlier
+configurations. `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+of `5b4950a` gave SIGNOFF PASS with the release bars for both levels,
+with every own check and target met, and `make handoff` wrote the hand-off
+set from release 1.4's layouts (runs/release-1.4.rst). The earlier
+configurations were not run again there, since every earlier layout came
+out byte for byte. The figures below are release 1.4's from that run
+unless the table names another. Nothing is pending (signoff/pending is
+absent).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | 900 MHz | partition +28.6 ps, top +37.8 ps (release 1.2 +38.0), flat +20.0 ps | release-1.3, `make check-flat-timing-spares` |
-| Hold at FF with 8 ps uncertainty, every mode | met; top at least +3.9 ps, flat at least +4.6 ps | partition +8.0 ps, top +7.3 ps in both modes, flat +7.3 ps | release-1.3, `make check-targets-spares` |
+| Release 1.4: spares used | within the west margin's groups | 10 of the top's 613: nine in wm3, one in wm4 (2 NAND2xp5, 2 NOR2xp33, 2 AO21x1, an OA21x2, an AO22x1, an INVx1 and a DFFHQNx1); 9 ties cut | release-1.4, `make check-spares-cells-eco2` |
+| Release 1.4: frozen items | base layers, ports, pins, pin order, outline and clock tree kept with no except; no cell added, removed, resized or moved | every item held; 0 / 0 / 0 / 0; 31 nets rerouted (20 edited, 9 ties cut, 2 moved by the router) | release-1.4 (frozen), `make check-targets-eco2` |
+| Release 1.4: function | equivalence with the patched RTL's synthesis and comparison with the patched RTL; the bench fails on release 1.3's function and on broken copies | both pass; the bench passes on the patched RTL and the final netlist, and fails on release 1.3's RTL and on 6 broken copies; the set/clear priority mutant is proved equivalent | release-1.4, `make bench-eco2-broken`, `make mutant-equiv-eco2` |
+| Release 1.4: timing against release 1.3 | `clk` paths at most 2 ps worse; new and tapped `pclk` and shift paths met, tapped hold at most 2 ps worse | setup +37.8 ps, hold +7.3 ps in both modes, flat +20.0 / +7.3 ps, as release 1.3; new paths: hold +25.9 ps at FF, setup +4,594 ps at SS; no tapped hold path lost slack | release-1.4, `make check-targets-eco2` |
+| Release 1.4: stage | at most 30 minutes on 8 threads and repeatable; no new overflow edge; router DRC 0 | 20 s in the working build and 21 s in the release run, with the same database, DEF, netlist and GDS; a second run gave the same again; no new edge; 0 | eco-2-2, release-1.4, `make eco2-repeat` |
+| Release 1.4: views | LEF equal to release 1.3's; Liberty with the same pins and arcs | equal; 435 pins and 816 arcs at every corner; 51 of 2,172 tables moved by over 0.5 ps at SS, all on APB arcs but four `ray_data` arcs (1.0 ps at most) | release-1.4 |
+| Release 1.4: scan | chain 9 one flop longer, every other chain as release 1.3's | 351 flops in chain 9 with the flag register through its scan mux; the others equal; shift passes | release-1.4, `make check-scan-eco2` |
+| Core clock, setup at SS with 5% OCV and 33 ps uncertainty | 900 MHz | partition +28.6 ps, top +37.8 ps (release 1.3 +37.8, release 1.2 +38.0), flat +20.0 ps | release-1.4, `make check-flat-timing-eco2` |
+| Hold at FF with 8 ps uncertainty, every mode | met; top at least +3.9 ps, flat at least +4.6 ps | partition +8.0 ps, top +7.3 ps in both modes, flat +7.3 ps | release-1.4, `make check-targets-spares` |
 | Spares: setup and hold against release 1.2 | at most 2 ps worse at each level and flat | setup -0.2 ps at the top, 0.0 elsewhere; hold unchanged | same |
 | Spares: area and spread | 1% to 3% of placed cell area; every cell within 30 um of a complete group, every register within 30 um of a spare flop of its clock | partition 42.94 um² (1.28%), worst 24.1 um, registers 20.3 um; top 91.99 um² (1.83%), worst 25.5 um, registers 20.3 um (`clk`) and 15.5 um (`pclk`) | release-1.3, `make check-spares-cells` |
 | Spares: frozen items | cells added equal to the spares and ties; ports, pins, pin order, outline, placement, clock tree, logic and netlist kept | 570 and 1,226 added, none moved, removed or resized; every keep item held | release-1.3 (frozen), `make check-targets-spares` |
 | Spares: tie nets | each inside one global-route gcell | 285 and 613, none across a gcell edge | release-1.3 |
 | Spares: stage time | at most 30 minutes a level on 8 threads, repeatable | 5 s and 52 s in the working build; a second build gave the same DEF, database and GDS | spares-1-2, release-1.3 |
 | Spares: usable in metal | a metal-only trial passes the frozen check with base layers kept | passes at both levels (groups m2 and s06), a resized spare fails it | spares-1-3 |
-| Earlier releases rebuilt | byte for byte | partition and top of release 1.1 and release 1.2's top: DEF and database equal to their manifests | release-1.3, `make check-rebuilt` |
+| Earlier releases rebuilt | byte for byte | partition and top of release 1.1 and release 1.2's top: DEF and database equal to their manifests; release 1.3's partition and top: DEF, database and GDS equal to its manifest | release-1.4, `make check-rebuilt-eco2` |
 | Release 1.2 ECO: cells added | at most 1.5 times the patch's 839 synthesis cells (1,258) | 813: logic 668, clock 10, hold 8, lockup 0, repeaters 127; no start cell moved, removed or resized | release-1.2, `make check-targets-eco1` |
 | Release 1.2 ECO: setup against release 1.1 | at most 20 ps worse | +38.0 against +38.8 ps | same |
 | Release 1.2 ECO: stage time, routed database to GDS | at most 1 hour on 8 threads, repeatable | 103 s in the working build, 110 s in the release run; a second build and the release run gave the same DEF | eco-1-2, release-1.2 |
 | Release 1.2 ECO: frozen items | ports, pins, pin order, outline, placement, clock tree | kept; the tree's 205 changes are the ECO's new clock cells and sinks | release-1.2 (frozen) |
-| Hold cells at the top | at most 2,000 (release 1.1) | 675 (667 in release 1.1, 8 added by the ECO) | release-1.3 |
-| Top cell area and own power at the workload | release 1.1 target: below release 1.0's | 4,836.6 um² and 6.056 mW with the spares (release 1.2 4,744.6 and 6.004; release 1.1 4,620.6 and 5.878; release 1.0 5,025.1 and 6.099) | release-1.3 |
-| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | timed in `func` and `shift`, met | release-1.3 |
-| Input delay: rays / node load / APB | 390 ps / 500 ps / 4.5 ns | met (port budgets in the SDC) | release-1.3 |
-| Output delay: intervals | 555 ps | met | release-1.3 |
-| Full scan and clock gating | full scan, clock gates | 10 chains, 48,237 flops and 97 lockup latches, shift passes; chains equal to release 1.2's lists, 384 spare flops unused and outside them | release-1.3, `make check-scan-spares` |
+| Hold cells at the top | at most 2,000 (release 1.1) | 675 (667 in release 1.1, 8 added by the ECO) | release-1.4 |
+| Top cell area and own power at the workload | release 1.1 target: below release 1.0's | 4,836.6 um² and 6.056 mW with the spares (release 1.2 4,744.6 and 6.004; release 1.1 4,620.6 and 5.878; release 1.0 5,025.1 and 6.099); release 1.4 adds no cell and the same 188.26 mW in all | release-1.3, release-1.4 |
+| APB and scan shift clocks | 100 MHz, asynchronous to `clk` | timed in `func` and `shift`, met | release-1.4 |
+| Input delay: rays / node load / APB | 390 ps / 500 ps / 4.5 ns | met (port budgets in the SDC) | release-1.4 |
+| Output delay: intervals | 555 ps | met | release-1.4 |
+| Full scan and clock gating | full scan, clock gates | 10 chains, 48,238 flops and 97 lockup latches, shift passes; chain 9 takes the flag register (351 flops), the others equal to release 1.3's lists; 383 spare flops unused and outside them | release-1.4, `make check-scan-eco2` |
 | Longest scan chain | at most 5,850 flops; chains 0 to 8 within 10% of their mean | 5,431 flops (chain 8), 5,431 shift cycles a pattern; 2.1% from the mean | same |
-| Clock insertion / skew over the cluster | 595 ps / 100 ps; spares within 2 ps of release 1.2 | 537.1 ps / 58.7 ps (SS; release 1.2 536.5 / 58.1) | release-1.3, `make check-clock-tree-spares` |
+| Clock insertion / skew over the cluster | 595 ps / 100 ps; each release within 2 ps of the one before | 537.1 ps / 58.7 ps (SS; release 1.3 the same, release 1.2 536.5 / 58.1) | release-1.4, `make check-clock-tree-eco2` |
 | Skew within a partition / at the partition pins | 80 ps / 20 ps | 34.8 ps / 5.6 ps (SS), as release 1.2; the partition alone 200.4 ps insertion and 34.9 ps skew, as release 1.1 | same |
-| Designed clock nets' wire | within 1% of release 1.2's | unchanged (0.0%) | same |
-| Top outline | about 2:1, at most 142,260 um² | 542.052 x 262.440 um, 2.07:1, 142,256 um² | release-1.3 |
-| Partition outline | near square at 54%, at most 14,580 um² | 120.528 x 120.960 um, 53.7% planned, 55.5% after layout, 55.8% with the spares | release-1.3 |
-| Channels and spine | at most 12 um | 11.88 um | release-1.3 |
-| Pin edges and routing layers | west in, east out; M1-M6, top M7, M8/M9 power | met (floorplan checks, sign-off routing) | release-1.3 |
-| SLVT share | at most 32% | 7.0% (partition), 6.9% (cluster) | release-1.3, `make check-slvt-spares` |
-| Static IR drop per rail, partition (FF, 0.77 V) | 0.8% | 0.546% VDD, 0.415% VSS | release-1.3 |
-| Static IR drop per rail, top (TT, 0.7 V) | 1.6% | 1.001% VDD, 1.036% VSS | release-1.3 |
-| Both levels combined, at the virus power | 2.4% (3% at 1.25 times) | 1.546% VDD at `u_partition_2`, 1.451% VSS | release-1.3, `make ir-maps-spares` |
-| Power over the workload's steady window | estimate | 22.78 mW a partition (FF), 188.26 mW in all (TT); the spares add 0.05 mW a partition and 0.05 mW at the top, mostly their flops' clock pins | release-1.3 |
-| Step rate, every slot full | at least 0.98 per partition | 0.999 | release-1.3 (bench) |
-| Step rate, ten rays in flight a partition | at least 0.98 per partition | 0.9932 mean, 0.9914 lowest (partition 2, `make bench-rates`, release 1.1's RTL) | release-1.3 (bench) |
-| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | release-1.3 (bench) |
-| Next step of a ray | at most 9 cycles | assertion live in every bench run | release-1.3 (bench) |
-| SRAM macros | 96 | 96 (12 per partition) | release-1.3 |
-| Partition cells | about 26,000 estimated | 16,317 (synthesis), 19,903 placed, 20,473 with the spares | release-1.3 |
-| Top cells of its own | about 15,000 estimated | 17,795 (synthesis), 26,489 placed, 27,715 with the spares | release-1.3 |
-| Cells in all | about 223,000 estimated | 191,499 placed with the spares (185,713 without) | release-1.3, `make check-slvt-spares` |
-| No control output unknown after reset | none | none, on the patched RTL and the partition's netlist | release-1.3, `make check-x-reset-eco1` |
-| Line / branch coverage, mutants caught (all / control) | 90%, 85% / 70% | 98.5% / 97.6% and 96.7% / 100% (partition), 98.9% / 98.0% and 96.7% / 90% (release 1.3's top) | release-1.3 |
+| Designed clock nets' wire | within 1% of the release before | unchanged (0.0%) on release 1.3 | same |
+| Top outline | about 2:1, at most 142,260 um² | 542.052 x 262.440 um, 2.07:1, 142,256 um² | release-1.4 |
+| Partition outline | near square at 54%, at most 14,580 um² | 120.528 x 120.960 um, 53.7% planned, 55.5% after layout, 55.8% with the spares | release-1.4 |
+| Channels and spine | at most 12 um | 11.88 um | release-1.4 |
+| Pin edges and routing layers | west in, east out; M1-M6, top M7, M8/M9 power | met (floorplan checks, sign-off routing) | release-1.4 |
+| SLVT share | at most 32% | 7.0% (partition), 6.9% (cluster) | release-1.4, `make check-slvt-eco2` |
+| Static IR drop per rail, partition (FF, 0.77 V) | 0.8% | 0.546% VDD, 0.415% VSS | release-1.4 |
+| Static IR drop per rail, top (TT, 0.7 V) | 1.6% | 1.001% VDD, 1.036% VSS | release-1.4 |
+| Both levels combined, at the virus power | 2.4% (3% at 1.25 times) | 1.546% VDD at `u_partition_2`, 1.451% VSS | release-1.4, `make ir-maps-eco2` |
+| Power over the workload's steady window | estimate | 22.78 mW a partition (FF), 188.26 mW in all (TT); the spares add 0.05 mW a partition and 0.05 mW at the top, mostly their flops' clock pins | release-1.4 |
+| Step rate, every slot full | at least 0.98 per partition | 0.999 | release-1.4 (bench) |
+| Step rate, ten rays in flight a partition | at least 0.98 per partition | 0.9932 mean, 0.9914 lowest (partition 2, `make bench-rates`, release 1.1's RTL) | release-1.4 (bench) |
+| Ray rate, 256 rays into an empty cluster | at least 0.95 | 0.966 | release-1.4 (bench) |
+| Next step of a ray | at most 9 cycles | assertion live in every bench run | release-1.4 (bench) |
+| SRAM macros | 96 | 96 (12 per partition) | release-1.4 |
+| Partition cells | about 26,000 estimated | 16,317 (synthesis), 19,903 placed, 20,473 with the spares | release-1.4 |
+| Top cells of its own | about 15,000 estimated | 17,795 (synthesis), 26,489 placed, 27,715 with the spares | release-1.4 |
+| Cells in all | about 223,000 estimated | 191,499 placed with the spares (185,713 without) | release-1.4, `make check-slvt-eco2` |
+| No control output unknown after reset | none | none, on the patched RTL and the partition's netlist | release-1.4, `make check-x-reset-eco2` |
+| Line / branch coverage, mutants caught (all / control) | 90%, 85% / 70% | 98.5% / 97.6% and 96.7% / 100% (partition), 98.9% / 98.0% and 96.7% / 90% (release 1.3's top) | release-1.4 |
 
 ### Open items and known weaknesses
 
-- No change has used a spare flop yet. The plan joins a used one to a
-  chain through its group's AO22x1 and INVx1 at a hop on its own leaf;
-  that has not been tried, and the trial used a flop without a chain.
+- With wm3 and wm4 left out, 1,026 of the top's 26,489 cells lie more
+  than 30 um from a complete group of unused spares (worst 40.3 um, at the
+  west edge); wm3 and wm4 keep 16 unused cells between them, including a
+  `pclk` flop. The figure is release 1.4's and is not held to the bound.
+- The spare check reads pins against the connection list from one DEF, so
+  an existing cell moved onto another existing net outside the list is
+  left to sign-off's equivalence and frozen checks. The scan shift check
+  does not compare the spare flop's clock leaf with its neighbours'; the
+  stage and the plan put them on one leaf.
+- The proof of the set/clear priority mutant pairs no registers one to
+  one (the strict pairing ends with no answer on the register file, with or
+  without the mutant); it rests on free registers from a shared state.
+- The bench can't tell a clear at the end of the setup phase from one at
+  the completion, since a `STATUS` write has no wait state, and it does
+  not drive `presetn` low during a refused transfer or both resets at once,
+  which the specification leaves open.
 - The request expected sign-off's constraint check to refuse a spare
   flop with a tied clock pin; in a scratch run with its D tied too, the
   constraint and clock checks passed (runs/spares-1-1.rst). The spare
   flops hang on leaves all the same.
-- At the top the router moved 536 existing nets within 6.3 um of the
-  groups to reach the new pins (14 in the partition); none is a designed
-  clock net, and sign-off's timing moved by 0.2 ps at most.
+- For release 1.3's spares the router moved 536 existing nets within
+  6.3 um of the groups at the top (14 in the partition), and for release
+  1.4 two more in the west margin; none is a designed clock net. Release
+  1.4's stage rewires each tapped net whole, so ten existing nets were
+  rerouted; their hold paths kept or gained slack.
 - The spare check measures a tie net's extent from its segments and vias,
   not the router's minimum-area patches, one of which reached 8 nm past a
   gcell line on two partition tie nets in an earlier build.
-- The trial layouts were checked for frozen items and routing only; no
-  timing, extraction or function ran on them.
+- Release 1.3's trial layouts were checked for frozen items and routing
+  only; no timing, extraction or function ran on them.
 - Release 1.2's ECO rounds left dont_touch on 35,195 of the top database's
   instances, which a later metal change must lift on the cells it rewires
-  (the trial does).
+  (release 1.4's stage lifted it from the 2 objects it rewired and set it
+  again).
 - Release 1.2's functional comparison, like release 1.1's, holds the
   partitions' scan inputs at 0.
 - The stall counters' upper bits (15 to 31 of `RAY_STARVED`, 14 to 31 of
@@ -193,8 +216,8 @@ Other targets:
 | `make bench-rates` | the ten-rays run with a probe of each partition's step rate |
 | `make bench-mutants` | plants the mutants in `tests/cases/mutants/` and requires the bench to fail on each |
 | `make mutant-equiv` | equivalence of the `reset_store_n` mutant with the RTL from reset |
-| `make signoff` | every level to GDS in the order of the releases (release 1.1's partition and top, release 1.2's ECO, release 1.3's spares), the whole sign-off runs of `svot_partition-spares` and `svot_cluster-spares`, their own checks and targets, and the IR maps |
-| `make signoff-earlier` | after `make signoff`: the whole sign-off runs of `svot_partition`, `svot_cluster` and `svot_cluster-eco1`, with release 1.1's and 1.2's own checks and targets |
+| `make signoff` | every level to GDS in the order of the releases (release 1.1's partition and top, release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO), the whole sign-off runs of `svot_partition-spares` and `svot_cluster-eco2`, their own checks and targets, and the IR maps |
+| `make signoff-earlier` | after `make signoff`: the whole sign-off runs of `svot_partition`, `svot_cluster`, `svot_cluster-eco1` and `svot_cluster-spares`, with releases 1.1, 1.2 and 1.3's own checks and targets |
 | `make spares` | release 1.3's spare cells on both levels' released layouts, to GDS and views (the plan, Spare cells) |
 | `make checks-spares` | the own checks and targets of release 1.3, after its sign-off runs |
 | `make spares-trial` | the metal-only trial on one group at each level, in `build/spares_trial` (never released) |
@@ -203,7 +226,14 @@ Other targets:
 | `make checks-eco1` | the own checks and the ECO's targets on the ECO's layout, after its sign-off run |
 | `make cluster-slack` | sign-off's slack and electrical groups (or `CLUSTER_SLACK_CHECKS`) on the routed top |
 | `make cluster-correlation` | the router's timing of the routed top beside a sign-off run's |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels in `build/handoff`, from release 1.3's layouts (doc/integration.rst) |
+| `make eco2-sources` | copies `rtl/` and `tb/` to `build/eco2/src` and applies release 1.2's and release 1.4's patches |
+| `make eco2-global` | release 1.4's stage to the global route, with its new and tapped paths on the router's estimate |
+| `make eco2-gds` | release 1.4's metal-only ECO on release 1.3's routed top, to GDS (doc/eco2.rst) |
+| `make eco2-repeat` | the stage again in a folder of its own, compared byte for byte |
+| `make bench-eco2`, `make bench-eco2-broken` | release 1.4's bench on its patched RTL, and on release 1.3's RTL and the broken copies, where it must fail |
+| `make mutant-equiv-eco2` | equivalence of the set/clear priority mutant with the patched register file |
+| `make checks-eco2` | the own checks and targets of release 1.4, after its sign-off runs |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels in `build/handoff`, from release 1.3's partition and release 1.4's top (doc/integration.rst) |
 
 ## Layout of the repository
 
@@ -212,14 +242,14 @@ Other targets:
 | `rtl/` | SystemVerilog of both levels, one module per file (frozen at release 1.1) |
 | `macros/` | simulation models of the SRAM macros |
 | `tb/` | the self-checking testbench of `svot_cluster` (frozen at release 1.1) |
-| `eco/` | release 1.2's RTL and bench patches, the ECO's blocks and its anchor nets |
+| `eco/` | release 1.2's RTL and bench patches, the ECO's blocks and its anchor nets; release 1.4's RTL and bench patches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, inputs of the own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement and later stages, by level; release 1.2's ECO (`eco1/`) and release 1.3's spare cells (`spares/`) |
+| `flow/` | floorplan, power grid, scan, placement and later stages, by level; release 1.2's ECO (`eco1/`), release 1.3's spare cells (`spares/`) and release 1.4's metal-only ECO with its connection list (`eco2/`) |
 | `tools/` | tool commands, the synthesis script, versions |
 | `scripts/` | own checks: floorplan rules, scan shift, X after reset, clock tree, flat timing, spare cells, release targets |
 | `signoff/` | sign-off configurations, locked limits, and the pending items when there are any |
 | `designs/` | design descriptions read by sign-off |
-| `doc/` | the specification: interface, plan, design review, integration |
+| `doc/` | the specification: interface, plan, design review, integration, the ECOs |
 | `runs/` | the table of runs and a record of each run that decided something |
