@@ -8,7 +8,9 @@ export CLUSTER_NETLIST := $(CLUSTER_BUILD)/synth/$(CLUSTER).v
 export CLUSTER_THREADS := 4
 # Routed layouts are extracted by OpenROAD, as sign-off extracts them.
 export CLUSTER_EXTRACTOR := openroad
-CLUSTER_SETTINGS := $(CLUSTER_FLOW)/settings.tcl
+# A speed grade's own settings file, read by the stages after settings.tcl.
+export CLUSTER_GRADE ?=
+CLUSTER_SETTINGS := $(CLUSTER_FLOW)/settings.tcl $(CLUSTER_GRADE)
 
 # The top is built with the partition as a black box, so the partition's RTL is read
 # only for its ports. Packages come first.
@@ -54,7 +56,7 @@ CLUSTER_PART_GDS ?= $(CLUSTER_PART_BUILD)/final.gds
 
 CLUSTER_PART_ODB := $(firstword $(wildcard $(addprefix $(CLUSTER_PART_BUILD)/,groute.odb cts.odb placed.odb scan.odb pdn.odb)))
 CLUSTER_PART_NETLIST ?= $(CLUSTER_PART_BUILD)/synth/svot_partition.v
-CLUSTER_PART_SDC := constraints/svot_partition/func.sdc
+CLUSTER_PART_SDC ?= constraints/svot_partition/func.sdc
 CLUSTER_PART_SOURCE := $(or $(CLUSTER_PART_ODB),$(CLUSTER_PART_NETLIST))
 CLUSTER_ABSTRACT := $(CLUSTER_BUILD)/svot_partition.lef $(CLUSTER_BUILD)/svot_partition_slow.lib \
   $(CLUSTER_BUILD)/svot_partition_fast.lib
@@ -246,7 +248,7 @@ cluster-correlation: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef
 
 # CHECKS
 cluster-check-floorplan: $(CLUSTER_BUILD)/place.def
-	python3 scripts/check_floorplan_cluster.py --def $< --settings $(CLUSTER_SETTINGS) \
+	python3 scripts/check_floorplan_cluster.py --def $< --settings $(CLUSTER_FLOW)/settings.tcl \
 	  --lef $(word 1,$(CLUSTER_PART_VIEWS)) $(addprefix --lef ,$(CLUSTER_LEFS))
 
 # The checker must fail on the bad floorplan kept among the test cases.

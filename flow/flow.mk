@@ -3,6 +3,8 @@ PART := svot_partition
 PART_BUILD := $(BUILD)/partition
 PART_FLOW := flow/partition
 PART_SDC := constraints/$(PART)/func.sdc
+PART_SHIFT_SDC := constraints/$(PART)/shift.sdc
+export PARTITION_SDC := $(PART_SDC)
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 export PARTITION_BUILD := $(PART_BUILD)
 export PARTITION_NETLIST := $(PART_NETLIST)
@@ -10,7 +12,10 @@ export PARTITION_NETLIST := $(PART_NETLIST)
 # The RTL files of the partition are those of its design description; simulation
 # models of the macros are left to the views.
 PART_RTL ?= $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(PART).json'))['files']))" 2>/dev/null))
-PART_SETTINGS := $(PART_FLOW)/settings.tcl
+# A speed grade's own settings file, read by the stages after settings.tcl.
+PART_GRADE ?=
+export PARTITION_GRADE := $(PART_GRADE)
+PART_SETTINGS := $(PART_FLOW)/settings.tcl $(PART_GRADE)
 
 PART_STAMPS := $(PART_BUILD)/stamps
 PART_LAYOUT_INPUTS := $(PART_SETTINGS) $(LAYOUT_HOOKS)
@@ -60,7 +65,7 @@ $(eval $(call content_stamp,eco,$(PART_BUILD)/route.odb $(PART_BUILD)/route.spef
 $(eval $(call content_stamp,gds,$(PART_BUILD)/final.def $(PART_FLOW)/gds.py))
 $(eval $(call content_stamp,picture,$(PART_BUILD)/final.def $(PART_SETTINGS) $(PART_FLOW)/final_picture.tcl))
 $(eval $(call content_stamp,views,$(PART_BUILD)/final.odb $(PART_BUILD)/final.spef $(PART_SDC) \
-  constraints/$(PART)/shift.sdc $(PART_LAYOUT_INPUTS) $(PART_FLOW)/views.tcl))
+  $(PART_SHIFT_SDC) $(PART_LAYOUT_INPUTS) $(PART_FLOW)/views.tcl))
 
 # SYNTHESIS
 $(PART_NETLIST): $(PART_STAMPS)/synth.sha256
@@ -115,7 +120,7 @@ $(PART_BUILD)/final.png: $(PART_STAMPS)/picture.sha256
 $(PART_VIEW_FILES) &: $(PART_STAMPS)/views.sha256
 	mkdir -p $(PART_VIEWS)
 	grep -v set_driving_cell $(PART_SDC) > $(PART_VIEWS)/$(PART).sdc
-	grep -v set_driving_cell constraints/$(PART)/shift.sdc > $(PART_VIEWS)/$(PART)_shift.sdc
+	grep -v set_driving_cell $(PART_SHIFT_SDC) > $(PART_VIEWS)/$(PART)_shift.sdc
 	cp $(PART_BUILD)/final.spef $(PART_VIEWS)/$(PART).spef
 	for corner in $(PART_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD)/views_$$corner.log) || exit 1; \
@@ -127,8 +132,8 @@ $(PART_VIEW_FILES) &: $(PART_STAMPS)/views.sha256
 PART_BAD_DEF := tests/cases/partition_floorplan_bad.def
 
 partition-ci: $(PART_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(PART_BUILD)/placed.def --settings $(PART_SETTINGS)
-	! python3 scripts/check_floorplan.py --def $(PART_BAD_DEF) --settings $(PART_SETTINGS) > $(PART_BUILD)/check_bad.log
+	python3 scripts/check_floorplan.py --def $(PART_BUILD)/placed.def --settings $(PART_FLOW)/settings.tcl
+	! python3 scripts/check_floorplan.py --def $(PART_BAD_DEF) --settings $(PART_FLOW)/settings.tcl > $(PART_BUILD)/check_bad.log
 	signoff run signoff/$(PART).toml --early $(PART_BUILD)/placed.def
 
 # EQUIVALENCE

@@ -6,6 +6,8 @@ SPARES_FLOW := flow/spares
 export SPARES_BUILD_ROOT := $(BUILD)/spares
 SPARES_PART := $(SPARES_BUILD_ROOT)/partition
 SPARES_TOP := $(SPARES_BUILD_ROOT)/cluster
+# The routed top that takes the spares: release 1.2's ECO for the 900 MHz grade.
+SPARES_TOP_START ?= $(ECO1_BUILD)/final
 SPARES_THREADS := 8
 
 # GROUPS
@@ -24,7 +26,7 @@ SPARES_STAGE_INPUTS := $(SPARES_FLOW)/stage.tcl $(SPARES_FLOW)/settings.tcl flow
 spares_timed = mkdir -p $(SPARES_BUILD_ROOT)/times && start=$$(date +%s) && { $(2); } && \
   echo "$(1) $$(( $$(date +%s) - start ))" > $(SPARES_BUILD_ROOT)/times/$(1).txt
 
-.PHONY: spares-partition spares-cluster spares checks-spares
+.PHONY: spares-partition spares-cluster spares-top-views spares checks-spares
 
 # HOLD MARGIN OF THE LEAVES
 # The worst hold slack at the fast corner of the registers on each clock leaf of the
@@ -32,17 +34,17 @@ spares_timed = mkdir -p $(SPARES_BUILD_ROOT)/times && start=$$(date +%s) && { $(
 # with little margin where it can.
 SPARE_HOLD_FLOOR_PS := 15
 SPARES_MODES := func shift
-spares_leaves = for mode in $(SPARES_MODES); do \
-  SPARES_LEVEL=$(1) SPARES_MODE_SDC=constraints/$(2)/$$mode.sdc SPARES_START=$(3).odb SPARES_START_SPEF=$(3).spef \
+# $(call spares_leaves,LEVEL,FUNC_SDC SHIFT_SDC,START,FOLDER,ENVIRONMENT)
+spares_leaves = for pair in $(join $(addsuffix =,$(SPARES_MODES)),$(2)); do mode=$${pair%%=*}; \
+  SPARES_LEVEL=$(1) SPARES_MODE_SDC=$${pair\#*=} SPARES_START=$(3).odb SPARES_START_SPEF=$(3).spef \
     SPARES_OUT=$(4)/leaves_$$mode.txt $(5) $(call layout,$(SPARES_FLOW)/leaves.tcl,$(4)/leaves_$$mode.log) || exit 1; \
   done
 
 # PARTITION
 $(SPARES_PART)/leaves_func.txt $(SPARES_PART)/leaves_shift.txt &: $(call cluster_hashed,$(PART_BUILD)/final.odb \
-  $(PART_BUILD)/final.spef $(SPARES_FLOW)/leaves.tcl $(PART_SETTINGS) constraints/$(PART)/func.sdc \
-  constraints/$(PART)/shift.sdc)
+  $(PART_BUILD)/final.spef $(SPARES_FLOW)/leaves.tcl $(PART_SETTINGS) $(PART_SDC) $(PART_SHIFT_SDC))
 	mkdir -p $(@D)
-	$(call spares_leaves,partition,$(PART),$(PART_BUILD)/final,$(@D),THREADS=$(SPARES_THREADS))
+	$(call spares_leaves,partition,$(PART_SDC) $(PART_SHIFT_SDC),$(PART_BUILD)/final,$(@D),THREADS=$(SPARES_THREADS))
 
 $(SPARES_PART)/plan.tcl $(SPARES_PART)/plan.json &: $(call cluster_hashed,$(PART_BUILD)/final.def \
   $(SPARES_PART)/leaves_func.txt $(SPARES_PART)/leaves_shift.txt $(SPARES_FLOW)/plan.py \
@@ -74,10 +76,10 @@ SPARES_PART_VIEWS := $(SPARES_PART)/views
 SPARES_PART_VIEW_FILES := $(addprefix $(SPARES_PART_VIEWS)/$(PART),.lef .v .spef .sdc _shift.sdc) \
   $(foreach corner,$(PART_CORNERS),$(SPARES_PART_VIEWS)/$(PART)_$(corner).lib)
 $(SPARES_PART_VIEW_FILES) &: $(call cluster_hashed,$(SPARES_PART)/final.odb $(SPARES_PART)/final.spef $(PART_SDC) \
-  constraints/$(PART)/shift.sdc $(PART_SETTINGS) $(PART_FLOW)/views.tcl)
+  $(PART_SHIFT_SDC) $(PART_SETTINGS) $(PART_FLOW)/views.tcl)
 	mkdir -p $(SPARES_PART_VIEWS)
 	grep -v set_driving_cell $(PART_SDC) > $(SPARES_PART_VIEWS)/$(PART).sdc
-	grep -v set_driving_cell constraints/$(PART)/shift.sdc > $(SPARES_PART_VIEWS)/$(PART)_shift.sdc
+	grep -v set_driving_cell $(PART_SHIFT_SDC) > $(SPARES_PART_VIEWS)/$(PART)_shift.sdc
 	cp $(SPARES_PART)/final.spef $(SPARES_PART_VIEWS)/$(PART).spef
 	for corner in $(PART_CORNERS); do \
 	  VIEW_CORNER=$$corner PARTITION_BUILD=$(SPARES_PART) \
@@ -92,25 +94,25 @@ SPARES_VIEW_ENV := PARTITION_LEF=$(SPARES_PART_LEF) PARTITION_LIB_SLOW=$(SPARES_
   PARTITION_LIB_FAST=$(SPARES_PART_VIEWS)/$(PART)_fast.lib
 SPARES_DESIGNED_NETS := ^clock_(trunk|branch|column)_\S+_out$$
 
-$(SPARES_TOP)/leaves_func.txt $(SPARES_TOP)/leaves_shift.txt &: $(call cluster_hashed,$(ECO1_BUILD)/final.odb \
-  $(ECO1_BUILD)/final.spef $(SPARES_FLOW)/leaves.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC) \
+$(SPARES_TOP)/leaves_func.txt $(SPARES_TOP)/leaves_shift.txt &: $(call cluster_hashed,$(SPARES_TOP_START).odb \
+  $(SPARES_TOP_START).spef $(SPARES_FLOW)/leaves.tcl $(CLUSTER_SETTINGS) $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC) \
   $(SPARES_PART_VIEW_FILES))
 	mkdir -p $(@D)
-	$(call spares_leaves,cluster,$(CLUSTER),$(ECO1_BUILD)/final,$(@D),CLUSTER_THREADS=$(SPARES_THREADS) $(SPARES_VIEW_ENV))
+	$(call spares_leaves,cluster,$(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC),$(SPARES_TOP_START),$(@D),CLUSTER_THREADS=$(SPARES_THREADS) $(SPARES_VIEW_ENV))
 
-$(SPARES_TOP)/plan.tcl $(SPARES_TOP)/plan.json &: $(call cluster_hashed,$(ECO1_BUILD)/final.def $(SPARES_PART_LEF) \
+$(SPARES_TOP)/plan.tcl $(SPARES_TOP)/plan.json &: $(call cluster_hashed,$(SPARES_TOP_START).def $(SPARES_PART_LEF) \
   $(SPARES_TOP)/leaves_func.txt $(SPARES_TOP)/leaves_shift.txt $(SPARES_FLOW)/plan.py \
   $(SPARES_FLOW)/groups_cluster.txt flow/spares.mk)
 	mkdir -p $(@D)
-	$(SPARES_PLAN) --def $(ECO1_BUILD)/final.def --groups $(SPARES_FLOW)/groups_cluster.txt --clock clk --clock pclk \
+	$(SPARES_PLAN) --def $(SPARES_TOP_START).def --groups $(SPARES_FLOW)/groups_cluster.txt --clock clk --clock pclk \
 	  --leaf-margins $(@D)/leaves_func.txt --leaf-margins $(@D)/leaves_shift.txt \
 	  --designed '$(SPARES_DESIGNED_NETS)' --lef $(SPARES_PART_LEF) --tcl $(@D)/plan.tcl --json $(@D)/plan.json \
 	  > $(@D)/plan.txt
 
 $(SPARES_TOP)/final.odb $(SPARES_TOP)/final.def $(SPARES_TOP)/final.v $(SPARES_TOP)/final.spef &: \
-  $(call cluster_hashed,$(ECO1_BUILD)/final.odb $(SPARES_TOP)/plan.tcl $(SPARES_STAGE_INPUTS) $(CLUSTER_SETTINGS) \
+  $(call cluster_hashed,$(SPARES_TOP_START).odb $(SPARES_TOP)/plan.tcl $(SPARES_STAGE_INPUTS) $(CLUSTER_SETTINGS) \
   $(CLUSTER_FLOW)/extract.tcl $(CLUSTER_SDC) $(SPARES_PART_VIEW_FILES))
-	$(call spares_timed,cluster,SPARES_LEVEL=cluster SPARES_BUILD=$(SPARES_TOP) SPARES_START=$(ECO1_BUILD)/final.odb \
+	$(call spares_timed,cluster,SPARES_LEVEL=cluster SPARES_BUILD=$(SPARES_TOP) SPARES_START=$(SPARES_TOP_START).odb \
 	  CLUSTER_THREADS=$(SPARES_THREADS) $(SPARES_VIEW_ENV) $(call layout,$(SPARES_FLOW)/stage.tcl,$(SPARES_TOP)/stage.log))
 
 $(SPARES_TOP)/final.gds: $(call cluster_hashed,$(SPARES_TOP)/final.def $(SPARES_PART)/final.gds $(SPARES_PART_LEF) \
@@ -140,6 +142,7 @@ $(SPARES_TOP_VIEW_FILES) &: $(call cluster_hashed,$(SPARES_TOP)/final.odb $(SPAR
 	done
 
 spares-cluster: $(SPARES_TOP)/final.gds $(SPARES_TOP)/final.png
+spares-top-views: $(SPARES_TOP_VIEW_FILES)
 spares: spares-partition spares-cluster
 
 # OWN CHECKS OF RELEASE 1.3

@@ -44,8 +44,15 @@ if {$mode eq "func"} {
 }
 unset_dont_use $hold_delay_cells
 set hold_start [llength [$block getInsts]]
+if {[llength $port_hold_inputs] > 0} {
+  puts "eco: [repair_port_hold $hold_margin {}] hold cells before port registers"
+  set_dont_touch [port_hold_nets]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
   {*}[tool_options repair_timing_hold]
+if {[llength $port_hold_inputs] > 0} {
+  unset_dont_touch [port_hold_nets]
+}
 set hold_cells [expr {[llength [$block getInsts]] - $hold_start}]
 set_dont_use $hold_delay_cells
 detailed_placement

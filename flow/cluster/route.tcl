@@ -57,8 +57,15 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 unset_dont_use $hold_delay_cells
+if {[llength $port_hold_inputs] > 0} {
+  puts "route: [repair_port_hold $route_hold_margin -global_routing] hold cells before port registers"
+  set_dont_touch [port_hold_nets]
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent \
   {*}[tool_options repair_timing_hold]
+if {[llength $port_hold_inputs] > 0} {
+  unset_dont_touch [port_hold_nets]
+}
 set_dont_use $hold_delay_cells
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 detailed_placement

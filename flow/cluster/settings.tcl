@@ -242,6 +242,69 @@ set hold_buffer_percent 20
 # of three or four buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# PORT HOLD
+# The inputs listed here get their hold cells in front of the register pins that miss
+# hold, and not on the port's own net, where one padding for a few short paths would
+# delay every path of the port (nld_valid into u_node_load.ready_q, for one). The cells
+# go in by their delay at FF, in ps, and the nets from each port to its first fan-out are
+# held while the general hold repair runs after it.
+set port_hold_inputs {}
+set port_hold_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 21 HB3xp67_ASAP7_75t_R 31 HB4xp67_ASAP7_75t_R 37}
+
+proc port_hold_ends {port margin} {
+  find_timing_paths -path_delay min -from $port -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin
+}
+
+proc repair_port_hold {margin estimate} {
+  global port_hold_inputs port_hold_cells
+  set added 0
+  foreach port [get_ports $port_hold_inputs] {
+    for {set round 0} {$round < 4} {incr round} {
+      set ends [port_hold_ends $port $margin]
+      if {[llength $ends] == 0} {
+        break
+      }
+      foreach end $ends {
+        set missing [expr {$margin - [get_property $end slack]}]
+        foreach {cell delay} $port_hold_cells {
+          if {$delay >= $missing} {
+            break
+          }
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_property $end endpoint] -buffer_name hold_port \
+          -net_name hold_port
+        incr added
+      }
+      if {$estimate ne ""} {
+        estimate_parasitics $estimate
+      }
+    }
+    set left [llength [port_hold_ends $port $margin]]
+    if {$left > 0} {
+      puts "repair_port_hold: [get_full_name $port] still has $left ends under $margin ps"
+    }
+  }
+  return $added
+}
+
+proc port_hold_nets {} {
+  global port_hold_inputs
+  set nets {}
+  foreach port [get_ports $port_hold_inputs] {
+    set net [get_nets -of_objects $port]
+    lappend nets $net
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 1} {
+      set cell [get_cells -of_objects $loads]
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      }
+    }
+  }
+  return $nets
+}
+
 # SCAN ENABLE
 set scan_spacing 135.0           ;# longest wire between two scan_en trunk buffers, um
 set scan_trunk_offset 1.08       ;# rows of the scan_en trunk above the clock trunk, um
@@ -265,6 +328,12 @@ foreach tag {L R SL} {
 # the plan's worst cut lies, and the middle of each column. The budget counts M4 and M6;
 # M2 is counted to show what the router put there.
 set spine_cut_layers {M2 M4 M6}
+
+# SPEED GRADE
+# A grade other than the 900 MHz one changes settings in a file of its own, read last.
+if {[info exists ::env(CLUSTER_GRADE)] && $::env(CLUSTER_GRADE) ne ""} {
+  source $::env(CLUSTER_GRADE)
+}
 
 # TOOL OPTIONS
 # Options and settings that only the installed router takes stand in the hook file that

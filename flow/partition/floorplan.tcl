@@ -67,6 +67,12 @@ if {$core_height < $plan_height} {
   set core_height [snap_up $plan_height $grid_y]
   set core_width [snap_up $core_height $grid_x]
 }
+# A speed grade that takes the place of another keeps that grade's core.
+if {[info exists grade_core_size]} {
+  puts [format "floorplan: core %.3f x %.3f um from the cell area, kept at %.3f x %.3f um for the grade" \
+    $core_width $core_height {*}$grade_core_size]
+  lassign $grade_core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * [snap_up $core_margin $grid_x]}]
 set die_height [expr {$core_height + 2 * [snap_up $core_margin $grid_y]}]
 set core_x [snap_up $core_margin $grid_x]

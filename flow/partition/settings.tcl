@@ -9,6 +9,9 @@ if {[info exists ::env(PARTITION_NETLIST)]} {
   set netlist $::env(PARTITION_NETLIST)
 }
 set sdc_file constraints/$design/func.sdc
+if {[info exists ::env(PARTITION_SDC)] && $::env(PARTITION_SDC) ne ""} {
+  set sdc_file $::env(PARTITION_SDC)
+}
 set thread_count 8
 if {[info exists ::env(THREADS)]} {
   set thread_count $::env(THREADS)
@@ -202,6 +205,12 @@ proc timing_summary {file} {
       [slack_ps $corner min]]
   }
   close $out
+}
+
+# SPEED GRADE
+# A grade other than the 900 MHz one changes settings in a file of its own, read last.
+if {[info exists ::env(PARTITION_GRADE)] && $::env(PARTITION_GRADE) ne ""} {
+  source $::env(PARTITION_GRADE)
 }
 
 # TOOL OPTIONS
