@@ -406,10 +406,10 @@ stage off the tap of column 3.
    * - Skew across the cluster, all sinks, flat
      - 100 ps, with the partition clock pins within 20 ps of each other
 
-The trunk is about 392 um from the corner to the middle of the spine, and
-each branch adds about 124 um and 62 um to a tap and 6 um to the partition
-pin. The budget to the partition pins therefore covers about 585 um of
-buffered wire. The trunk and the tree are on M7 (vertical legs) and M6
+The trunk is about 401 um from the corner to the middle of the spine, and
+the branches add one column pitch (132.4 um) and half of one (66.2 um) to
+every tap, then 6 um to the partition pin. The budget to the partition pins
+therefore covers about 606 um of buffered wire. The trunk and the tree are on M7 (vertical legs) and M6
 (along the spine). They are routed alone, ahead of every other net, in a
 step of their own after the tree is built, so they take straight tracks
 through the spine, and every later route keeps their wires. The clock tree
@@ -1185,11 +1185,33 @@ and ``pclk`` and the asynchronous inputs are bounded to one ``clk``
 period.
 
 The partition's own budgets are derived from the top and kept in its
-unlocked sign-off configuration. A boundary path runs from a column
-stage in the spine to a partition port register at the pin, or back, and
-the two sides share a clock arrival. We give each side half the period,
-so the partition's input and output delays are 556 ps. The top's half
-holds the spine register, at most about 70 um of wire and a buffer.
+SDC and its unlocked sign-off configuration. A boundary path runs from a
+column stage in the spine to a partition port register at the pin, or
+back, and the two sides share a clock arrival. Each side holds one
+register, a buffer and a short wire, and needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Items
+     - Needs
+   * - Top
+     - Clock to output 55 ps, buffered wire from the spine register to the
+       pin 70 ps, cluster skew against the partition's registers 100 ps
+     - 225 ps
+   * - Partition
+     - Pin buffer and wire 60 ps, setup 25 ps, skew to the mean arrival
+       40 ps
+     - 125 ps
+
+We put the boundary at 45% of the period, the top's rule for its other
+ports, so the partition's input and output delays are 500 ps. That leaves
+275 ps to spare on the top's side and 453 ps on the partition's (1,078 ps
+less 500 ps and 125 ps). Hold is checked from 0 ps on both sides. In
+release 1.4, nine partition pins in ten have their top register within
+59 um (88 um at most), and the worst boundary path in the flat timing has
++400 ps at SS.
 
 Critical paths
 ~~~~~~~~~~~~~~
@@ -1217,8 +1239,9 @@ Critical paths
      - None
      - The midpoint sums can move into FETCH after the ray-state read
    * - Merge hop
-     - Hop buffer, two 2:1 arbiters, one column pitch (124.47 um) of
-       wire, next hop register
+     - Hop buffer, two 2:1 arbiters, one column pitch (132.4 um, a
+       120.528 um partition die and an 11.88 um channel) of wire, next hop
+       register
      - None
      - One register per column
 
@@ -1282,6 +1305,256 @@ sign-off's within 0.2 ps; a trial before that needed 20 ps. Hold is
 repaired only at ends that miss the margin, and the hold repair may use
 the kit's delay cells. The release's run record gives the router's figures
 beside sign-off's for its own layout.
+
+1 GHz grade
+-----------
+
+The chip's faster bin takes the same cluster at 1 GHz (``clk`` at
+1.000 ns) at the same slow corner. The grade is laid out anew from release
+1.4's RTL on the same outlines, pins, macro places, channels and power
+grid, so that either grade fits the same place on the chip. Everything but
+the core period stays as the specification sets it: 5% OCV, 33 ps of setup
+and 8 ps of hold uncertainty, the port delays as absolute figures, the
+clock's insertion and skew, and the IR shares.
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+After the setup uncertainty, 967 ps of each cycle are left before the
+capturing register's setup, 111 ps less than at 900 MHz. As before, a
+path goes back to the RTL only if placed timing at SS, after synthesis and
+repair, misses by more than 5% of the period (50 ps). Sign-off holds the
+port registers within the same 50 ps of their mean arrival.
+
+The neighbours' port delays do not shrink with the grade, so each
+interface loses the whole 111 ps inside the cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside at 1 GHz
+     - At 900 MHz
+   * - Rays, ``func``
+     - 390 ps
+     - 577 ps
+     - 688 ps
+   * - Node load, ``func``
+     - 500 ps
+     - 467 ps
+     - 578 ps
+   * - Intervals, ``func``
+     - 555 ps
+     - 412 ps
+     - 523 ps
+   * - APB, ``func``
+     - 4.5 ns of ``pclk``
+     - unchanged, ``pclk`` stays at 10 ns
+     -
+   * - ``rst_n``, ``presetn``, ``scan_*``, ``func``
+     - 45% of the period, 450 ps
+     -
+     -
+   * - All ports, ``shift``
+     - 4.5 ns
+     - unchanged
+     -
+
+The crossings between ``clk`` and ``pclk`` and the paths from ``rst_n`` and
+``presetn`` keep their bound of one core period, now 1,000 ps. In release
+1.4 the longest crossing (from the APB answer register into the stall
+counters) had +345 ps against 1,111 ps, and the reset pins +892 ps, so
+both keep more than 230 ps.
+
+**Partition boundary.** The boundary stays at 45% of the period, 450 ps,
+for the partition's inputs and outputs. The two sides need what they need
+at 900 MHz (225 ps on the top's side and 125 ps on the partition's, itemized
+in `Port budgets`_), which leaves 225 ps to spare on the top's side and
+392 ps on the partition's (967 ps less 450 ps and 125 ps). The partition's
+SDC and its sign-off configuration take the 450 ps together. The worst
+boundary paths of release 1.4 (+400 ps into a partition and +571 ps out of
+one, in the flat timing) would keep about +289 ps and +460 ps.
+
+**Merge hop.** A hop runs from a column's hop register to the west input
+buffer of the next column, one column pitch (132.4 um) east. At 1.000 ns,
+967 ps less the register's clock to output (96 ps at SS) and the next
+entry's setup (39 ps) leave about 830 ps for the repeated wire and the skew
+between the two columns. The longest hop of release 1.4 (column 0 to 1)
+takes 478 ps from the register's output to the next register, nearly all
+in the repeaters, and has +390 ps at 900 MHz, so about +280 ps at 1 GHz.
+
+**Step loop.** FETCH runs from the bank clock through the bank read (218 ps,
+240 ps with the 10% derate) and the 4:1 bank mux to the node register.
+That leaves 727 ps for the mux, the wires from the banks and the register's
+setup (838 ps at 900 MHz). Release 1.4 has +538 ps on it, about +427 ps at
+1 GHz. The next-address path into the banks (bank setup 50 ps, 55 ps with
+the derate) has +240 ps, about +129 ps at 1 GHz. Both rest on the
+typical-only SRAM model and are estimates.
+
+**Input and output ports.** The node-load input at 500 ps leaves 467 ps
+and the interval output at 555 ps leaves 412 ps. In release 1.4 the top's
+two worst paths are input paths that carry the inputs' hold cells:
+``ivl_ready`` into the output stage's clock gate (+37.8 ps at sign-off) and
+``nld_valid`` into ``u_node_load.ready_q`` (+39.2 ps). Both would miss by
+about 73 ps at 1.000 ns, so both are fixed in the path's structure, the
+place of the port register or the way the input's hold is met, never by
+an exception. A later clock at the capturing register can't close them,
+because it takes from hold at FF what it gives to setup and these
+registers must stay within 50 ps of the mean arrival. The rays input
+(``ray_valid`` into ``u_ray_distributor.ready_q``, +365 ps) keeps about
++254 ps.
+
+Critical paths at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing of release 1.4 has its worst setup path inside every
+partition, on the same cells in all eight: ``u_slab_test.work[8]`` to
+``u_slab_test.decide_leaf``. It is SLAB_B into DECIDE. It starts at an
+exit-order bit (``work.upper_order[8]``), selects one child's exit,
+compares it in the hit test (a chain of twelve OA332 stages and an
+inverter, 435 ps), picks the first hit from the cursor and reads the leaf
+mask. The register is clocked through ``u_test_gate`` and the endpoint
+through ``u_decide_gate``. Its data take 989 ps from the launching clock
+pin, and the launching leaf is 35 ps later than the capturing one, because
+the gated tree under ``u_test_gate`` has one buffer level more.
+
+.. list-table:: The flat path at 900 MHz on release 1.4
+   :header-rows: 1
+
+   * - Timing
+     - Slack
+   * - Flat timing check
+     - +20.03 ps
+   * - Partition alone, the router's timing on its final extraction
+     - +20.05 ps
+   * - Partition alone, the router's timing on sign-off's extraction
+     - +28.37 ps
+   * - Partition alone, sign-off's timing and extraction
+     - +41.92 ps
+
+The first two agree. The partition's clock pin sees a 31 ps slew from the
+top's column buffer in the flat timing and 44 ps from the SDC's BUFx4
+alone, and the top's trunk, branches and column buffer put about 320 ps of
+clock ahead of it. All of that lies ahead of the partition's root buffer,
+which is the common point of the two clock paths, so clock reconvergence
+returns it (44.3 ps in the flat timing, 7.4 ps alone). The root buffer
+restores the slew to within 0.6 ps, and past it both timings see the same
+cells with the same 5% derates. On every partition end that the flat timing
+reads below +100 ps, the two agree to 0.04 ps.
+
+The 8.5 ps between the flat timing (+20.03 ps) and the partition's own
+sign-off (+28.56 ps), 8.6 ps in rounded figures, come from two places:
+
+- 8.2 ps from the extraction. The flat timing reads the partition's final
+  SPEF, which the partition's route and ECO stages write with the router's
+  own extraction. It gives the nets more capacitance than sign-off's
+  extraction (14.07 against 13.56 fF at the first OR2's output on the slab
+  path). On that path the data arrive 10.5 ps later and the capture clock
+  1.8 ps later, 8.3 ps in all. This is the difference that made the top
+  take sign-off's extraction for its route and ECO stages.
+- 0.4 ps from the timers, on the worst ends.
+
+The partition's own worst at sign-off, +28.6 ps, is another path:
+``u_ray_setup.partial[2][5]`` to ``u_ray_setup.pair[1][33]``, the carry
+chain of the setup multiplier, which the flat timing reads at +23.0 ps.
+Sign-off reads the slab path 13.5 ps better again on its own extraction,
+because the two timers give some of the complex AO and OA cells different
+delays at the same input slew and load (OA332x1 C1 to Y 38.8 ps at sign-off
+against 45.2 ps in the router's timing, AO32x1 A2 to Y 36.9 ps against 41.1
+ps), and the path runs through several of them. On the 117 partition ends
+that the flat timing reads below +100 ps, sign-off reads 3.1 to 27.1 ps
+more slack, 8.7 ps on average.
+
+The flat worst lies 17.8 ps below the top's own worst only because it is a
+partition path. The top's own ends below +100 ps read between 1.5 ps more
+and 8.2 ps less in the flat timing than at sign-off (``ivl_ready`` into the
+output stage's clock gate +35.2 ps against +37.8 ps, ``nld_valid`` into
+``u_node_load.load_active`` +39.0 ps against +47.2 ps), from the port
+reference register that the flat timing picks and from the same cell
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Flat at 900 MHz
+     - Sign-off at 900 MHz
+     - Flat at 1 GHz
+     - Sign-off at 1 GHz
+   * - Slab test, ``work[8]`` to ``decide_leaf``
+     - +20.0 ps
+     - +41.9 ps
+     - -91 ps
+     - -69 ps
+   * - Setup multiplier, ``partial[2][5]`` to ``pair[1][33]``
+     - +23.0 ps
+     - +28.6 ps
+     - -88 ps
+     - -82 ps
+   * - ``ivl_ready`` to the output stage's clock gate
+     - +35.2 ps
+     - +37.8 ps
+     - -76 ps
+     - -73 ps
+   * - ``nld_valid`` to ``u_node_load.ready_q``
+     - +37.6 ps
+     - +39.2 ps
+     - -73 ps
+     - -72 ps
+
+The 1 GHz figures are those of release 1.4's layouts less 111 ps. The slab
+path must gain 101 ps in the router's timing to close with the margin
+below. The clock tree takes the first 35 ps: the leaves under
+``u_test_gate`` and ``u_decide_gate`` are built to the same arrival.
+Synthesis and sizing at 1.000 ns take the rest.
+
+Closure margins at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level closes setup with a margin above the offset that the flat
+timing measured against it on release 1.4, so that the flat timing can't
+fail while both levels pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Closed on
+     - Setup at SS
+     - Offset it covers
+   * - Partition
+     - The router's final timing, on the SPEF that the flat timing reads
+     - +10 ps or better, which sign-off reads as +13 ps or better
+     - 8.6 ps between sign-off and the flat timing, worst to worst
+   * - Top
+     - Sign-off
+     - +10 ps or better, repaired to 11 ps in the router's timing
+     - 8.2 ps, the largest on the top's ends below +100 ps
+
+- Partition. The flat timing reads every partition end as the router's
+  final timing reads it, to 0.04 ps, so a partition closed at +10 ps there
+  keeps +10 ps in the flat timing. This holds whichever extraction the
+  partition's stages use, as long as the flat timing reads the SPEF that
+  the ECO writes. Closing on sign-off's figure would need 28 ps instead,
+  because single ends differ by up to 27.1 ps between the two. The
+  margin of 10 ps is the measured 8.6 ps rounded up, and sign-off, which
+  read every end near the worst at least 3.1 ps better, then has at least
+  +13 ps. The ECO keeps aiming at +20 ps on its own extraction.
+- Top. The top's ends lose at most 8.2 ps in the flat timing, so sign-off
+  must read +10 ps or better. The router reads setup up to 1.0 ps better
+  than sign-off (`Timing closure`_), so the top's stages repair setup to
+  11 ps. The 17.8 ps of release 1.4 is not the top's own offset and needs
+  no margin of the top's, since the partition's margin covers partition
+  paths.
+
+With both margins the flat timing keeps at least +1.8 ps on the top's ends
+and +10 ps on the partitions', and the boundary paths keep more than +280
+ps. The hold margins stay as they are: 10 ps beyond the limit in the
+partition and those of `Timing closure`_ at the top. In release 1.4 the
+flat timing's worst hold at FF (+7.3 ps) is the top's own worst at
+sign-off, and the partition signed off at +8.0 ps, so nothing in the flat
+check calls for more.
 
 Verification
 ------------
