@@ -9,8 +9,10 @@ THREADS ?= 8
 
 -include tools/tools.mk
 -include tools/mutant_equiv.mk
-# Release 1.4's ECO builds on the spares' layouts, so its includes come last.
--include $(filter-out flow/eco2%.mk,$(wildcard flow/*.mk)) $(wildcard flow/eco2*.mk)
+# Release 1.4's ECO builds on the spares' layouts, and the 1 GHz grade's checks compare with
+# release 1.4, so their includes come last.
+-include $(filter-out flow/eco2%.mk flow/ghz%.mk,$(wildcard flow/*.mk)) $(wildcard flow/eco2*.mk) \
+  $(wildcard flow/ghz*.mk)
 
 .PHONY: help ci model-test cases bench lock signoff signoff-layouts signoff-earlier handoff handoff-files
 
