@@ -21,8 +21,8 @@ help:
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.4's levels"
-	@echo "make signoff-earlier  sign-off of releases 1.1, 1.2 and 1.3's levels"
+	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.5's levels (1 GHz)"
+	@echo "make signoff-earlier  sign-off of the levels of releases 1.1 to 1.4 (900 MHz)"
 	@echo "make handoff     every level to GDS, and the views for chip integration in build/handoff"
 
 # MODEL AND CASES
@@ -41,11 +41,12 @@ ci:
 # SIGN-OFF
 # Every level from RTL to GDS, in the order of the releases: release 1.1's partition and
 # top, the ECO of release 1.2 on that top, release 1.3's spares on the partition and on the
-# ECO's top, then release 1.4's metal-only ECO on that top. A whole sign-off run of each
-# level of the newest release (the top's levels check reads the partition's run), the own
-# checks and the IR maps. Each step runs even when one before it failed, and the target
-# fails if any did. make signoff-earlier runs sign-off and the own checks of releases 1.1,
-# 1.2 and 1.3 on the same build, after make signoff.
+# ECO's top, release 1.4's metal-only ECO on that top, then release 1.5, the 1 GHz grade of
+# both levels. The 900 MHz layouts must come out byte for byte as released. A whole sign-off
+# run of each level of the newest release (the top's levels check reads the partition's
+# run), the own checks and the IR maps. Each step runs even when one before it failed, and
+# the target fails if any did. make signoff-earlier runs sign-off and the own checks of
+# releases 1.1 to 1.4 on the same build, after make signoff.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
@@ -59,32 +60,39 @@ signoff-layouts:
 	$(MAKE) eco1-sources eco1-synth eco1-gds
 	$(MAKE) spares
 	$(MAKE) eco2-sources eco2-synth eco2-gds
+	$(MAKE) ghz-layouts
 
 signoff: signoff-layouts
-	@$(call signoff_run,svot_partition_spares); $(call signoff_run,svot_cluster_eco2); \
-	$(MAKE) -k checks-eco2 > $(BUILD)/signoff_checks_eco2.log 2>&1; status_checks=$$?; \
-	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_eco2.log; \
-	echo "partition sign-off exit $$status_svot_partition_spares, top sign-off exit $$status_svot_cluster_eco2," \
+	@$(call signoff_run,svot_partition_1ghz); $(call signoff_run,svot_cluster_1ghz); \
+	$(MAKE) -k check-rebuilt-ghz checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
+	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_ghz.log; \
+	echo "partition sign-off exit $$status_svot_partition_1ghz, top sign-off exit $$status_svot_cluster_1ghz," \
 	  "own checks exit $$status_checks"; \
-	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks -eq 0
+	test $$status_svot_partition_1ghz -eq 0 -a $$status_svot_cluster_1ghz -eq 0 -a $$status_checks -eq 0
 
 signoff-earlier: signoff-layouts
 	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \
-	$(call signoff_run,svot_cluster_spares); \
-	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 checks-spares ir-maps-spares > $(BUILD)/signoff_checks.log 2>&1; \
+	$(call signoff_run,svot_cluster_spares); $(call signoff_run,svot_partition_spares); \
+	$(call signoff_run,svot_cluster_eco2); \
+	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 checks-spares ir-maps-spares checks-eco2 \
+	  > $(BUILD)/signoff_checks.log 2>&1; \
 	status_checks=$$?; grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
 	echo "partition sign-off exit $$status_svot_partition, release 1.1 top sign-off exit $$status_svot_cluster," \
 	  "ECO top sign-off exit $$status_svot_cluster_eco1, release 1.3 top sign-off exit $$status_svot_cluster_spares," \
-	  "own checks exit $$status_checks"; \
+	  "release 1.3 partition sign-off exit $$status_svot_partition_spares," \
+	  "release 1.4 top sign-off exit $$status_svot_cluster_eco2, own checks exit $$status_checks"; \
 	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_svot_cluster_eco1 -eq 0 \
-	  -a $$status_svot_cluster_spares -eq 0 -a $$status_checks -eq 0
+	  -a $$status_svot_cluster_spares -eq 0 -a $$status_svot_partition_spares -eq 0 \
+	  -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks -eq 0
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
 # each mode, of both levels, in build/handoff with their checksums, and the list of each
-# level's spare cells. The partition is release 1.3's, the top release 1.4's. The SDC files are
-# written by the timer after it has read the mode's own file on the routed layout, so that
-# they source nothing. As for sign-off, the top is made in a second call.
+# level's spare cells: the 900 MHz grade's in build/handoff (the partition of release 1.3
+# and the top of release 1.4) and the 1 GHz grade's of release 1.5 in build/handoff_1ghz.
+# The SDC files are written by the timer after it has read the mode's own file on the
+# routed layout, so that they source nothing. As for sign-off, the top is made in a second
+# call.
 HANDOFF := $(BUILD)/handoff
 handoff:
 	$(MAKE) macro-views partition-final
@@ -92,6 +100,8 @@ handoff:
 	$(MAKE) eco1-sources eco1-gds
 	$(MAKE) spares
 	$(MAKE) eco2-sources eco2-gds $(ECO2_VIEW_FILES) $(ECO2_CHAINS) handoff-files
+	$(MAKE) ghz-layouts
+	$(MAKE) handoff-ghz
 
 # The routed DEF and database, the voltage tables and IR maps of the virus run, the limits,
 # the spare lists and the power and bump tables come from the last make signoff. The
@@ -105,7 +115,15 @@ HANDOFF_TOP_VIEWS := $(ECO2_VIEWS)
 HANDOFF_PART_RUN := $(SIGNOFF_BUILD)/svot_partition-spares
 HANDOFF_TOP_RUN := $(SIGNOFF_BUILD)/svot_cluster-eco2
 BUMP_PAD_UM := 16
-HANDOFF_SPARES := $(foreach level,$(PART) $(CLUSTER),$(ECO2_CHECKS)/$(level)_spares.csv)
+HANDOFF_CHECKS := $(ECO2_CHECKS)
+HANDOFF_CHAINS := $(ECO2_CHAINS)
+HANDOFF_PART_CONFIG := signoff/$(PART)_spares.toml
+HANDOFF_TOP_CONFIG := signoff/$(CLUSTER)_eco2.toml
+HANDOFF_PART_SDC_DIR := constraints/$(PART)
+HANDOFF_TOP_SDC_DIR := constraints/$(CLUSTER)
+HANDOFF_LIMITS_SUFFIX :=
+HANDOFF_VIEW_ENV = $(SPARES_VIEW_ENV)
+HANDOFF_SPARES = $(foreach level,$(PART) $(CLUSTER),$(HANDOFF_CHECKS)/$(level)_spares.csv)
 HANDOFF_LAYOUTS := $(HANDOFF_PART)/final.def $(HANDOFF_PART)/final.odb $(HANDOFF_TOP)/final.def \
   $(HANDOFF_TOP)/final.odb $(HANDOFF_PART)/final.gds $(HANDOFF_TOP)/final.gds $(HANDOFF_PART_VIEWS)/$(PART).lef \
   $(foreach corner,$(PART_CORNERS),$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib) $(HANDOFF_SPARES)
@@ -113,7 +131,7 @@ HANDOFF_IR_FILES := $(foreach rail,VDD VSS,$(HANDOFF_PART_RUN)/ir/$(rail).voltag
   $(HANDOFF_TOP_RUN)/ir/$(rail).voltage.csv) $(foreach level,$(PART) $(CLUSTER),$(foreach rail,VDD VSS,\
   $(HANDOFF_IR)/$(level)_$(rail).png $(HANDOFF_IR)/$(level)_$(rail).csv))
 HANDOFF_TABLES = python3 scripts/handoff_tables.py --partition-run $(HANDOFF_PART_RUN) \
-  --top-run $(HANDOFF_TOP_RUN) --config signoff/$(PART)_spares.toml --config signoff/$(CLUSTER)_eco2.toml \
+  --top-run $(HANDOFF_TOP_RUN) --config $(HANDOFF_PART_CONFIG) --config $(HANDOFF_TOP_CONFIG) \
   --ir-inputs $(HANDOFF_IR)/inputs.sha256 $(addprefix --require ,$(HANDOFF_LAYOUTS) $(HANDOFF_IR_FILES)) \
   --top-layout $(HANDOFF_TOP)/final.def --bumps signoff/$(CLUSTER)_bumps.toml --bump-pad $(BUMP_PAD_UM) \
   --power-table $(HANDOFF)/power.csv --power-settings $(HANDOFF)/power_settings.toml \
@@ -134,12 +152,12 @@ handoff-files:
 	cp $(HANDOFF_PART)/final.odb $(HANDOFF)/$(PART)/$(PART).odb
 	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/$(CLUSTER)/$(CLUSTER).def
 	cp $(HANDOFF_TOP)/final.odb $(HANDOFF)/$(CLUSTER)/$(CLUSTER).odb
-	cp $(ECO2_CHAINS) $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
+	cp $(HANDOFF_CHAINS) $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_scan_chains.txt
 	for level in $(PART) $(CLUSTER); do \
-	  cp $(ECO2_CHECKS)/$${level}_spares.csv $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
+	  cp $(HANDOFF_CHECKS)/$${level}_spares.csv $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
 	done
 	for level in $(PART) $(CLUSTER); do \
-	  cp signoff/$$level.limits.toml $(HANDOFF)/$$level/ || exit 1; \
+	  cp signoff/$$level$(HANDOFF_LIMITS_SUFFIX).limits.toml $(HANDOFF)/$$level/ || exit 1; \
 	  run=$(HANDOFF_PART_RUN); test $$level = $(CLUSTER) && run=$(HANDOFF_TOP_RUN); \
 	  for rail in VDD VSS; do \
 	    cp $$run/ir/$$rail.voltage.csv $(HANDOFF)/$$level/$${level}_$$rail.voltage.csv && \
@@ -148,10 +166,10 @@ handoff-files:
 	  done; \
 	done
 	for mode in func shift; do \
-	  HANDOFF_SDC=constraints/$(PART)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(PART)/$(PART)_$$mode.sdc \
+	  HANDOFF_SDC=$(HANDOFF_PART_SDC_DIR)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(PART)/$(PART)_$$mode.sdc \
 	    PARTITION_BUILD=$(HANDOFF_PART) $(call layout,$(PART_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(PART)_$$mode.log) || exit 1; \
-	  HANDOFF_SDC=constraints/$(CLUSTER)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(CLUSTER)/$(CLUSTER)_$$mode.sdc \
-	    CLUSTER_BUILD=$(HANDOFF_TOP) $(SPARES_VIEW_ENV) \
+	  HANDOFF_SDC=$(HANDOFF_TOP_SDC_DIR)/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$(CLUSTER)/$(CLUSTER)_$$mode.sdc \
+	    CLUSTER_BUILD=$(HANDOFF_TOP) $(HANDOFF_VIEW_ENV) \
 	    $(call layout,$(CLUSTER_FLOW)/handoff_sdc.tcl,$(HANDOFF)/sdc_$(CLUSTER)_$$mode.log) || exit 1; \
 	done
 	! grep -l "/opt/\|at_mean_arrival" $(HANDOFF)/*/*.sdc

@@ -14,6 +14,8 @@ GHZ_PART_GRADE := $(PART_FLOW)/grade_1ghz.tcl
 GHZ_CLUSTER_GRADE := $(CLUSTER_FLOW)/grade_1ghz.tcl
 GHZ_PERIOD_NS := 1.0
 GHZ_CLUSTER_THREADS := 8
+# A tie net of the first 1 GHz top ran 0.09 um past its row into the next gcell.
+GHZ_SPARE_TIE_MARGIN_UM := 0.1
 
 # Patches that only this grade takes, applied after release 1.4's.
 GHZ_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch $(sort $(wildcard eco/ghz/*.patch))
@@ -34,7 +36,7 @@ GHZ_TOP_VIEWS := $(GHZ_SPARES_TOP)/views
 # SOURCES
 ghz-sources: $(GHZ_SOURCES)/patched.sha1
 
-$(GHZ_SOURCES)/patched.sha1: $(GHZ_PATCHES) flow/ghz.mk $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.v)
+$(GHZ_SOURCES)/patched.sha1: $(GHZ_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.v)
 	rm -rf $(GHZ_SOURCES)
 	mkdir -p $(GHZ_SOURCES)
 	cp -r rtl tb $(GHZ_SOURCES)/
@@ -50,7 +52,8 @@ GHZ_MAKE = $(MAKE) BUILD=$(GHZ_BUILD) PART_SDC=$(GHZ_PART_SDC) PART_SHIFT_SDC=$(
   PART_GRADE=$(GHZ_PART_GRADE) PART_RTL="$(GHZ_PART_RTL)" CLUSTER_SDC=$(GHZ_CLUSTER_SDC) \
   CLUSTER_SHIFT_SDC=$(GHZ_CLUSTER_SHIFT_SDC) CLUSTER_GRADE=$(GHZ_CLUSTER_GRADE) CLUSTER_RTL="$(GHZ_CLUSTER_RTL)" \
   CLUSTER_THREADS=$(GHZ_CLUSTER_THREADS) CLUSTER_PART_SDC=$(GHZ_PART_SDC) CLUSTER_VIEWS=$(GHZ_PART_VIEWS) \
-  CLUSTER_PART_GDS=$(GHZ_SPARES_PART)/final.gds SPARES_TOP_START=$(GHZ_TOP)/final
+  CLUSTER_PART_GDS=$(GHZ_SPARES_PART)/final.gds SPARES_TOP_START=$(GHZ_TOP)/final \
+  SPARE_TIE_MARGIN_UM=$(GHZ_SPARE_TIE_MARGIN_UM)
 
 ghz-partition: ghz-sources
 	$(GHZ_MAKE) partition-final spares-partition
@@ -209,3 +212,41 @@ check-bad-inputs-ghz: check-bad-power-window-ghz
 	  --partition-def $(GHZ_BAD)/partition.def --spares partition=$(GHZ_BAD)/spares_partition.csv \
 	  --spares top=$(GHZ_BAD)/spares_top.csv --lef top=$(GHZ_BAD)/before.lef$(comma)$(GHZ_BAD)/after.lef,\
 	  FAIL: partition sign-off$(comma) partition setup func SS)
+
+# CI
+# The grade's partition through placement, its floorplan rules and the early sign-off of
+# the placed layout.
+.PHONY: ghz-ci
+ghz-ci: ghz-sources
+	$(GHZ_MAKE) partition-place
+	python3 scripts/check_floorplan.py --def $(GHZ_PART)/placed.def --settings $(PART_FLOW)/settings.tcl
+	signoff run signoff/$(PART)_1ghz.toml --early $(GHZ_PART)/placed.def --out $(GHZ_BUILD)/signoff_early
+
+# EARLIER RELEASES REBUILT
+# Releases 1.1 to 1.3 as before, and release 1.4's top as its hand-off manifest lists it.
+.PHONY: check-rebuilt-ghz
+check-rebuilt-ghz: check-rebuilt-eco2
+	cd $(BUILD) && sha256sum -c $(CURDIR)/flow/released_layouts_1_4.sha256 && echo "rebuilt: PASS release 1.4's 3 layouts"
+
+# HAND-OFF
+# The 900 MHz grade's hand-off rule, on release 1.5's layouts, views, runs and checks.
+HANDOFF_GHZ := $(BUILD)/handoff_1ghz
+.PHONY: handoff-ghz
+handoff-ghz:
+	$(MAKE) handoff-files HANDOFF=$(HANDOFF_GHZ) HANDOFF_PART=$(GHZ_SPARES_PART) HANDOFF_PART_VIEWS=$(GHZ_PART_VIEWS) \
+	  HANDOFF_TOP=$(GHZ_SPARES_TOP) HANDOFF_TOP_VIEWS=$(GHZ_TOP_VIEWS) HANDOFF_PART_RUN=$(GHZ_SIGNOFF_PART) \
+	  HANDOFF_TOP_RUN=$(GHZ_SIGNOFF_TOP) HANDOFF_IR=$(GHZ_CHECKS)/ir HANDOFF_CHECKS=$(GHZ_CHECKS) \
+	  HANDOFF_CHAINS=$(GHZ_TOP)/scan_chains_cts.txt HANDOFF_PART_CONFIG=signoff/$(PART)_1ghz.toml \
+	  HANDOFF_TOP_CONFIG=signoff/$(CLUSTER)_1ghz.toml HANDOFF_PART_SDC_DIR=constraints/$(PART)_1ghz \
+	  HANDOFF_TOP_SDC_DIR=constraints/$(CLUSTER)_1ghz HANDOFF_LIMITS_SUFFIX=_1ghz \
+	  HANDOFF_VIEW_ENV="PARTITION_LEF=$(GHZ_PART_LEF) PARTITION_LIB_SLOW=$(GHZ_PART_VIEWS)/$(PART)_slow.lib \
+	  PARTITION_LIB_FAST=$(GHZ_PART_VIEWS)/$(PART)_fast.lib"
+
+# STAND-IN FOR COVERAGE AND MUTANTS
+# Both need every run to pass, and the locked bench's access_error run fails at 1.0 ns, so
+# they are measured on the other ten runs in a configuration of their own.
+.PHONY: ghz-stand-in
+ghz-stand-in: ghz-sources
+	signoff run signoff/$(CLUSTER)_1ghz_ten_runs.toml -j $(SIGNOFF_THREADS) --only coverage,mutants \
+	  --out $(SIGNOFF_BUILD)/$(CLUSTER)_1ghz-ten_runs > $(BUILD)/signoff_$(CLUSTER)_1ghz_ten_runs.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(BUILD)/signoff_$(CLUSTER)_1ghz_ten_runs.log; exit $$status

@@ -18,10 +18,14 @@ SPARE_TIE := TIELOx1
 SPARE_FLOPS_PER_CLOCK := 2
 SPARE_LEAF_RADIUS_UM := 15
 SPARE_SEARCH_RADIUS_UM := 12
+# Room between a tie net's pins and the gcell edges, for the ends of its wires; none for the
+# 900 MHz grade's released layouts.
+SPARE_TIE_MARGIN_UM ?=
 SPARES_KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,R L SL))
 SPARES_PLAN = python3 $(SPARES_FLOW)/plan.py --logic "$(addsuffix $(SPARE_VT),$(SPARE_LOGIC))" \
   --flop $(SPARE_FLOP)$(SPARE_VT) --tie $(SPARE_TIE)$(SPARE_VT) --flops $(SPARE_FLOPS_PER_CLOCK) \
-  --leaf-radius $(SPARE_LEAF_RADIUS_UM) --hold-floor $(SPARE_HOLD_FLOOR_PS) --radius $(SPARE_SEARCH_RADIUS_UM) $(addprefix --lef ,$(SPARES_KIT_LEFS))
+  --leaf-radius $(SPARE_LEAF_RADIUS_UM) --hold-floor $(SPARE_HOLD_FLOOR_PS) --radius $(SPARE_SEARCH_RADIUS_UM) $(addprefix --lef ,$(SPARES_KIT_LEFS)) \
+  $(if $(SPARE_TIE_MARGIN_UM),--tie-margin $(SPARE_TIE_MARGIN_UM))
 SPARES_STAGE_INPUTS := $(SPARES_FLOW)/stage.tcl $(SPARES_FLOW)/settings.tcl flow/spares.mk
 spares_timed = mkdir -p $(SPARES_BUILD_ROOT)/times && start=$$(date +%s) && { $(2); } && \
   echo "$(1) $$(( $$(date +%s) - start ))" > $(SPARES_BUILD_ROOT)/times/$(1).txt

@@ -6,3 +6,10 @@ set setup_margin 2               ;# ps
 # ivl_ready, for the few registers that miss hold, took 140 ps from those ports' setup
 # paths. Their hold is met at the register pins instead.
 set port_hold_inputs {ray_valid ray_data[*] nld_valid nld_addr[*] nld_data[*] ivl_ready}
+
+# SPINE
+# The first two tops of the grade overflowed the spine after repair by 6 and 9 tracks at
+# x = 251 um, in the spine stretch of column 1's hop fence, where about 400 slew buffers
+# drive the hop's FIFO entries (416 in a 27 um stretch). The stretch is filled to 75%, so
+# that more of the hop goes to the fence's channel part.
+set hop_spine_density 75         ;# percent

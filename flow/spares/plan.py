@@ -277,16 +277,17 @@ def in_one_column(span, grid):
     return (span[0] - start) // step == (span[1] - 1 - start) // step
 
 
-def whole_rows(rows, grid):
-    """Rows that lie inside one row of gcells."""
+def whole_rows(rows, grid, margin=0):
+    """Rows that lie inside one row of gcells, with the margin above and below."""
     start, step, _ = grid
-    return [y for y in sorted(rows.by_y) if (y - start) // step == (y + 269 - start) // step]
+    return [y for y in sorted(rows.by_y) if (y - margin - start) // step == (y + 269 + margin - start) // step]
 
 
 # PLACEMENT
 def place_groups(args, design, masters, rows, leaves):
     gx, gy = design["gcell"]["X"], design["gcell"]["Y"]
-    usable = set(whole_rows(rows, gy))
+    margin = round(args.tie_margin * 1000)
+    usable = set(whole_rows(rows, gy, margin))
     mix = args.logic.split()
     tie = args.tie
     site = 54
@@ -400,6 +401,8 @@ def main():
     parser.add_argument("--hold-floor", type=float, default=15.0, help="ps")
     parser.add_argument("--leaf-radius", type=float, default=15.0)
     parser.add_argument("--radius", type=float, default=6.0, help="farthest cell from the group's place, um")
+    parser.add_argument("--tie-margin", type=float, default=0.0,
+                        help="room kept between a tie's row and the gcell edges above and below, um, for its wires' ends")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
