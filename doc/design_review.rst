@@ -17,7 +17,10 @@ ECO (the access error flag), and rows M8 to M15 from a review of the ECO's
 plan (doc/eco2.rst) that was given only the requirements, the plan and the
 request. That review read the plan, the connection list and the stage's
 script as it stood after its first run to global route, before the first
-full run of the stage. Each row gives the failing case, the fix now in the
+full run of the stage. Rows G1 to G4 came with the request for release
+1.5, the 1 GHz grade, from a review of the grade that was given the
+requirements, the plan, the released records and the grade's two limits
+files; row G5 was found in the grade's first bench run. Each row gives the failing case, the fix now in the
 plan and the interface specification, and the run that covers it.
 
 A serious fault loses data, hangs the cluster or makes a sign-off figure
@@ -589,3 +592,48 @@ made yet.
      - Minor
      - The plan gives each, or points to where it stands.
      - The plan (doc/eco2.rst)
+   * - G1
+     - The flat timing of release 1.4 sits 8.6 ps below the partition's
+       worst, on a path that neither level reports as its worst, so both
+       levels could close at 1 GHz while the flat timing fails.
+     - Serious
+     - The path is named on release 1.4 (the slab test, ``work[8]`` to
+       ``decide_leaf``), 8.2 ps of the offset traced to the partition's own
+       extraction, and each level closes above its offset: the partition at
+       +10 ps, the top at +20 ps (the plan, 1 GHz grade).
+     - Flat timing check of the 1 GHz grade and the grade's targets
+   * - G2
+     - A later clock at ``u_node_load.ready_q`` can't close the 73 ps that
+       ``nld_valid`` would miss at 1 GHz: the register drives ``nld_ready``,
+       port registers stay within 50 ps of their mean arrival, and a later
+       clock takes the same from its hold at FF.
+     - Minor
+     - The cause is the hold cells on the port net, ahead of its fan-out.
+       The grade meets the inputs' hold at the register pins that miss it,
+       and holds the port nets for the router's own hold repair.
+     - Sign-off's slack and clocks checks of ``svot_cluster_1ghz``
+   * - G3
+     - The 900 MHz configurations' power window (2,612 to 5,388 ns) runs
+       into the snapshot and the drain at 1.0 ns, which would understate
+       logic power and IR drop.
+     - Minor
+     - The 1 GHz configurations take 2,401 to 4,900 ns from the 1.0 ns
+       bench's own window figures.
+     - ``make check-power-window-ghz``, with the 900 MHz window as its bad
+       case
+   * - G4
+     - The interface specification gave only the 900 MHz period.
+     - Minor
+     - It gives the core period of each grade.
+     - The interface specification, Ports
+   * - G5
+     - At 1.0 ns the locked bench's ``access_error`` run starts a ``STATUS``
+       write 0.08 ns before a rising ``pclk`` edge. The slave clears the flag
+       there as specified, but the bench's monitor, which samples at falling
+       ``pclk`` edges, misses so short a setup phase and fails the run.
+     - Serious
+     - None in the design. The bench is locked, so the run stands as a
+       failing item of both 1 GHz configurations in ``tb/pending``, with
+       coverage and mutants, which need every run to pass. The monitor
+       must be corrected in the locked bench.
+     - Run ghz-bench-1; sign-off's bench check of both configurations

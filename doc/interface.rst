@@ -19,7 +19,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.111 ns (900 MHz). Every port except APB is timed on it.
+     - Core clock, 1.111 ns in the 900 MHz grade and 1.000 ns in the 1 GHz
+       grade. Every port except APB is timed on it.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous at the pin.

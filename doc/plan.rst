@@ -1405,6 +1405,32 @@ registers must stay within 50 ps of the mean arrival. The rays input
 (``ray_valid`` into ``u_ray_distributor.ready_q``, +365 ps) keeps about
 +254 ps.
 
+**Inputs' hold.** On release 1.4 the two paths carry 140 to 164 ps of
+delay cells that the router's hold repair put on the port's own net, ahead
+of its first fan-out. There ``buffer_ports`` leaves the port net with one
+load, the port buffer, so one padding served the few registers that miss
+hold (on ``nld_valid``: ``u_node_load.seen``, ``node_valid`` and
+``octree_valid``, short by 16 to 41 ps at FF) and delayed every other path
+of the port, ``ready_q``'s among them, which meets hold by +18 ps with no
+padding. The 1 GHz grade meets the inputs' hold at the registers instead:
+before each hold repair of the top, a delay cell goes in front of every
+register pin that a ray, node-load or ``ivl_ready`` input reaches with less
+than the hold margin at FF, chosen by the missing hold, and the nets from
+those ports to their first fan-out are held while the router's own hold
+repair runs after it (``port_hold_inputs``). On the grade's first top, at
+global route, this took the worst setup from +11.7 ps (``nld_valid`` into
+``u_node_load.load_active``, two delay cells on the port net) to +61.1 ps.
+It takes more delay cells than one padding a port: 583 at global route.
+
+**Spine.** The grade's first two tops overflowed the spine after the
+repair on global routes by 6 and 9 tracks, all on one column of gcells at
+x = 251 um in column 1's hop fence, where some 400 slew buffers drive the
+hop's FIFO entries in a 27 um stretch (release 1.4 has as many there, with
+the spine at 145% of what detailed routing can fill but no overflow). The
+grade fills the hop fences' spine stretches to 75% instead of 85%, so that
+more of each hop goes to its channel part. The third top routed with no
+overflow, its tightest area at 134%.
+
 Critical paths at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1524,33 +1550,37 @@ fail while both levels pass.
      - Setup at SS
      - Offset it covers
    * - Partition
-     - The router's final timing, on the SPEF that the flat timing reads
-     - +10 ps or better, which sign-off reads as +13 ps or better
-     - 8.6 ps between sign-off and the flat timing, worst to worst
+     - The router's final timing, on the SPEF that the flat timing reads,
+       and sign-off
+     - +10 ps or better at both
+     - 8.6 ps between the partition's sign-off and the flat timing, worst
+       to worst
    * - Top
      - Sign-off
-     - +10 ps or better, repaired to 11 ps in the router's timing
-     - 8.2 ps, the largest on the top's ends below +100 ps
+     - +20 ps or better
+     - 17.8 ps between the top's sign-off and the flat timing, worst to
+       worst
 
 - Partition. The flat timing reads every partition end as the router's
   final timing reads it, to 0.04 ps, so a partition closed at +10 ps there
   keeps +10 ps in the flat timing. This holds whichever extraction the
   partition's stages use, as long as the flat timing reads the SPEF that
-  the ECO writes. Closing on sign-off's figure would need 28 ps instead,
-  because single ends differ by up to 27.1 ps between the two. The
-  margin of 10 ps is the measured 8.6 ps rounded up, and sign-off, which
-  read every end near the worst at least 3.1 ps better, then has at least
-  +13 ps. The ECO keeps aiming at +20 ps on its own extraction.
-- Top. The top's ends lose at most 8.2 ps in the flat timing, so sign-off
-  must read +10 ps or better. The router reads setup up to 1.0 ps better
-  than sign-off (`Timing closure`_), so the top's stages repair setup to
-  11 ps. The 17.8 ps of release 1.4 is not the top's own offset and needs
-  no margin of the top's, since the partition's margin covers partition
-  paths.
+  the ECO writes. The margin of 10 ps is the measured 8.6 ps rounded up,
+  and sign-off, which read every end near the worst at least 3.1 ps
+  better, then has at least +13 ps. The ECO keeps aiming at +20 ps on its
+  own extraction.
+- Top. The top takes the whole 17.8 ps by which the flat worst fell below
+  its own worst on release 1.4, rounded up to 20 ps, although most of it
+  is the distance to a partition path: the top's own ends below +100 ps
+  read between 1.5 ps more and 8.2 ps less in the flat timing than at
+  sign-off, from the port reference register that the flat timing picks
+  and from the same cell delays. The stages keep repairing setup to 2 ps
+  in the router's timing, since the grade's top ends well above the
+  margin once the inputs' hold is met at their registers (below).
 
-With both margins the flat timing keeps at least +1.8 ps on the top's ends
-and +10 ps on the partitions', and the boundary paths keep more than +280
-ps. The hold margins stay as they are: 10 ps beyond the limit in the
+With both margins the flat timing keeps at least +11.8 ps on the top's
+ends and +10 ps on the partitions', and the boundary paths keep more than
++280 ps. The hold margins stay as they are: 10 ps beyond the limit in the
 partition and those of `Timing closure`_ at the top. In release 1.4 the
 flat timing's worst hold at FF (+7.3 ps) is the top's own worst at
 sign-off, and the partition signed off at +8.0 ps, so nothing in the flat

@@ -38,3 +38,4 @@ release-1.3,all,sign-off,37.8,0.0,7.3,0,0,4837,27715,"make signoff SIGNOFF_FLAGS
 eco-2-1,svot_cluster,global route,,,,0,,,,"release 1.4's stage to the global route with the first mapping (read term in wm4): 34 pins moved, 10 nets created, 9 ties cut; new paths' hold at FF +43.7 to +60.9 ps on the estimate; no new overflow edge; reviewed before the full stage"
 eco-2-2,svot_cluster,sign-off,37.8,0.0,7.3,0,0,4837,27715,"release 1.4's reviewed stage in the working build, 20 s at 8 threads, repeats exactly: 10 spares of wm3 and wm4 used, no cell added, removed, resized or moved, 31 nets rerouted; frozen with base layers and no except passes; SIGNOFF PASS of svot_cluster-eco2 with --record (30 checks) after a first run that lacked the record row; new paths' hold +25.9 ps at FF; LEF equal, Liberty arcs the same"
 release-1.4,all,sign-off,37.8,0.0,7.3,0,0,4837,27715,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 5b4950a, 45 min: releases 1.1, 1.2 and 1.3 rebuilt byte for byte (release 1.3's GDS too), the ECO equal to the working build; SIGNOFF PASS with the release bars for svot_partition-spares (30) and svot_cluster-eco2 (31, frozen with base layers and no except, record 24 of 24), own checks and all 31 targets pass; make signoff-earlier not run, every earlier layout being byte for byte; make handoff wrote 42 files from release 1.3's partition and release 1.4's top"
+ghz-bench-1,all,bench,,,,,,,,"release 1.4's bench at 1.0 ns: 10 of 11 runs pass, step rate 0.999, ray rate 0.966, ten rays 0.9932 (lowest partition 0.9914); access_error fails on the bench's own flag model (a STATUS write whose setup phase starts 0.08 ns before a rising pclk edge is never seen at a falling edge), passes at 0.999, 1.001 and 1.111 ns; window 2,401 to 4,901 ns"
