@@ -10,7 +10,9 @@ export CLUSTER_THREADS := 4
 export CLUSTER_EXTRACTOR := openroad
 # A speed grade's own settings file, read by the stages after settings.tcl.
 export CLUSTER_GRADE ?=
-CLUSTER_SETTINGS := $(CLUSTER_FLOW)/settings.tcl $(CLUSTER_GRADE)
+# Files that the grade's settings read.
+CLUSTER_GRADE_INPUTS ?=
+CLUSTER_SETTINGS := $(CLUSTER_FLOW)/settings.tcl $(CLUSTER_GRADE) $(CLUSTER_GRADE_INPUTS)
 
 # The top is built with the partition as a black box, so the partition's RTL is read
 # only for its ports. Packages come first.

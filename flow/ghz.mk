@@ -13,6 +13,8 @@ GHZ_CLUSTER_SHIFT_SDC := constraints/$(CLUSTER)_1ghz/shift.sdc
 GHZ_PART_GRADE := $(PART_FLOW)/grade_1ghz.tcl
 GHZ_CLUSTER_GRADE := $(CLUSTER_FLOW)/grade_1ghz.tcl
 GHZ_PERIOD_NS := 1.0
+# The top's pins where release 1.4's abstract has them (make ghz-pin-table writes the table).
+GHZ_PIN_TABLE := $(CLUSTER_FLOW)/pins_release_1_4.txt
 GHZ_CLUSTER_THREADS := 8
 # A tie net of the first 1 GHz top ran 0.09 um past its row into the next gcell.
 GHZ_SPARE_TIE_MARGIN_UM := 0.1
@@ -53,7 +55,7 @@ GHZ_MAKE = $(MAKE) BUILD=$(GHZ_BUILD) PART_SDC=$(GHZ_PART_SDC) PART_SHIFT_SDC=$(
   CLUSTER_SHIFT_SDC=$(GHZ_CLUSTER_SHIFT_SDC) CLUSTER_GRADE=$(GHZ_CLUSTER_GRADE) CLUSTER_RTL="$(GHZ_CLUSTER_RTL)" \
   CLUSTER_THREADS=$(GHZ_CLUSTER_THREADS) CLUSTER_PART_SDC=$(GHZ_PART_SDC) CLUSTER_VIEWS=$(GHZ_PART_VIEWS) \
   CLUSTER_PART_GDS=$(GHZ_SPARES_PART)/final.gds SPARES_TOP_START=$(GHZ_TOP)/final \
-  SPARE_TIE_MARGIN_UM=$(GHZ_SPARE_TIE_MARGIN_UM)
+  SPARE_TIE_MARGIN_UM=$(GHZ_SPARE_TIE_MARGIN_UM) CLUSTER_GRADE_INPUTS=$(GHZ_PIN_TABLE)
 
 ghz-partition: ghz-sources
 	$(GHZ_MAKE) partition-final spares-partition
@@ -250,3 +252,11 @@ ghz-stand-in: ghz-sources
 	signoff run signoff/$(CLUSTER)_1ghz_ten_runs.toml -j $(SIGNOFF_THREADS) --only coverage,mutants \
 	  --out $(SIGNOFF_BUILD)/$(CLUSTER)_1ghz-ten_runs > $(BUILD)/signoff_$(CLUSTER)_1ghz_ten_runs.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(BUILD)/signoff_$(CLUSTER)_1ghz_ten_runs.log; exit $$status
+
+# PIN TABLE
+# Written from release 1.4's abstract, and compared with the committed table.
+.PHONY: ghz-pin-table
+ghz-pin-table: $(ECO2_VIEW_FILES)
+	python3 scripts/lef_pin_table.py $(ECO2_VIEWS)/$(CLUSTER).lef --macro $(CLUSTER) \
+	  --source "release 1.4's svot_cluster.lef (make eco2-views)" > $(GHZ_BUILD)/pins_release_1_4.txt
+	cmp $(GHZ_BUILD)/pins_release_1_4.txt $(GHZ_PIN_TABLE) && echo "pin table: PASS, the same as release 1.4's abstract"

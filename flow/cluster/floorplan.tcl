@@ -56,12 +56,38 @@ source [file dirname [info script]]/pdn.tcl
 # after the grid, so that no M6 pin lands on a strap of the margins.
 set span_low [format %.3f [expr {$die_height / 2 - $port_span / 2}]]
 set span_high [format %.3f [expr {$die_height / 2 + $port_span / 2}]]
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$span_low-$span_high
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$span_low-$span_high
-place_pin -pin_name $clock_port -layer $pin_layer_clock \
-  -location [list 0 $clock_pin_offset] -force_to_die_boundary
-place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 \
-  -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+# A grade that takes another's place in the chip draws every pin as the table of that
+# grade's abstract has it. The shapes are drawn in the database, because place_pin centres
+# a pin on the grid and gave 0.070 um for the 0.069 um that the placer had drawn.
+if {[info exists grade_pin_table]} {
+  set block [ord::get_db_block]
+  set table [open $grade_pin_table]
+  foreach line [split [read $table] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line pin layer x0 y0 x1 y1
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $pin of $grade_pin_table is no port"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+      ord::microns_to_dbu $value }]
+    $bpin setPlacementStatus PLACED
+  }
+  close $table
+} else {
+  set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$span_low-$span_high
+  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$span_low-$span_high
+  place_pin -pin_name $clock_port -layer $pin_layer_clock \
+    -location [list 0 $clock_pin_offset] -force_to_die_boundary
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 \
+    -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

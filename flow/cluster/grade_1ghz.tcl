@@ -13,3 +13,9 @@ set port_hold_inputs {ray_valid ray_data[*] nld_valid nld_addr[*] nld_data[*] iv
 # drive the hop's FIFO entries (416 in a 27 um stretch). The stretch is filled to 75%, so
 # that more of the hop goes to the fence's channel part.
 set hop_spine_density 75         ;# percent
+
+# PINS
+# Every signal pin where release 1.4's abstract has it, so that both grades take the same
+# place in the chip. The placer's own pin assignment follows the netlist, and moved 398 of
+# the first 1 GHz top's 435 pins.
+set grade_pin_table flow/cluster/pins_release_1_4.txt
