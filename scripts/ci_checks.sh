@@ -15,6 +15,8 @@ run() {
 
 # The sign-off configurations read the SRAM views without power tables.
 make macro-views > "$out/macro_views.log" 2>&1 || { cat "$out/macro_views.log"; exit 1; }
+# The 1 GHz grade's patched sources, once, since two runs below read them.
+make ghz-sources > "$out/ghz_sources.log" 2>&1 || { cat "$out/ghz_sources.log"; exit 1; }
 
 # FUNCTION
 run model python3 -m pytest -q tests
@@ -31,8 +33,7 @@ run eco2_cluster_function bash -c "make eco1-sources eco2-sources && \
 
 # The 1 GHz grade's configurations on release 1.4's RTL and bench at 1.0 ns, whose
 # access_error run stands on the pending list, and the grade's bad inputs.
-run ghz_function bash -c "make ghz-sources && \
-  signoff run signoff/svot_partition_1ghz.toml -j 2 --only lock,design,bench --out $out/signoff_partition_1ghz && \
+run ghz_function bash -c "signoff run signoff/svot_partition_1ghz.toml -j 2 --only lock,design,bench --out $out/signoff_partition_1ghz && \
   signoff run signoff/svot_cluster_1ghz.toml -j 2 --only lock,design,bench --out $out/signoff_cluster_1ghz && \
   make check-bad-inputs-ghz"
 

@@ -1,5 +1,8 @@
 # TIMING CLOSURE
-set setup_margin 2               ;# ps
+# The plan's closure margin of the top is +20 ps at sign-off, which the router reads up to
+# 1 ps better. With release 1.4's pin places the first top repaired to 2 ps stopped at
+# +2.4 ps on ivl_ready into the output stage's entries.
+set setup_margin 21              ;# ps
 
 # PORT HOLD
 # At 1.000 ns the hold cells that the router put on the port nets of nld_valid and
