@@ -201,8 +201,8 @@ check-targets-ghz: check-clock-tree-ghz check-flat-timing-ghz ir-maps-ghz check-
 	  --slvt cluster=$(GHZ_CHECKS)/slvt_cluster.txt --scan-lengths $(GHZ_CHECKS)/scan_cluster/lengths.txt \
 	  --top-def $(GHZ_SPARES_TOP)/final.def --partition-def $(GHZ_SPARES_PART)/final.def \
 	  --spares partition=$(GHZ_CHECKS)/$(PART)_spares.csv --spares top=$(GHZ_CHECKS)/$(CLUSTER)_spares.csv \
-	  --lef top=$(ECO2_VIEWS)/$(CLUSTER).lef,$(GHZ_TOP_VIEWS)/$(CLUSTER).lef \
-	  --lef partition=$(SPARES_PART_LEF),$(GHZ_PART_LEF),$(GHZ_CHECKS)/targets.txt)
+	  --lef top=$(ECO2_VIEWS)/$(CLUSTER).lef$(comma)$(GHZ_TOP_VIEWS)/$(CLUSTER).lef \
+	  --lef partition=$(SPARES_PART_LEF)$(comma)$(GHZ_PART_LEF),$(GHZ_CHECKS)/targets.txt)
 
 # BAD INPUTS
 GHZ_BAD := tests/cases/grade_targets_bad
