@@ -87,6 +87,28 @@ svot_cluster-spares,setup_slack_ns,0.037801
 svot_cluster-spares,synth_cells,17795
 svot_cluster-spares,timed_endpoints,36800
 svot_cluster-spares,wire_length_um,325620
+svot_cluster_1ghz,bench_cycles,14337
+svot_cluster_1ghz,bench_interval_rate,0.8633
+svot_cluster_1ghz,bench_ray_rate,0.966
+svot_cluster_1ghz,bench_step_rate,0.999
+svot_cluster_1ghz,bench_step_rate_ten_rays,0.9932
+svot_cluster_1ghz,bench_step_rate_ten_rays_lowest_bound,0.9459
+svot_cluster_1ghz,bench_window_end_ns,4901
+svot_cluster_1ghz,bench_window_min_resident,303
+svot_cluster_1ghz,bench_window_start_ns,2401
+svot_cluster_1ghz,cell_area_um2,4866.35
+svot_cluster_1ghz,core_area_um2,137573
+svot_cluster_1ghz,die_area_um2,142256
+svot_cluster_1ghz,excepted_endpoints,1274
+svot_cluster_1ghz,exceptions,14
+svot_cluster_1ghz,hold_slack_ns,0.007364
+svot_cluster_1ghz,max_delays_ns,1
+svot_cluster_1ghz,period_ns,1
+svot_cluster_1ghz,power_mw,212.717
+svot_cluster_1ghz,setup_slack_ns,0.021758
+svot_cluster_1ghz,synth_cells,17665
+svot_cluster_1ghz,timed_endpoints,36870
+svot_cluster_1ghz,wire_length_um,320781
 svot_partition,bench_cycles,9122
 svot_partition,bench_interval_rate,0.87
 svot_partition,bench_ray_rate,0.966
@@ -129,3 +151,24 @@ svot_partition-spares,setup_slack_ns,0.028564
 svot_partition-spares,synth_cells,16317
 svot_partition-spares,timed_endpoints,26877
 svot_partition-spares,wire_length_um,181178
+svot_partition_1ghz,bench_cycles,14337
+svot_partition_1ghz,bench_interval_rate,0.8633
+svot_partition_1ghz,bench_ray_rate,0.966
+svot_partition_1ghz,bench_step_rate,0.999
+svot_partition_1ghz,bench_step_rate_ten_rays,0.9932
+svot_partition_1ghz,bench_step_rate_ten_rays_lowest_bound,0.9459
+svot_partition_1ghz,bench_window_end_ns,4901
+svot_partition_1ghz,bench_window_min_resident,303
+svot_partition_1ghz,bench_window_start_ns,2401
+svot_partition_1ghz,cell_area_um2,3345.82
+svot_partition_1ghz,core_area_um2,13554.5
+svot_partition_1ghz,die_area_um2,14579.1
+svot_partition_1ghz,excepted_endpoints,0
+svot_partition_1ghz,exceptions,2
+svot_partition_1ghz,hold_slack_ns,0.00831
+svot_partition_1ghz,period_ns,1
+svot_partition_1ghz,power_mw,25.7431
+svot_partition_1ghz,setup_slack_ns,0.029338
+svot_partition_1ghz,synth_cells,16486
+svot_partition_1ghz,timed_endpoints,26877
+svot_partition_1ghz,wire_length_um,182516
