@@ -1574,9 +1574,9 @@ fail while both levels pass.
   is the distance to a partition path: the top's own ends below +100 ps
   read between 1.5 ps more and 8.2 ps less in the flat timing than at
   sign-off, from the port reference register that the flat timing picks
-  and from the same cell delays. The stages keep repairing setup to 2 ps
-  in the router's timing, since the grade's top ends well above the
-  margin once the inputs' hold is met at their registers (below).
+  and from the same cell delays. The top's stages repair setup to 21 ps,
+  the margin and the 1 ps by which the router can read setup better than
+  sign-off (`Timing closure`_).
 
 With both margins the flat timing keeps at least +11.8 ps on the top's
 ends and +10 ps on the partitions', and the boundary paths keep more than

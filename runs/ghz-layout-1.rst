@@ -65,6 +65,38 @@ Top
      - +56.7 ps, no overflow (tightest 134%)
      - routed: +64.4 ps, 615 hold cells, router DRC 0
 
+Tries 2 and 4 left the pins where the placer's pin assignment put them, which follows
+the netlist: 398 of the 435 signal pins were not where release 1.4's abstract has them.
+From try 5 on, the floorplan draws each pin from a table written from that abstract
+(``flow/cluster/pins_release_1_4.txt``); place_pin had drawn the M6 pins 0.070 um wide
+against release 1.4's 0.069 um (try 5), so the shapes go into the database as they are
+(try 6). Tries 5 and 6 differ by that 1 nm alone, yet try 5 ended at +62.0 ps and try 6,
+repaired to the 900 MHz grade's 2 ps, at +2.4 ps after 323 more delay cells in the ECO,
+on ``ivl_ready`` into the output stage's entries: their clock comes 56 ps before the port registers' mean at SS and 40 ps after
+it at FF, so their ``ivl_ready`` paths need delay cells for hold and lose setup to the
+early clock. A repair to 2 ps leaves the top's margin to chance, so try 7 repairs setup
+to 21 ps, the plan's closure margin of the top (20 ps at sign-off) and the router's 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - After detailed route
+     - After the ECO
+   * - 5
+     - release 1.4's pin places, drawn by place_pin
+     - +62.0 ps, 1,004 hold cells
+     - +62.0 ps, hold +7.5 ps; M6 pins 1 nm wider than release 1.4's
+   * - 6
+     - pin shapes drawn in the database
+     - -20.0 ps, 585 hold cells
+     - +2.4 ps, hold +7.1 ps, 336 hold cells added
+   * - 7
+     - setup repaired to 21 ps
+     - +1.1 ps, 603 hold cells
+     - +22.3 ps, hold +7.1 ps, 257 hold cells added; LEF as release 1.4's
+
 Try 1's worst path at global route was ``nld_valid`` into ``u_node_load.load_active``,
 with two delay cells (82.2 and 57.6 ps at SS) between the port buffer and the first gate;
 ``ivl_ready`` into ``u_merge.u_output.final_sent`` had an HB4 of 114.6 ps. The router's

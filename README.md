@@ -216,8 +216,14 @@ Other targets:
 | `make bench-rates` | the ten-rays run with a probe of each partition's step rate |
 | `make bench-mutants` | plants the mutants in `tests/cases/mutants/` and requires the bench to fail on each |
 | `make mutant-equiv` | equivalence of the `reset_store_n` mutant with the RTL from reset |
-| `make signoff` | every level to GDS in the order of the releases (release 1.1's partition and top, release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO), the whole sign-off runs of `svot_partition-spares` and `svot_cluster-eco2`, their own checks and targets, and the IR maps |
-| `make signoff-earlier` | after `make signoff`: the whole sign-off runs of `svot_partition`, `svot_cluster`, `svot_cluster-eco1` and `svot_cluster-spares`, with releases 1.1, 1.2 and 1.3's own checks and targets |
+| `make signoff` | every level to GDS in the order of the releases (release 1.1's partition and top, release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO, release 1.5's 1 GHz grade of both levels), the check that releases 1.1 to 1.4 came out byte for byte, the whole sign-off runs of `svot_partition_1ghz` and `svot_cluster_1ghz`, the grade's own checks and targets, and the IR maps |
+| `make signoff-earlier` | after `make signoff`: the whole sign-off runs of `svot_partition`, `svot_cluster`, `svot_cluster-eco1`, `svot_cluster-spares`, `svot_partition-spares` and `svot_cluster-eco2`, with the own checks and targets of releases 1.1 to 1.4 |
+| `make ghz-layouts` | the 1 GHz grade of both levels from release 1.4's RTL to GDS and views, in `build/ghz` (the plan, 1 GHz grade) |
+| `make checks-ghz` | the grade's own checks and targets, after its sign-off runs |
+| `make ghz-repeat` | the grade's layouts again in `build/ghz_repeat`, compared byte for byte |
+| `make bench-ghz`, `make bench-rates-ghz` | release 1.4's bench at 1.0 ns, and the ten-rays probe at 1.0 ns |
+| `make ghz-stand-in` | sign-off's coverage and mutants at 1.0 ns on the ten bench runs that pass there (`svot_cluster_1ghz-ten_runs`) |
+| `make ghz-pin-table` | the top's pin table from release 1.4's abstract, compared with the committed one |
 | `make spares` | release 1.3's spare cells on both levels' released layouts, to GDS and views (the plan, Spare cells) |
 | `make checks-spares` | the own checks and targets of release 1.3, after its sign-off runs |
 | `make spares-trial` | the metal-only trial on one group at each level, in `build/spares_trial` (never released) |
@@ -233,7 +239,7 @@ Other targets:
 | `make bench-eco2`, `make bench-eco2-broken` | release 1.4's bench on its patched RTL, and on release 1.3's RTL and the broken copies, where it must fail |
 | `make mutant-equiv-eco2` | equivalence of the set/clear priority mutant with the patched register file |
 | `make checks-eco2` | the own checks and targets of release 1.4, after its sign-off runs |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels in `build/handoff`, from release 1.3's partition and release 1.4's top (doc/integration.rst) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels in `build/handoff`, from release 1.3's partition and release 1.4's top, and the 1 GHz grade's set in `build/handoff_1ghz` (doc/integration.rst) |
 
 ## Layout of the repository
 
@@ -245,8 +251,8 @@ Other targets:
 | `eco/` | release 1.2's RTL and bench patches, the ECO's blocks and its anchor nets; release 1.4's RTL and bench patches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, inputs of the own checks |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement and later stages, by level; release 1.2's ECO (`eco1/`), release 1.3's spare cells (`spares/`) and release 1.4's metal-only ECO with its connection list (`eco2/`) |
+| `constraints/` | SDC by level and mode, the 1 GHz grade's in `*_1ghz/` |
+| `flow/` | floorplan, power grid, scan, placement and later stages, by level; release 1.2's ECO (`eco1/`), release 1.3's spare cells (`spares/`) and release 1.4's metal-only ECO with its connection list (`eco2/`); the 1 GHz grade's settings in `*/grade_1ghz.tcl` and `ghz*.mk` |
 | `tools/` | tool commands, the synthesis script, versions |
 | `scripts/` | own checks: floorplan rules, scan shift, X after reset, clock tree, flat timing, spare cells, release targets |
 | `signoff/` | sign-off configurations, locked limits, and the pending items when there are any |
