@@ -14,7 +14,7 @@ THREADS ?= 8
 -include $(filter-out flow/eco2%.mk flow/ghz%.mk,$(wildcard flow/*.mk)) $(wildcard flow/eco2*.mk) \
   $(wildcard flow/ghz*.mk)
 
-.PHONY: help ci model-test cases bench lock signoff signoff-layouts signoff-earlier handoff handoff-files
+.PHONY: help ci model-test cases bench lock signoff signoff-layouts signoff-earlier handoff handoff-900 handoff-files
 
 help:
 	@echo "make ci          checks run by continuous integration"
@@ -23,7 +23,8 @@ help:
 	@echo "make bench       every testbench run on the RTL"
 	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.5's levels (1 GHz)"
 	@echo "make signoff-earlier  sign-off of the levels of releases 1.1 to 1.4 (900 MHz)"
-	@echo "make handoff     every level to GDS, and the views for chip integration in build/handoff"
+	@echo "make handoff     the 1 GHz grade to GDS, and its views for chip integration in build/handoff_1ghz"
+	@echo "make handoff-900 the 900 MHz grade's views in build/handoff, after make signoff-earlier"
 
 # MODEL AND CASES
 model-test:
@@ -87,21 +88,25 @@ signoff-earlier: signoff-layouts
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
-# each mode, of both levels, in build/handoff with their checksums, and the list of each
-# level's spare cells: the 900 MHz grade's in build/handoff (the partition of release 1.3
-# and the top of release 1.4) and the 1 GHz grade's of release 1.5 in build/handoff_1ghz.
-# The SDC files are written by the timer after it has read the mode's own file on the
-# routed layout, so that they source nothing. As for sign-off, the top is made in a second
-# call.
+# each mode, of both levels, with their checksums, and the list of each level's spare
+# cells. make handoff writes the newest release's set, the 1 GHz grade's of release 1.5,
+# in build/handoff_1ghz after make signoff; make handoff-900 writes the 900 MHz grade's
+# (the partition of release 1.3 and the top of release 1.4) in build/handoff after make
+# signoff-earlier, whose runs it reads. The SDC files are written by the timer after it has
+# read the mode's own file on the routed layout, so that they source nothing. As for
+# sign-off, the top is made in a second call.
 HANDOFF := $(BUILD)/handoff
 handoff:
+	$(MAKE) macro-views
+	$(MAKE) ghz-layouts
+	$(MAKE) handoff-ghz
+
+handoff-900:
 	$(MAKE) macro-views partition-final
 	$(MAKE) cluster-gds
 	$(MAKE) eco1-sources eco1-gds
 	$(MAKE) spares
 	$(MAKE) eco2-sources eco2-gds $(ECO2_VIEW_FILES) $(ECO2_CHAINS) handoff-files
-	$(MAKE) ghz-layouts
-	$(MAKE) handoff-ghz
 
 # The routed DEF and database, the voltage tables and IR maps of the virus run, the limits,
 # the spare lists and the power and bump tables come from the last make signoff. The
@@ -157,7 +162,7 @@ handoff-files:
 	  cp $(HANDOFF_CHECKS)/$${level}_spares.csv $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
 	done
 	for level in $(PART) $(CLUSTER); do \
-	  cp signoff/$$level$(HANDOFF_LIMITS_SUFFIX).limits.toml $(HANDOFF)/$$level/ || exit 1; \
+	  cp signoff/$${level}$(HANDOFF_LIMITS_SUFFIX).limits.toml $(HANDOFF)/$$level/ || exit 1; \
 	  run=$(HANDOFF_PART_RUN); test $$level = $(CLUSTER) && run=$(HANDOFF_TOP_RUN); \
 	  for rail in VDD VSS; do \
 	    cp $$run/ir/$$rail.voltage.csv $(HANDOFF)/$$level/$${level}_$$rail.voltage.csv && \

@@ -207,6 +207,9 @@ check-targets-ghz: check-clock-tree-ghz check-flat-timing-ghz ir-maps-ghz check-
 # BAD INPUTS
 GHZ_BAD := tests/cases/grade_targets_bad
 check-bad-inputs-ghz: check-bad-power-window-ghz
+	@$(call must_fail,bad_pin_table,python3 scripts/lef_pin_table.py $(GHZ_BAD)/after.lef --macro svot_cluster \
+	  --source "the bad case" > $(CHECKS_BUILD)/bad_pin_table.txt && python3 scripts/lef_pin_table.py $(GHZ_BAD)/before.lef \
+	  --macro svot_cluster --source "the bad case" | cmp - $(CHECKS_BUILD)/bad_pin_table.txt,differ)
 	@$(call must_fail,bad_grade_targets,$(GHZ_TARGETS) --partition-signoff $(GHZ_BAD)/partition \
 	  --top-signoff $(GHZ_BAD)/top --flat-timing $(GHZ_BAD)/flat_timing --clock-partition $(GHZ_BAD)/clock_partition.txt \
 	  --clock-cluster $(GHZ_BAD)/clock.txt --ir-combined $(GHZ_BAD)/ir.txt --slvt partition=$(GHZ_BAD)/slvt_partition.log \
