@@ -146,10 +146,12 @@ distribution, is not part of it.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from a clean checkout and
-gathers them in ``build/handoff/svot_cluster`` and
-``build/handoff/svot_partition``, with a SHA-256 list of the files
-(``MANIFEST.sha256``). The partition's files are release 1.3's, from its
+``make handoff-900`` builds every view of both levels of the 900 MHz grade
+from a clean checkout, after ``make signoff-earlier``, and gathers them in
+``build/handoff/svot_cluster`` and ``build/handoff/svot_partition``, with a
+SHA-256 list of the files (``MANIFEST.sha256``); ``make handoff`` does the
+same for the 1 GHz grade after ``make signoff``, in ``build/handoff_1ghz``
+(Release 1.5, below). The 900 MHz grade's partition files are release 1.3's, from its
 layout with spare cells (``build/spares/partition``) and the sign-off run
 of ``svot_partition-spares``. The top's are release 1.4's, from the layout
 of its metal-only ECO (``build/eco2``) and the sign-off run of
@@ -175,7 +177,9 @@ named in ``tools/README.rst`` reads them, and OpenROAD can't, so any other
 tool takes the DEF of the same stage.
 
 In the table, ``LEVEL`` is ``svot_partition`` or ``svot_cluster`` and
-``RAIL`` is ``VDD`` or ``VSS``. Paths are those in ``build/handoff``.
+``RAIL`` is ``VDD`` or ``VSS``. Paths are those in ``build/handoff``, made by
+``make handoff-900``; the 1 GHz grade's set in ``build/handoff_1ghz`` holds the same
+files, made by ``make handoff`` from ``build/ghz``, with the grade's own limits files.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +329,34 @@ master, place and orientation, and the partition is release 1.3's.
   XOR2xp5, both buffers, one ``pclk`` flop and both ``clk`` flops, and wm4
   with every cell but its AO21x1. The partition's 285 are all unused.
 
+
+Release 1.5, the 1 GHz grade
+----------------------------
+
+Release 1.5 is a second speed grade of the cluster: ``clk`` at 1.000 ns at the same slow
+corner, built anew from release 1.4's RTL for the chip's faster bin. It takes the 900 MHz
+grade's place on the chip unchanged, so either grade can be placed there.
+
+- Chip integration. The top's abstract has release 1.4's size (542.052 x 262.440 um),
+  pins and pin places, and the partition's abstract release 1.3's, as the grade's targets
+  compare them; the bumps, the power grid and the layers are the 900 MHz grade's. The
+  grade's hand-off set is in ``build/handoff_1ghz`` (``make handoff``), laid out as the
+  900 MHz set, with the grade's limits files (``*_1ghz.limits.toml``) and constraints.
+- Timing. The neighbours' port budgets keep their absolute figures (rays 390 ps, node
+  load 500 ps and APB 4.5 ns in, intervals 555 ps out), counted from the mean clock
+  arrival at the port registers as before. The clock's insertion is 525.3 ps and the skew
+  over the cluster 45.9 ps at SS. The Liberty views of both levels are the grade's own
+  and must not be mixed with the 900 MHz grade's.
+- Power. A partition takes 25.74 mW at the workload (FF) and the cluster 212.72 mW (TT),
+  13% more than at 900 MHz, with each SRAM at its 1 GHz estimate. The IR drop of both
+  levels together is 1.774% on VDD and 1.842% on VSS at the power virus, against 2.4%.
+- Scan. The chains are stitched anew: chains 0 to 8 hold 5,312 to 5,331 flops and chain
+  9 351, with 130 lockup latches; a pattern takes 5,331 shift cycles. The order is in
+  ``svot_cluster_scan_chains.txt`` of the grade's set.
+- Spares. Both levels carry the 900 MHz grade's spare groups at the same places (285
+  cells in the partition, 613 at the top), all unused.
+- Open. Sign-off of both levels ends SIGNOFF OPEN, not PASS: the locked testbench's
+  ``access_error`` run fails at 1.0 ns on its own model of the flag (design review, G5),
+  and with it the gate-level runs, coverage and mutants. The design meets the interface
+  specification there; the run passes at 0.999 and 1.001 ns. The grade is not released
+  with the release bars until the bench is corrected.

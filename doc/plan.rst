@@ -1529,11 +1529,27 @@ delays.
      - -73 ps
      - -72 ps
 
-The 1 GHz figures are those of release 1.4's layouts less 111 ps. The slab
-path must gain 101 ps in the router's timing to close with the margin
-below. The clock tree takes the first 35 ps: the leaves under
-``u_test_gate`` and ``u_decide_gate`` are built to the same arrival.
-Synthesis and sizing at 1.000 ns take the rest.
+The 1 GHz figures are those of release 1.4's layouts less 111 ps, the
+paths as they would stand if nothing were built anew. Synthesis at
+1.000 ns and the repairs closed them (runs ghz-layout-1 and release-1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup at SS, 1 GHz grade
+     - Path
+   * - Partition, sign-off
+     - +29.3 ps
+     - ``u_ray_setup.operand_recip[6]`` to ``partial[1][26]``, the setup
+       multiplier
+   * - Top, sign-off
+     - +21.8 ps
+     - ``ivl_ready`` to ``u_merge.u_output.gen_entry[0].u_entry.q[23]``
+   * - Flat timing
+     - +20.9 ps
+     - ``u_ray_state_store.slab_state[29]`` to ``u_slab_test.work[2]``,
+       inside every partition
 
 Closure margins at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1585,6 +1601,44 @@ partition and those of `Timing closure`_ at the top. In release 1.4 the
 flat timing's worst hold at FF (+7.3 ps) is the top's own worst at
 sign-off, and the partition signed off at +8.0 ps, so nothing in the flat
 check calls for more.
+
+Vt plan at 1 GHz
+~~~~~~~~~~~~~~~~
+
+Synthesis maps to all three thresholds at SS and the repairs may swap
+them, as at 900 MHz; the clock trees are built of SLVT buffers at both
+grades. SLVT goes where the partition's logic needs it at 1.000 ns:
+synthesis takes 5.9% SLVT cells against 4.6% at 900 MHz, and the final
+partition holds 1,140 SLVT logic cells against 861. The top holds fewer
+than at 900 MHz (280 logic cells against 512), because its input paths no
+longer carry the hold cells that pushed their logic to SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SLVT cells, 1 GHz grade
+     - At 900 MHz (release 1.4)
+     - Cap
+   * - Partition
+     - 8.1% (1,691 of 20,782: 1,140 logic, 420 clock tree, 130 repair
+       buffers, 1 hold cell)
+     - 7.0% (1,423 of 20,473)
+     - 32%
+   * - Top's own cells
+     - 6.9% (1,925 of 27,870)
+     - 6.9% (1,921 of 27,715)
+     - 32%
+   * - Cluster, partitions counted eight times
+     - 8.0% (15,453 of 194,126)
+     - 6.9% (13,305 of 191,499)
+     - 32%
+
+Leakage at each level's power corner stays small beside the switching
+power: 0.0205 mW a partition at FF against 0.0181 mW (13% more), and
+0.078 mW for the top's own cells at TT against 0.079 mW. The grade's power
+at the workload rises with its clock, 25.74 mW a partition at FF (22.78 mW)
+and 212.72 mW in all at TT (188.26 mW), 13% each.
 
 Verification
 ------------

@@ -39,3 +39,6 @@ eco-2-1,svot_cluster,global route,,,,0,,,,"release 1.4's stage to the global rou
 eco-2-2,svot_cluster,sign-off,37.8,0.0,7.3,0,0,4837,27715,"release 1.4's reviewed stage in the working build, 20 s at 8 threads, repeats exactly: 10 spares of wm3 and wm4 used, no cell added, removed, resized or moved, 31 nets rerouted; frozen with base layers and no except passes; SIGNOFF PASS of svot_cluster-eco2 with --record (30 checks) after a first run that lacked the record row; new paths' hold +25.9 ps at FF; LEF equal, Liberty arcs the same"
 release-1.4,all,sign-off,37.8,0.0,7.3,0,0,4837,27715,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 5b4950a, 45 min: releases 1.1, 1.2 and 1.3 rebuilt byte for byte (release 1.3's GDS too), the ECO equal to the working build; SIGNOFF PASS with the release bars for svot_partition-spares (30) and svot_cluster-eco2 (31, frozen with base layers and no except, record 24 of 24), own checks and all 31 targets pass; make signoff-earlier not run, every earlier layout being byte for byte; make handoff wrote 42 files from release 1.3's partition and release 1.4's top"
 ghz-bench-1,all,bench,,,,,,,,"release 1.4's bench at 1.0 ns: 10 of 11 runs pass, step rate 0.999, ray rate 0.966, ten rays 0.9932 (lowest partition 0.9914); access_error fails on the bench's own flag model (a STATUS write whose setup phase starts 0.08 ns before a rising pclk edge is never seen at a falling edge), passes at 0.999, 1.001 and 1.111 ns; window 2,401 to 4,901 ns"
+ghz-layout-1,all,detailed route,21.8,0.0,7.4,0,0,4866,27870,"1 GHz grade from release 1.4's RTL on the 900 MHz outlines: partition closed with the 900 MHz settings (+20.8 ps router, +29.3 ps sign-off, SLVT 8.1%); the top after seven tries: inputs' hold met at their registers (+11.7 to +61.1 ps at global route), hop fences' spine stretch at 75% (6 and 9 tracks of overflow before), pins drawn from release 1.4's abstract, setup repaired to the 21 ps margin; spare ties kept 0.1 um inside their gcell rows; make ghz-repeat byte for byte"
+ghz-stand-in-1,svot_cluster,sign-off,,,,,,,,"sign-off's coverage and mutants of svot_cluster_1ghz-ten_runs (the grade at 1.0 ns without the access_error run): lines 98.652%, branches 97.735%, mutants 29 of 30 and 18 of 20, release 1.4's survivors"
+release-1.5,all,sign-off,21.8,0.0,7.4,0,0,4866,27870,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 9ea5de9, 52 min: releases 1.1 to 1.4 rebuilt byte for byte, the grade equal to the working build; svot_partition_1ghz and svot_cluster_1ghz SIGNOFF FAIL with the release bars on the locked bench's access_error run alone (bench, gatesim, coverage, mutants; the top's levels), 25 checks passed each, record included; own checks pass and every target but the sign-off verdicts; make handoff (d569158) wrote 42 files in build/handoff_1ghz"

@@ -5,8 +5,9 @@ neural-rendering accelerator. It takes rays on its west edge, walks each one
 through a coarse occupancy octree of 1,024 nodes and sends the occupied leaf
 intervals along the ray to the sampling stage on its east edge. The cluster
 is eight hardened partitions (`svot_partition`) in two rows of four around a
-central spine that holds the top logic (`svot_cluster`), built in ASAP7 for
-900 MHz at the slow corner (SS, 0.63 V, 100 C).
+central spine that holds the top logic (`svot_cluster`), built in ASAP7 in two
+speed grades, 900 MHz and 1 GHz at the slow corner (SS, 0.63 V, 100 C), which
+take the same place on the chip.
 
 ![Routed partition](doc/images/partition_routed.png)
 
@@ -27,29 +28,67 @@ see here; their places are mapped in
 1.4's change is metal in the west margin, shown close in
 [doc/images/eco2_used_groups.png](doc/images/eco2_used_groups.png).
 
+![Routed top, 1 GHz grade](doc/images/cluster_1ghz_routed.png)
+
+The routed top of the 1 GHz grade (release 1.5), on the same outline, pins
+and partition places. Its spine's global-route usage by layer, with the hop
+fences filled to 75%, is in
+[doc/images/spine_congestion_1ghz.png](doc/images/spine_congestion_1ghz.png).
+
 ## Status
+
+Release 1.5, the 1 GHz grade of both levels, is built and checked but not
+signed off with the release bars: sign-off of `svot_partition_1ghz` and
+`svot_cluster_1ghz` ends SIGNOFF OPEN, because the locked testbench's
+`access_error` run fails at 1.0 ns on its own model of the flag, and with it
+the gate-level runs, coverage and mutants (runs/ghz-bench-1.rst, design
+review G5). Every other sign-off check passes at both levels, but the top's
+levels check, which reads the partition's run; every own check of the grade
+passes, and every target but those that read the sign-off verdicts. The grade is laid out anew from
+release 1.4's RTL at 1.000 ns on the 900 MHz grade's outlines, pins, macro
+places and grids (the plan, 1 GHz grade; runs/ghz-layout-1.rst); the 900 MHz
+grade's RTL, bench, patches, constraints and configurations are unchanged.
+The release candidate is commit `9ea5de9`, and its release run is
+runs/release-1.5.rst (its hand-off from `d569158`, which changes no input of
+a layout). The four open items of each configuration stand in
+`tb/pending`, narrowed from the locked row.
 
 Release 1.4 is commit `5b4950a`, release 1.3 is commit `975862d`,
 release 1.2 is commit `3a84c5b`, release 1.1 is commit `d846cb6` and
-release 1.0 is commit `10f6770` (the repository holds no tag). Release 1.4
-adds `STATUS` bit 5, `access_error`, a sticky flag of refused APB accesses
-(doc/interface.rst, Registers), as a metal-only ECO of release 1.3's routed
-top made with ten of its spare cells (doc/eco2.rst): every cell of release
-1.3, fill included, keeps its master, place and orientation, and the
-partition is release 1.3's. The frozen RTL and bench get release 1.4's
-patches after release 1.2's in `eco/`. `make signoff` rebuilds releases
-1.1, 1.2 and 1.3 byte for byte (checked against their hand-off manifests,
-release 1.3's GDS too), makes the ECO, and runs sign-off on
-`svot_partition-spares` and `svot_cluster-eco2` with every own check and
-release 1.4's targets; `make signoff-earlier` runs the four earlier
-configurations. `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-of `5b4950a` gave SIGNOFF PASS with the release bars for both levels,
-with every own check and target met, and `make handoff` wrote the hand-off
-set from release 1.4's layouts (runs/release-1.4.rst). The earlier
-configurations were not run again there, since every earlier layout came
-out byte for byte. The figures below are release 1.4's from that run
-unless the table names another. Nothing is pending (signoff/pending is
-absent).
+release 1.0 is commit `10f6770` (the repository holds no tag). `make
+signoff` rebuilds releases 1.1 to 1.4 and checks them byte for byte against
+their hand-off manifests, builds the 1 GHz grade and signs it off with its
+own checks and targets; `make signoff-earlier` runs the six earlier
+configurations, the 900 MHz grade's.
+
+### 1 GHz grade (release 1.5)
+
+The figures are those of the release run of `9ea5de9` (runs/release-1.5.rst)
+unless the table names another.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off with the release bars | SIGNOFF PASS at both levels, the top on the grade's partition and its run | **not met**: SIGNOFF OPEN at both levels, 24 checks passed each; open only bench, gatesim, coverage and mutants on the locked bench's `access_error` run, and the top's levels check on the partition's open run | release-1.5 |
+| Setup at SS, `clk` at 1.000 ns | met; closure margins 10 ps (partition) and 20 ps (top) | partition +29.3 ps (setup multiplier), top +21.8 ps (`ivl_ready` into the output stage), flat +20.9 ps (slab test inside each partition); shift +5,202 / +284 ps | release-1.5, `make check-targets-ghz` |
+| Hold at FF, both modes | met at each level and flat | partition +8.3 ps, top +7.4 ps, flat +7.3 ps | same |
+| Clock insertion / skew | 595 ps / 100 ps over the cluster, 80 ps within a partition, 20 ps at the partition pins | 525.3 / 45.9 ps; 34.1 ps; 6.0 ps (SS) | `make check-clock-tree-ghz` |
+| Static IR drop per rail | 0.8% partition (FF), 1.6% top (TT), 2.4% combined at the virus power | 0.644% / 0.672%; 1.130% / 1.171%; 1.774% VDD at `u_partition_2`, 1.842% VSS at `u_partition_1` | release-1.5, `make ir-maps-ghz` |
+| Power at the workload | against the 900 MHz grade's | 25.74 mW a partition (FF, 22.78), 212.72 mW in all (TT, 188.26), 13% more; window 2,401 to 4,900 ns inside the 1.0 ns bench's | release-1.5, `make check-power-window-ghz` |
+| SLVT share | at most 32% at each level and over the cluster | partition 8.1%, top 6.9%, cluster 8.0% | `make check-slvt-ghz` |
+| Floorplan and abstracts | the 900 MHz grade's outline, utilization, channels, aspect, pin edges and layers; top LEF equal to release 1.4's in size, pins and pin places | floorplan checks pass; both LEFs equal to release 1.4's and 1.3's in size, 437 and 288 pins and their places | `make check-floorplan-ghz`, `make check-targets-ghz` |
+| Throughput at 1.0 ns | step rate 0.98, ray rate 0.95, ten rays 0.98 | 0.999, 0.966, 0.9932; lowest partition 0.9914 (partition 2, probe) | release-1.5, `make bench-rates-ghz` |
+| Scan | longest chain at most 5,850, chains 0 to 8 within 10% of their mean, shift passes; hold cells at the top at most 2,000 | 5,331 flops, 0.19% from the mean, 130 lockup latches, shift passes at both levels; 883 hold cells at the top (664 of them at the inputs' registers), 1,696 in the partition | `make check-scan-ghz` |
+| Spare cells | 1% to 3% of cell area, 30 um reach, tie nets in one gcell | both levels pass the spare check (285 and 613 cells) | `make check-spares-cells-ghz` |
+| Function | equivalence, bench on the netlists, coverage and mutants at the locked bars, no control output unknown after reset | equivalence and the rtl check pass; gate-level runs pass but for `access_error`; coverage and mutants can't run with a failing run; on the other ten runs at 1.0 ns (stand-in `svot_cluster_1ghz-ten_runs`) lines 98.7%, branches 97.7%, mutants 29 of 30 and 18 of 20, the survivors of release 1.4; no unknown output after reset | release-1.5, `make ghz-stand-in`, `make check-x-reset-ghz` |
+| Repeat | each stage repeats exactly at its pinned threads; the GDS has no time stamps | 12 layout files of both levels (databases, DEFs, netlists, GDS) byte for byte, parasitics but for the date line | `make ghz-repeat` |
+
+### 900 MHz grade (releases 1.1 to 1.4)
+
+The figures below are release 1.4's from its release run (runs/release-1.4.rst)
+unless the table names another. Release 1.4 adds `STATUS` bit 5,
+`access_error`, a sticky flag of refused APB accesses (doc/interface.rst,
+Registers), as a metal-only ECO of release 1.3's routed top made with ten of
+its spare cells (doc/eco2.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,6 +144,32 @@ absent).
 
 ### Open items and known weaknesses
 
+- Release 1.5 can't reach SIGNOFF PASS with the release bars while the
+  locked bench's `access_error` run fails at 1.0 ns. Its step "a STATUS
+  write in the first cycle after rst_n rises" starts the write 0.08 ns
+  before a rising `pclk` edge; the design takes it there and clears the
+  flag as specified, but the bench's APB monitor samples at falling `pclk`
+  edges, misses so short a setup phase and still expects the flag set. The
+  run passes at 0.999, 1.001 and 1.111 ns. Coverage and mutants need every
+  run to pass, so sign-off measured neither at 1.0 ns; a stand-in
+  configuration measures them on the other ten runs (`make ghz-stand-in`),
+  which leaves the flag's own run out. The bench must be corrected where it
+  is locked.
+- The grade meets its inputs' hold with delay cells in front of the
+  register pins that miss it (664 at the top), more cells than one padding
+  a port, so that port paths such as `nld_valid` into `u_node_load.ready_q`
+  keep their setup. The output stage's entries clock 56 ps before the port
+  registers' mean at SS and 40 ps after it at FF, so their `ivl_ready`
+  paths need both, and they set the top's worst setup (+21.8 ps).
+- The top reached its margin only when repaired to it (21 ps): two tops
+  that differed by 1 nm of pin width ended at +62.0 and +2.4 ps when
+  repaired to the 900 MHz grade's 2 ps (runs/ghz-layout-1.rst).
+- The spine at column 1's hop stays near its capacity: the grade's first
+  tops overflowed there by 6 and 9 tracks, and the hop fences' spine
+  stretch is filled to 75% for the grade (85% at 900 MHz).
+- The grade's spare plan keeps a tie's row 0.1 um inside its gcell row,
+  after a tie wire ran 0.03 um into the next gcell; the 900 MHz grade's
+  spares keep their plan, which a tie wire never crossed.
 - With wm3 and wm4 left out, 1,026 of the top's 26,489 cells lie more
   than 30 um from a complete group of unused spares (worst 40.3 um, at the
   west edge); wm3 and wm4 keep 16 unused cells between them, including a
@@ -239,7 +304,8 @@ Other targets:
 | `make bench-eco2`, `make bench-eco2-broken` | release 1.4's bench on its patched RTL, and on release 1.3's RTL and the broken copies, where it must fail |
 | `make mutant-equiv-eco2` | equivalence of the set/clear priority mutant with the patched register file |
 | `make checks-eco2` | the own checks and targets of release 1.4, after its sign-off runs |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels in `build/handoff`, from release 1.3's partition and release 1.4's top, and the 1 GHz grade's set in `build/handoff_1ghz` (doc/integration.rst) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels of the 1 GHz grade in `build/handoff_1ghz` (doc/integration.rst) |
+| `make handoff-900` | after `make signoff-earlier`: the same set of the 900 MHz grade in `build/handoff`, from release 1.3's partition and release 1.4's top |
 
 ## Layout of the repository
 
@@ -255,7 +321,7 @@ Other targets:
 | `flow/` | floorplan, power grid, scan, placement and later stages, by level; release 1.2's ECO (`eco1/`), release 1.3's spare cells (`spares/`) and release 1.4's metal-only ECO with its connection list (`eco2/`); the 1 GHz grade's settings in `*/grade_1ghz.tcl` and `ghz*.mk` |
 | `tools/` | tool commands, the synthesis script, versions |
 | `scripts/` | own checks: floorplan rules, scan shift, X after reset, clock tree, flat timing, spare cells, release targets |
-| `signoff/` | sign-off configurations, locked limits, and the pending items when there are any |
+| `signoff/` | sign-off configurations and locked limits; the open items stand in `tb/pending` |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | the specification: interface, plan, design review, integration, the ECOs |
 | `runs/` | the table of runs and a record of each run that decided something |
