@@ -39,14 +39,15 @@ fences filled to 75%, is in
 
 Release 1.5, the 1 GHz grade of both levels, is built and checked but not
 signed off with the release bars: sign-off of `svot_partition_1ghz` and
-`svot_cluster_1ghz` ends SIGNOFF OPEN, because the locked testbench's
+`svot_cluster_1ghz` ends SIGNOFF OPEN, and SIGNOFF FAIL with the release
+bars, because the locked testbench's
 `access_error` run fails at 1.0 ns on its own model of the flag, and with it
 the gate-level runs, coverage and mutants (runs/ghz-bench-1.rst, design
 review G5). Every other sign-off check passes at both levels, but the top's
 levels check, which reads the partition's run; every own check of the grade
-passes, and every target but those that read the sign-off verdicts. The grade is laid out anew from
-release 1.4's RTL at 1.000 ns on the 900 MHz grade's outlines, pins, macro
-places and grids (the plan, 1 GHz grade; runs/ghz-layout-1.rst); the 900 MHz
+passes, and every target but those that read the sign-off verdicts. The
+grade is laid out anew from release 1.4's RTL at 1.000 ns on the 900 MHz
+grade's outlines, pins, macro places and grids (the plan, 1 GHz grade; runs/ghz-layout-1.rst); the 900 MHz
 grade's RTL, bench, patches, constraints and configurations are unchanged.
 The release candidate is commit `9ea5de9`, and its release run is
 runs/release-1.5.rst (its hand-off from `d569158`, which changes no input of
@@ -68,7 +69,7 @@ unless the table names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS at both levels, the top on the grade's partition and its run | **not met**: SIGNOFF OPEN at both levels, 24 checks passed each; open only bench, gatesim, coverage and mutants on the locked bench's `access_error` run, and the top's levels check on the partition's open run | release-1.5 |
+| Sign-off with the release bars | SIGNOFF PASS at both levels, the top on the grade's partition and its run | **not met**: SIGNOFF FAIL with the release bars at both levels, 25 checks passed each (record included); failed only bench, gatesim, coverage and mutants on the locked bench's `access_error` run, and the top's levels check on the partition's run; without the bars SIGNOFF OPEN, those items on `tb/pending` | release-1.5 |
 | Setup at SS, `clk` at 1.000 ns | met; closure margins 10 ps (partition) and 20 ps (top) | partition +29.3 ps (setup multiplier), top +21.8 ps (`ivl_ready` into the output stage), flat +20.9 ps (slab test inside each partition); shift +5,202 / +284 ps | release-1.5, `make check-targets-ghz` |
 | Hold at FF, both modes | met at each level and flat | partition +8.3 ps, top +7.4 ps, flat +7.3 ps | same |
 | Clock insertion / skew | 595 ps / 100 ps over the cluster, 80 ps within a partition, 20 ps at the partition pins | 525.3 / 45.9 ps; 34.1 ps; 6.0 ps (SS) | `make check-clock-tree-ghz` |
