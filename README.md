@@ -168,6 +168,14 @@ its spare cells (doc/eco2.rst).
 - The spine at column 1's hop stays near its capacity: the grade's first
   tops overflowed there by 6 and 9 tracks, and the hop fences' spine
   stretch is filled to 75% for the grade (85% at 900 MHz).
+- On release 1.4 the flat timing and sign-off read the partition's slab
+  path 13.5 ps apart beyond the extraction's 8.2 ps, because the two
+  timers give some complex AO and OA cells different delays at the same
+  slew and load (OA332x1 C1 to Y 38.8 against 45.2 ps); the cause is not
+  traced. The plan also gives the bank's setup as 55 ps with the derate,
+  where the timer applies the check unscaled (50 ps), and allows 40 um of
+  spine wire at the partition boundary, where the farthest register sits
+  88 um from its pin (the boundary keeps +400 ps).
 - The grade's spare plan keeps a tie's row 0.1 um inside its gcell row,
   after a tie wire ran 0.03 um into the next gcell; the 900 MHz grade's
   spares keep their plan, which a tie wire never crossed.
