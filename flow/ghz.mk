@@ -19,8 +19,9 @@ GHZ_CLUSTER_THREADS := 8
 # A tie net of the first 1 GHz top ran 0.09 um past its row into the next gcell.
 GHZ_SPARE_TIE_MARGIN_UM := 0.1
 
-# Patches that only this grade takes, applied after release 1.4's.
-GHZ_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch $(sort $(wildcard eco/ghz/*.patch))
+# Release 1.4's patches, then the bench's correction of release 1.5 (eco/tb3.patch: the APB
+# monitor takes the bus at rising pclk edges and counts the transfers), which changes no RTL.
+GHZ_PATCHES := $(ECO2_PATCHES) eco/tb3.patch
 ghz_design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 GHZ_PART_RTL = $(call ghz_design_files,$(PART)_1ghz)
 GHZ_CLUSTER_RTL = $(call ghz_design_files,$(CLUSTER)_1ghz)
@@ -100,8 +101,8 @@ ghz_logged = mkdir -p $(GHZ_CHECKS) && { $(1); } > $(2) 2>&1; status=$$?; cat $(
   check-flat-timing-ghz check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-targets-ghz check-bad-inputs-ghz
 
 checks-ghz: check-floorplan-ghz check-spares-cells-ghz check-scan-ghz check-clock-tree-ghz check-flat-timing-ghz \
-  check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-power-window-ghz bench-rates-ghz check-bad-inputs \
-  check-bad-inputs-ghz check-targets-ghz
+  check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-power-window-ghz bench-ghz bench-ghz-access-error \
+  bench-ghz-broken check-bad-monitor-ghz bench-rates-ghz check-bad-inputs check-bad-inputs-ghz check-targets-ghz
 
 # FLOORPLAN
 # The 900 MHz grade's rules, on the placed layouts.

@@ -1,33 +1,94 @@
 # 1 GHZ BENCH
-# The grade runs release 1.4's bench, unchanged, on the patched copy that make ghz-sources
-# writes, with the core clock at the grade's period.
+# The grade runs release 1.4's bench with its monitor corrected (eco/tb3.patch), on the
+# patched copy that make ghz-sources writes, with the core clock at the grade's period. The
+# whole bench runs at 1.0 ns and at release 1.4's 1.111 ns, on the same RTL as release 1.4.
 GHZ_BENCH = $(GHZ_BUILD)/bench
+GHZ_BENCH_PERIODS := 1.0 1.111
+# At these periods rst_n rises in either half of pclk (runs/ghz-bench-1.rst), so the STATUS
+# write that access_error starts at once begins in each.
+GHZ_ACCESS_ERROR_PERIODS := 0.95 0.98 1.0 1.01 1.111 1.2
+GHZ_RELEASE13 = $(GHZ_BENCH)/release_1_3
 GHZ_BENCH_PLUSARGS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('designs/svot_cluster_1ghz.json'))['bench']['plusargs']))")
 GHZ_POWER_CONFIGS := signoff/svot_partition_1ghz.toml signoff/svot_cluster_1ghz.toml
 
 # The file list names rtl/ and tb/ from the project's root; the copy takes them from its folder.
 ghz_file_list = mkdir -p $(GHZ_BENCH) && sed -E 's@^(rtl|tb)/@$(GHZ_SOURCES)/\1/@' $(GHZ_SOURCES)/tb/files.f > $(1)
 
-# $(call ghz_bench_run,LIST,RUN,LOG) leaves PASS, FAIL or NONE in verdict.
-ghz_bench_run = $(call bench_sim,$(1)) $$(echo $(2) | tr , ' ') +period_ns=$(GHZ_PERIOD_NS) > $(3) 2>&1; \
+# $(call ghz_bench_run,LIST,RUN,LOG[,PERIOD]) leaves PASS, FAIL or NONE in verdict.
+ghz_bench_run = $(call bench_sim,$(1)) $$(echo $(2) | tr , ' ') +period_ns=$(or $(4),$(GHZ_PERIOD_NS)) > $(3) 2>&1; \
   if grep -q "BENCH FAIL" $(3); then verdict=FAIL; elif grep -q "^BENCH PASS" $(3); then verdict=PASS; \
   else verdict=NONE; fi
 
-.PHONY: bench-ghz bench-rates-ghz check-power-window-ghz check-bad-power-window-ghz
+.PHONY: bench-ghz bench-ghz-access-error bench-ghz-broken check-bad-monitor-ghz bench-rates-ghz \
+  check-power-window-ghz check-bad-power-window-ghz
 
 # RUNS
-# A run that ends without a verdict fails.
+# Every run at each period; a run that ends without a verdict fails. The bench's correction
+# touches tb/ alone, so the RTL is release 1.4's.
 bench-ghz: ghz-sources
 	$(call ghz_file_list,$(GHZ_BENCH)/files.f)
+	@if grep '^+++ ' eco/tb3.patch | grep -v '^+++ b/tb/'; then echo "bench-ghz: FAIL, eco/tb3.patch touches more than tb/"; exit 1; fi
 	@status=0; \
-	for run in $(GHZ_BENCH_PLUSARGS); do \
-	  log=$(GHZ_BENCH)/$$(echo $$run | tr -d + | tr = _).log; \
-	  $(call ghz_bench_run,$(GHZ_BENCH)/files.f,$$run,$$log); \
-	  if [ $$verdict = PASS ]; then echo "bench-ghz $$run: PASS"; \
-	  elif [ $$verdict = FAIL ]; then echo "bench-ghz $$run: FAIL ($$log)"; status=1; \
-	  else echo "bench-ghz $$run: FAIL, no verdict ($$log)"; status=1; fi; \
+	for period in $(GHZ_BENCH_PERIODS); do \
+	  for run in $(GHZ_BENCH_PLUSARGS); do \
+	    log=$(GHZ_BENCH)/$$(echo $$run | tr -d + | tr = _)_$$period.log; \
+	    $(call ghz_bench_run,$(GHZ_BENCH)/files.f,$$run,$$log,$$period); \
+	    if [ $$verdict = PASS ]; then echo "bench-ghz $$run $$period ns: PASS"; \
+	    elif [ $$verdict = FAIL ]; then echo "bench-ghz $$run $$period ns: FAIL ($$log)"; status=1; \
+	    else echo "bench-ghz $$run $$period ns: FAIL, no verdict ($$log)"; status=1; fi; \
+	  done; \
 	done; \
 	exit $$status
+
+# The access_error run wherever rst_n rises against pclk.
+bench-ghz-access-error: ghz-sources
+	$(call ghz_file_list,$(GHZ_BENCH)/files.f)
+	@status=0; \
+	for period in $(GHZ_ACCESS_ERROR_PERIODS); do \
+	  log=$(GHZ_BENCH)/access_error_$$period.log; \
+	  $(call ghz_bench_run,$(GHZ_BENCH)/files.f,+test=access_error,$$log,$$period); \
+	  if [ $$verdict = PASS ]; then echo "bench-ghz access_error $$period ns: PASS"; \
+	  else echo "bench-ghz access_error $$period ns: FAIL ($$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# BROKEN DESIGNS
+# The corrected bench must still fail on release 1.3's RTL (the frozen RTL with release
+# 1.2's patch alone, without the flag) and on each broken copy of the flag in
+# tests/cases/broken, at both periods. A run that ends without a verdict does not count as
+# a failure of the bench.
+bench-ghz-broken: ghz-sources
+	rm -rf $(GHZ_RELEASE13) $(GHZ_BENCH)/broken_*
+	mkdir -p $(GHZ_RELEASE13)
+	cp -r rtl $(GHZ_SOURCES)/tb $(GHZ_RELEASE13)/
+	patch -p1 -d $(GHZ_RELEASE13) --no-backup-if-mismatch < eco/rtl.patch > $(GHZ_RELEASE13)/patch.log
+	sed -E 's@^(rtl|tb)/@$(GHZ_RELEASE13)/\1/@' $(GHZ_SOURCES)/tb/files.f > $(GHZ_RELEASE13)/files.f
+	@status=0; \
+	for period in $(GHZ_BENCH_PERIODS); do \
+	  failed=""; unsure=""; \
+	  for run in $(ECO2_BROKEN_RUNS); do \
+	    log=$(GHZ_RELEASE13)/$$(echo $$run | tr -d + | tr = _)_$$period.log; \
+	    $(call ghz_bench_run,$(GHZ_RELEASE13)/files.f,$$run,$$log,$$period); \
+	    if [ $$verdict = FAIL ]; then failed="$$failed $${run#+}"; elif [ $$verdict = NONE ]; then unsure="$$unsure $$log"; fi; \
+	  done; \
+	  if [ -n "$$unsure" ]; then echo "broken release_1_3 $$period ns: no verdict ($${unsure# })"; status=1; \
+	  elif [ -n "$$failed" ]; then echo "broken release_1_3 $$period ns: FAIL as expected ($$(echo $$failed | sed 's/ /, /g'))"; \
+	  else echo "broken release_1_3 $$period ns: PASS, so the bench misses it ($(GHZ_RELEASE13))"; status=1; fi; \
+	  python3 scripts/bench_mutants.py --simulator '$(CHECK_SIM)' --period $$period \
+	    --files $(GHZ_SOURCES)/tb/files.f --sources $(GHZ_SOURCES) --recipes tests/cases/broken \
+	    --label "broken $$period ns" --out $(GHZ_BENCH)/broken_$$period || status=1; \
+	done; \
+	exit $$status
+
+# BAD MONITORS
+# The transfer count is seen to fail: a copy of the corrected bench whose monitor takes the
+# bus at falling pclk edges again misses the STATUS write that access_error starts as rst_n
+# rises at 1.0 ns, and one that takes only writes' setup phases fails the end-of-run count.
+# Each must fail with its own message (the recipe's 'says' line).
+check-bad-monitor-ghz: ghz-sources
+	python3 scripts/bench_mutants.py --simulator '$(CHECK_SIM)' --period $(GHZ_PERIOD_NS) \
+	  --files $(GHZ_SOURCES)/tb/files.f --sources $(GHZ_SOURCES) --recipes tests/cases/monitor_bad \
+	  --label "bad monitor" --out $(GHZ_BENCH)/monitor_bad
 
 # STEP RATES
 # The ten-rays run with the probe that reads each partition's step count.

@@ -31,7 +31,7 @@ def run_bench(command, log):
         text = handle.read()
     lines = [line for line in text.splitlines() if line.startswith("BENCH FAIL")]
     if lines:
-        return "caught", lines[0][len("BENCH FAIL "):][:160]
+        return "caught", lines[0][len("BENCH FAIL "):][:300]
     if "BENCH PASS" in text:
         return "survived", log
     return "no verdict", log
@@ -111,11 +111,24 @@ def main():
                     print(f"{name} {run}: caught, {detail}")
                 else:
                     print(f"{name} {run}: FAIL {verdict} ({detail})")
+        # A recipe that names the failure it must cause ("# says: TEXT") is caught only
+        # by a failure whose line holds that text.
+        says = fields.get("says")
+        if says:
+            for index, (run, verdict, detail) in enumerate(results):
+                if verdict == "caught" and says not in detail:
+                    results[index] = (run, "caught for another reason", detail)
+                    if not args.label:
+                        print(f"{name} {run}: FAIL caught for another reason, not '{says}'")
         caught = [run.replace("+", "") for run, verdict, _ in results if verdict == "caught"]
         unsure = [detail for _, verdict, detail in results if verdict == "no verdict"]
+        other = [detail for _, verdict, detail in results if verdict == "caught for another reason"]
+        unsure += other
         if args.label:
             if caught and not unsure:
                 print(f"{args.label} {name}: FAIL as expected ({', '.join(caught)})")
+            elif other:
+                print(f"{args.label} {name}: failed for another reason than '{says}' ({'; '.join(other)})")
             elif unsure:
                 print(f"{args.label} {name}: no verdict ({', '.join(unsure)})")
             else:

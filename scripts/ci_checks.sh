@@ -31,11 +31,12 @@ run eco2_cluster_function bash -c "make eco1-sources eco2-sources && \
   signoff run signoff/svot_cluster_eco2.toml -j 3 --only lock,design,bench --out $out/signoff_cluster_eco2 && \
   make check-bad-inputs-eco1 check-bad-inputs-spares check-bad-inputs-eco2 && make bench-eco2 bench-eco2-broken"
 
-# The 1 GHz grade's configurations on release 1.4's RTL and bench at 1.0 ns, whose
-# access_error run stands on the pending list, and the grade's bad inputs.
+# The 1 GHz grade's configurations on release 1.4's RTL and the corrected bench at 1.0 ns,
+# the bench's runs at both periods, the broken designs and bad monitors that it must fail,
+# and the grade's bad inputs.
 run ghz_function bash -c "signoff run signoff/svot_partition_1ghz.toml -j 2 --only lock,design,bench --out $out/signoff_partition_1ghz && \
   signoff run signoff/svot_cluster_1ghz.toml -j 2 --only lock,design,bench --out $out/signoff_cluster_1ghz && \
-  make check-bad-inputs-ghz"
+  make check-bad-inputs-ghz bench-ghz bench-ghz-access-error bench-ghz-broken check-bad-monitor-ghz"
 
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
