@@ -248,15 +248,6 @@ handoff-ghz:
 	  HANDOFF_VIEW_ENV="PARTITION_LEF=$(GHZ_PART_LEF) PARTITION_LIB_SLOW=$(GHZ_PART_VIEWS)/$(PART)_slow.lib \
 	  PARTITION_LIB_FAST=$(GHZ_PART_VIEWS)/$(PART)_fast.lib"
 
-# STAND-IN FOR COVERAGE AND MUTANTS
-# Both need every run to pass, and the locked bench's access_error run fails at 1.0 ns, so
-# they are measured on the other ten runs in a configuration of their own.
-.PHONY: ghz-stand-in
-ghz-stand-in: ghz-sources
-	signoff run signoff/$(CLUSTER)_1ghz_ten_runs.toml -j $(SIGNOFF_THREADS) --only coverage,mutants \
-	  --out $(SIGNOFF_BUILD)/$(CLUSTER)_1ghz-ten_runs > $(BUILD)/signoff_$(CLUSTER)_1ghz_ten_runs.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(BUILD)/signoff_$(CLUSTER)_1ghz_ten_runs.log; exit $$status
-
 # PIN TABLE
 # Written from release 1.4's abstract, and compared with the committed table.
 .PHONY: ghz-pin-table
