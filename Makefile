@@ -44,10 +44,11 @@ ci:
 # top, the ECO of release 1.2 on that top, release 1.3's spares on the partition and on the
 # ECO's top, release 1.4's metal-only ECO on that top, then release 1.5, the 1 GHz grade of
 # both levels. The 900 MHz layouts must come out byte for byte as released. A whole sign-off
-# run of each level of the newest release (the top's levels check reads the partition's
-# run), the own checks and the IR maps. Each step runs even when one before it failed, and
-# the target fails if any did. make signoff-earlier runs sign-off and the own checks of
-# releases 1.1 to 1.4 on the same build, after make signoff.
+# run of each level of both grades' newest layouts (the 900 MHz grade's partition of release
+# 1.3 and top of release 1.4, and the 1 GHz grade's; a top's levels check reads its
+# partition's run), both grades' own checks, IR maps and targets. Each step runs even when
+# one before it failed, and the target fails if any did. make signoff-earlier runs sign-off
+# and the own checks of releases 1.1 to 1.4 on the same build, after make signoff.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
@@ -64,12 +65,18 @@ signoff-layouts:
 	$(MAKE) ghz-layouts
 
 signoff: signoff-layouts
-	@$(call signoff_run,svot_partition_1ghz); $(call signoff_run,svot_cluster_1ghz); \
+	@$(call signoff_run,svot_partition_spares); $(call signoff_run,svot_cluster_eco2); \
+	$(call signoff_run,svot_partition_1ghz); $(call signoff_run,svot_cluster_1ghz); \
+	$(MAKE) -k checks-eco2 > $(BUILD)/signoff_checks_eco2.log 2>&1; status_checks_eco2=$$?; \
+	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_eco2.log; \
 	$(MAKE) -k check-rebuilt-ghz checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
-	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_ghz.log; \
-	echo "partition sign-off exit $$status_svot_partition_1ghz, top sign-off exit $$status_svot_cluster_1ghz," \
-	  "own checks exit $$status_checks"; \
-	test $$status_svot_partition_1ghz -eq 0 -a $$status_svot_cluster_1ghz -eq 0 -a $$status_checks -eq 0
+	grep -hE "^[a-z_0-9. ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_ghz.log; \
+	echo "900 MHz partition sign-off exit $$status_svot_partition_spares, 900 MHz top sign-off exit" \
+	  "$$status_svot_cluster_eco2, 900 MHz own checks exit $$status_checks_eco2, 1 GHz partition sign-off exit" \
+	  "$$status_svot_partition_1ghz, 1 GHz top sign-off exit $$status_svot_cluster_1ghz, 1 GHz own checks exit" \
+	  "$$status_checks"; \
+	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks_eco2 -eq 0 \
+	  -a $$status_svot_partition_1ghz -eq 0 -a $$status_svot_cluster_1ghz -eq 0 -a $$status_checks -eq 0
 
 signoff-earlier: signoff-layouts
 	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \
@@ -92,7 +99,7 @@ signoff-earlier: signoff-layouts
 # cells. make handoff writes the newest release's set, the 1 GHz grade's of release 1.5,
 # in build/handoff_1ghz after make signoff; make handoff-900 writes the 900 MHz grade's
 # (the partition of release 1.3 and the top of release 1.4) in build/handoff after make
-# signoff-earlier, whose runs it reads. The SDC files are written by the timer after it has
+# signoff (or make signoff-earlier), whose runs it reads. The SDC files are written by the timer after it has
 # read the mode's own file on the routed layout, so that they source nothing. As for
 # sign-off, the top is made in a second call.
 HANDOFF := $(BUILD)/handoff
