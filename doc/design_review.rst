@@ -632,8 +632,14 @@ made yet.
        there as specified, but the bench's monitor, which samples at falling
        ``pclk`` edges, misses so short a setup phase and fails the run.
      - Serious
-     - None in the design. The bench is locked, so the run stands as a
-       failing item of both 1 GHz configurations in ``tb/pending``, with
-       coverage and mutants, which need every run to pass. The monitor
-       must be corrected in the locked bench.
-     - Run ghz-bench-1; sign-off's bench check of both configurations
+     - None in the design. The bench's monitor is corrected by its own
+       patch after release 1.4's bench patch (``eco/tb3.patch``): it takes
+       the bus at rising ``pclk`` edges with the values that the slave
+       takes there, and each run checks that it saw every transfer and
+       every ``STATUS`` write that the master completed. The fault was
+       latent in release 1.4's bench at 1.111 ns.
+     - Runs ghz-bench-1 and ghz-bench-2: ``access_error`` at 0.95 to
+       1.2 ns, the whole bench at 1.0 and 1.111 ns, release 1.3's RTL and
+       six broken copies failed at both, two bad monitors failed at
+       1.0 ns (``make checks-ghz``); sign-off's bench, gatesim, coverage
+       and mutants of both 1 GHz configurations

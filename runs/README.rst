@@ -77,3 +77,11 @@ Records
   the first mapping at global route and the reviewed stage with its sign-off.
 - ``release-1.4.rst``: release 1.4, its configurations' verdicts, release 1.3 against
   1.4 and the hand-off.
+- ``ghz-bench-1.rst``: release 1.4's bench at 1.0 ns for the 1 GHz grade, and the
+  ``access_error`` run that its monitor failed.
+- ``ghz-layout-1.rst``: both levels of the 1 GHz grade laid out, with the top's tries.
+- ``ghz-bench-2.rst``: the bench's APB monitor corrected, its runs at 0.95 to 1.2 ns,
+  the broken designs and bad monitors it fails, and sign-off's coverage and mutants at
+  1.0 ns.
+- ``release-1.5.rst``: release 1.5, the 1 GHz grade, with both grades' verdicts, the
+  900 MHz grade against the 1 GHz grade and the hand-off.
