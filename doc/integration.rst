@@ -355,8 +355,7 @@ grade's place on the chip unchanged, so either grade can be placed there.
   ``svot_cluster_scan_chains.txt`` of the grade's set.
 - Spares. Both levels carry the 900 MHz grade's spare groups at the same places (285
   cells in the partition, 613 at the top), all unused.
-- Open. Sign-off of both levels ends SIGNOFF OPEN, not PASS: the locked testbench's
-  ``access_error`` run fails at 1.0 ns on its own model of the flag (design review, G5),
-  and with it the gate-level runs, coverage and mutants. The design meets the interface
-  specification there; the run passes at 0.999 and 1.001 ns. The grade is not released
-  with the release bars until the bench is corrected.
+- Sign-off. Both levels end SIGNOFF PASS with the release bars in release 1.5's release
+  run, on release 1.4's bench with its APB monitor corrected (design review, G5). The
+  design is unchanged by the correction. The same fault is latent in release 1.4's bench,
+  whose runs pass at 1.111 ns, so the 900 MHz grade's sign-off stands as released.

@@ -129,7 +129,7 @@ netlists:
      - bit 26 of the counter read mux, ``result_valid`` and ``reset_store_n`` stuck at 1
      - bit 26 of the counter read mux, ``result_valid`` and ``reset_store_n`` stuck at 1
 
-The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic.
+The release bars are 90% of lines and branches, 85% of all mutants drawn and 70% of those in control logic.
 On all eleven runs the top covers two lines and one branch more than the stand-in did on
 ten, and the mutants drawn and their verdicts are the same. The survivors are release
 1.4's (README, open items). The stand-in configuration and ``make ghz-stand-in`` are

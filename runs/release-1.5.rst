@@ -3,14 +3,18 @@ Release 1.5 (1 GHz grade), release run
 
 Release 1.5 is the 1 GHz grade of both levels, laid out anew from release 1.4's RTL at
 ``clk`` 1.000 ns on the 900 MHz grade's outlines and pins (the plan, 1 GHz grade;
-``ghz-bench-1.rst``, ``ghz-layout-1.rst``). Its candidate is commit ``9ea5de9``. From a
-clean clone of that commit with an empty build folder and the lock copied beside it,
-``make signoff SIGNOFF_FLAGS=--release`` ran in 52 minutes (3,142 s) on 15 cores. Its
-``make handoff`` stopped after 11 s on the 900 MHz grade's sign-off runs, which ``make
-signoff`` no longer makes; with ``make handoff`` narrowed to the grade's set (commit
-``d569158``, which changes no input of a layout) it ran on the same build in 14 s. The grade is not signed off with the release bars: both configurations end
-SIGNOFF FAIL there, on the locked bench's ``access_error`` run alone (below). Releases 1.4
+``ghz-bench-1.rst``, ``ghz-layout-1.rst``), and run on release 1.4's bench with its APB
+monitor corrected (``ghz-bench-2.rst``). Its release commit is ``f7c59b1``. From a clean
+clone of that commit with an empty build folder and the lock copied beside it, ``make
+signoff SIGNOFF_FLAGS=--release`` ran in 91 minutes (5,447 s) on 15 cores and exited 0;
+``make handoff`` then ran in 12 s and ``make handoff-900`` in 15 s. All four configurations
+of both grades' newest layouts end SIGNOFF PASS with the release bars. Releases 1.4
 (``5b4950a``) to 1.0 (``10f6770``) stay as they were.
+
+The first candidate, ``9ea5de9``, failed the release bars on the locked bench's
+``access_error`` run alone (25 checks passed at each level). The layouts did not change
+between the two candidates: no input of a layout changed, and this run's layouts equal the
+first candidate's.
 
 Rebuilds
 --------
@@ -18,32 +22,43 @@ Rebuilds
 The run built every level from its committed files in the order of the releases.
 ``make check-rebuilt-ghz`` found the layouts of releases 1.1, 1.2, 1.3 and 1.4 equal to
 their hand-off manifests, byte for byte (release 1.3's and 1.4's GDS too). The grade's
-layouts came out byte for byte as in the working build (DEF, database and GDS of both
-levels), which ``make ghz-repeat`` had also rebuilt byte for byte in a folder of its own.
+layouts came out byte for byte as in the working build: databases, DEFs, netlists and GDS
+of both levels and both abstracts, 14 files compared. ``make ghz-repeat`` had rebuilt the
+same layouts byte for byte in a folder of its own (``ghz-layout-1.rst``).
 
 Verdicts
 --------
 
-- ``svot_partition_1ghz``: SIGNOFF FAIL with the release bars, 25 checks passed,
-  ``record`` among them (23 of 23). Failed: ``bench`` (``run/test=access_error``),
-  ``gatesim`` (the same run on the synthesized and the final netlist), and ``coverage`` and
-  ``mutants``, which can't run with a failing run. Without the release bars the same four
-  items stand open on ``tb/pending`` and the verdict is SIGNOFF OPEN
-  (``excerpts/release-1.5-svot_partition_1ghz.txt``).
-- ``svot_cluster_1ghz``: SIGNOFF FAIL with the release bars, 25 checks passed, among them
-  ``equiv``, ``rtl``, ``slack``, ``clocks``, ``electrical``, ``ir``, ``drc``, ``lvs``,
-  ``goals`` and ``record``; failed the same four and ``levels``, which reads the
-  partition's failed run (``excerpts/release-1.5-svot_cluster_1ghz.txt``).
-- Own checks of the grade: the earlier releases rebuilt, floorplan rules, spare cells at
-  both levels, scan shift of both levels, clock tree, flat timing, SLVT share, X after
-  reset on the grade's RTL and partition netlist, the IR maps, the power window and the
-  ten-rays probe PASS, and every bad input failed for its stated reason (the FAIL lines of
-  the excerpt other than the targets'). The grade's targets all pass but the three that
-  read the sign-off verdicts: both levels' SIGNOFF PASS with the release bars and the top
-  on a passing partition run (``excerpts/release-1.5-own-checks.txt``).
-- Hand-off: 42 files of both levels in ``build/handoff_1ghz`` with their SHA-256 sums,
-  equal to the working build's hand-off but for the top's SPEF, whose extractor's date
-  line differs (``excerpts/release-1.5-handoff.txt``).
+Each run was made with the release bars; its excerpt is in ``excerpts/``.
+
+- ``svot_partition-spares`` (900 MHz partition, release 1.3): SIGNOFF PASS, 30 checks
+  passed (``release-1.5-svot_partition-spares.txt``).
+- ``svot_cluster-eco2`` (900 MHz top, release 1.4): SIGNOFF PASS, 31 checks passed,
+  ``frozen`` and ``record`` among them (``release-1.5-svot_cluster-eco2.txt``). Both 900
+  MHz configurations run release 1.4's bench at 1.111 ns as released, with the monitor
+  fault latent (``ghz-bench-2.rst``).
+- ``svot_partition_1ghz``: SIGNOFF PASS, 29 checks passed, ``record`` among them. The
+  bench check and gatesim passed all eleven runs, the latter on the synthesized and the
+  final netlist. Coverage: lines 98.482% and branches 97.619%. Mutants: 29 of 30 and 20
+  of 20 (``release-1.5-svot_partition_1ghz.txt``).
+- ``svot_cluster_1ghz``: SIGNOFF PASS, 30 checks passed, among them ``equiv``, ``rtl``,
+  ``slack``, ``clocks``, ``electrical``, ``ir``, ``drc``, ``lvs``, ``goals``, ``record``
+  and ``levels``, the last on the partition's passing run. Coverage: lines 98.876% and
+  branches 98.058%. Mutants: 29 of 30 and 18 of 20 (``release-1.5-svot_cluster_1ghz.txt``).
+- Own checks of the 900 MHz grade (``make checks-eco2``): every check passes, and release
+  1.4's 31 targets are met. Every bad input failed for its stated reason.
+- Own checks of the 1 GHz grade (``make check-rebuilt-ghz checks-ghz``): every check
+  passes. That covers the earlier releases rebuilt, floorplan rules, spare cells and scan
+  shift of both levels, the clock tree, flat timing, SLVT share, X after reset, the IR
+  maps, the power window, the ten-rays probe and the bench's runs of
+  ``ghz-bench-2.rst``. Every bad input and bad monitor failed for its stated reason, and
+  all 44 targets of the grade are met (``release-1.5-own-checks.txt``; its FAIL lines are
+  the bad inputs).
+- Hand-off: ``make handoff`` wrote the grade's 42 files in ``build/handoff_1ghz`` with their
+  SHA-256 sums (``release-1.5-handoff.txt``). Each equals the first candidate's hand-off
+  but the top's SPEF, whose extractor's date line alone differs. ``make handoff-900`` wrote
+  the 900 MHz grade's 42 files in ``build/handoff`` (``release-1.5-handoff-900.txt``).
+  They equal release 1.4's hand-off in the same way.
 
 Worst paths
 -----------
@@ -113,19 +128,16 @@ The 900 MHz grade against the 1 GHz grade
 Coverage and mutants
 --------------------
 
-Sign-off can't measure either at 1.0 ns while a run fails. ``make ghz-stand-in`` ran
-sign-off's coverage and mutants on ``svot_cluster_1ghz-ten_runs``, the same design and
-bench at 1.0 ns without the ``access_error`` run, in the working build: lines 98.652% (878
-of 890) and branches 97.735% (302 of 309), mutants 29 of 30 and 18 of 20, with the
-survivors of release 1.4 (bit 26 of the counter read mux, ``result_valid`` and
-``reset_store_n`` stuck at 1). The lines left out include the flag's own clear, which only
-the left-out run reaches. The stand-in is no part of the release bars.
+Sign-off measured both at 1.0 ns on all eleven runs, at each level, and the release bars
+were met. The top's figures are two lines and one branch above those of the stand-in
+configuration of the first candidate, which left out the ``access_error`` run. Its
+mutants and their verdicts are the same, and so are its survivors: bit 26 of the counter
+read mux, ``result_valid`` and ``reset_store_n`` stuck at 1. These survivors are release
+1.4's, and the README lists them with their reasons. The stand-in is removed.
 
 Not checked
 -----------
 
-- Coverage and mutants at 1.0 ns on all eleven runs, and the ``access_error`` run itself,
-  until the locked bench is corrected.
 - ``make signoff-earlier`` was not run again, since every earlier layout came out byte for
-  byte; its six configurations passed on these layouts in the release runs of releases
-  1.3 and 1.4.
+  byte. Its six configurations passed on these layouts in the release runs of releases
+  1.3 and 1.4, and this run passed the two newest of them again.

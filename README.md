@@ -37,39 +37,37 @@ fences filled to 75%, is in
 
 ## Status
 
-Release 1.5, the 1 GHz grade of both levels, is built and checked but not
-signed off with the release bars: sign-off of `svot_partition_1ghz` and
-`svot_cluster_1ghz` ends SIGNOFF OPEN, and SIGNOFF FAIL with the release
-bars, because the locked testbench's
-`access_error` run fails at 1.0 ns on its own model of the flag, and with it
-the gate-level runs, coverage and mutants (runs/ghz-bench-1.rst, design
-review G5). Every other sign-off check passes at both levels, but the top's
-levels check, which reads the partition's run; every own check of the grade
-passes, and every target but those that read the sign-off verdicts. The
+Release 1.5, the 1 GHz grade of both levels, is signed off. In its release
+run (runs/release-1.5.rst), `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of commit `f7c59b1` gave SIGNOFF PASS with the release bars for
+`svot_partition_1ghz` and `svot_cluster_1ghz`, and for the 900 MHz grade's
+newest layouts, `svot_partition-spares` and `svot_cluster-eco2`. Both
+grades' own checks passed and all of both grades' targets were met. The
 grade is laid out anew from release 1.4's RTL at 1.000 ns on the 900 MHz
-grade's outlines, pins, macro places and grids (the plan, 1 GHz grade; runs/ghz-layout-1.rst); the 900 MHz
-grade's RTL, bench, patches, constraints and configurations are unchanged.
-The release candidate is commit `9ea5de9`, and its release run is
-runs/release-1.5.rst (its hand-off from `d569158`, which changes no input of
-a layout). The four open items of each configuration stand in
-`tb/pending`, narrowed from the locked row.
+grade's outlines, pins, macro places and grids (the plan, 1 GHz grade;
+runs/ghz-layout-1.rst). It runs release 1.4's bench with the bench's APB
+monitor corrected (`eco/tb3.patch`; runs/ghz-bench-2.rst, design review
+G5), since the locked bench had failed its `access_error` run at 1.0 ns on
+its own model of the flag. The 900 MHz grade's RTL, bench, patches,
+constraints and configurations are unchanged. `tb/pending` holds no row.
 
 Release 1.4 is commit `5b4950a`, release 1.3 is commit `975862d`,
 release 1.2 is commit `3a84c5b`, release 1.1 is commit `d846cb6` and
 release 1.0 is commit `10f6770` (the repository holds no tag). `make
 signoff` rebuilds releases 1.1 to 1.4 and checks them byte for byte against
-their hand-off manifests, builds the 1 GHz grade and signs it off with its
-own checks and targets; `make signoff-earlier` runs the six earlier
-configurations, the 900 MHz grade's.
+their hand-off manifests. It builds the 1 GHz grade and signs off both
+grades' newest layouts with their own checks and targets. `make
+signoff-earlier` runs the six configurations of releases 1.1 to 1.4.
 
 ### 1 GHz grade (release 1.5)
 
-The figures are those of the release run of `9ea5de9` (runs/release-1.5.rst)
-unless the table names another.
+The figures are those of the release run of `f7c59b1` (runs/release-1.5.rst)
+unless the table names another. The layouts are byte for byte those of the
+first candidate, `9ea5de9`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS at both levels, the top on the grade's partition and its run | **not met**: SIGNOFF FAIL with the release bars at both levels, 25 checks passed each (record included); failed only bench, gatesim, coverage and mutants on the locked bench's `access_error` run, and the top's levels check on the partition's run; without the bars SIGNOFF OPEN, those items on `tb/pending` | release-1.5 |
+| Sign-off with the release bars | SIGNOFF PASS at both levels, the top on the grade's partition and its run | met: SIGNOFF PASS of `svot_partition_1ghz` (29 checks) and `svot_cluster_1ghz` (30, levels on the partition's run), record included; `tb/pending` empty | release-1.5 |
 | Setup at SS, `clk` at 1.000 ns | met; closure margins 10 ps (partition) and 20 ps (top) | partition +29.3 ps (setup multiplier), top +21.8 ps (`ivl_ready` into the output stage), flat +20.9 ps (slab test inside each partition); shift +5,202 / +284 ps | release-1.5, `make check-targets-ghz` |
 | Hold at FF, both modes | met at each level and flat | partition +8.3 ps, top +7.4 ps, flat +7.3 ps | same |
 | Clock insertion / skew | 595 ps / 100 ps over the cluster, 80 ps within a partition, 20 ps at the partition pins | 525.3 / 45.9 ps; 34.1 ps; 6.0 ps (SS) | `make check-clock-tree-ghz` |
@@ -80,7 +78,8 @@ unless the table names another.
 | Throughput at 1.0 ns | step rate 0.98, ray rate 0.95, ten rays 0.98 | 0.999, 0.966, 0.9932; lowest partition 0.9914 (partition 2, probe) | release-1.5, `make bench-rates-ghz` |
 | Scan | longest chain at most 5,850, chains 0 to 8 within 10% of their mean, shift passes; hold cells at the top at most 2,000 | 5,331 flops, 0.19% from the mean, 130 lockup latches, shift passes at both levels; 883 hold cells at the top (664 of them at the inputs' registers), 1,696 in the partition | `make check-scan-ghz` |
 | Spare cells | 1% to 3% of cell area, 30 um reach, tie nets in one gcell | both levels pass the spare check (285 and 613 cells) | `make check-spares-cells-ghz` |
-| Function | equivalence, bench on the netlists, coverage and mutants at the locked bars, no control output unknown after reset | equivalence and the rtl check pass; gate-level runs pass but for `access_error`; coverage and mutants can't run with a failing run; on the other ten runs at 1.0 ns (stand-in `svot_cluster_1ghz-ten_runs`) lines 98.7%, branches 97.7%, mutants 29 of 30 and 18 of 20, the survivors of release 1.4; no unknown output after reset | release-1.5, `make ghz-stand-in`, `make check-x-reset-ghz` |
+| Function | equivalence, bench on the netlists, coverage and mutants at the locked bars, no control output unknown after reset | equivalence and the rtl check pass; all eleven bench runs pass on the RTL and on the synthesized and final netlists; lines 98.876% / 98.482%, branches 98.058% / 97.619%, mutants 29 of 30 and 18 of 20 / 29 of 30 and 20 of 20 (top / partition), the survivors of release 1.4; no unknown output after reset | release-1.5, `make check-x-reset-ghz` |
+| Bench correction | `access_error` passes wherever `rst_n` rises against `pclk`; the bench still fails on broken designs; a monitor that misses a transfer fails | `access_error` passes at 0.95, 0.98, 1.0, 1.01, 1.111 and 1.2 ns, every run at 1.0 and 1.111 ns; release 1.3's RTL and six broken copies fail at both; a falling-edge monitor fails at 1.0 ns on the missed `STATUS` write, a writes-only monitor on the end-of-run count | ghz-bench-2, `make bench-ghz`, `make bench-ghz-access-error`, `make bench-ghz-broken`, `make check-bad-monitor-ghz` |
 | Repeat | each stage repeats exactly at its pinned threads; the GDS has no time stamps | 12 layout files of both levels (databases, DEFs, netlists, GDS) byte for byte, parasitics but for the date line | `make ghz-repeat` |
 
 ### 900 MHz grade (releases 1.1 to 1.4)
@@ -89,7 +88,9 @@ The figures below are release 1.4's from its release run (runs/release-1.4.rst)
 unless the table names another. Release 1.4 adds `STATUS` bit 5,
 `access_error`, a sticky flag of refused APB accesses (doc/interface.rst,
 Registers), as a metal-only ECO of release 1.3's routed top made with ten of
-its spare cells (doc/eco2.rst).
+its spare cells (doc/eco2.rst). Release 1.5's release run rebuilt these
+layouts byte for byte and passed `svot_partition-spares` and
+`svot_cluster-eco2` again with the release bars.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -145,17 +146,21 @@ its spare cells (doc/eco2.rst).
 
 ### Open items and known weaknesses
 
-- Release 1.5 can't reach SIGNOFF PASS with the release bars while the
-  locked bench's `access_error` run fails at 1.0 ns. Its step "a STATUS
-  write in the first cycle after rst_n rises" starts the write 0.08 ns
-  before a rising `pclk` edge; the design takes it there and clears the
-  flag as specified, but the bench's APB monitor samples at falling `pclk`
-  edges, misses so short a setup phase and still expects the flag set. The
-  run passes at 0.999, 1.001 and 1.111 ns. Coverage and mutants need every
-  run to pass, so sign-off measured neither at 1.0 ns; a stand-in
-  configuration measures them on the other ten runs (`make ghz-stand-in`),
-  which leaves the flag's own run out. The bench must be corrected where it
-  is locked.
+- The fault of design review G5 is latent in release 1.4's bench: its APB
+  monitor samples at falling `pclk` edges and misses a setup phase that
+  starts and ends in one low half of `pclk`. At 1.111 ns no transfer of
+  the bench starts there, so every run passes; a copy of the corrected
+  bench with the falling-edge copy put back passed `access_error` at
+  1.111 ns in a scratch run and fails it at 1.0 ns (`make
+  check-bad-monitor-ghz`). The corrected bench passes every run on
+  release 1.4's sources at 1.111 ns (`make bench-ghz`). Release 1.4's
+  configurations, bench and figures stay as released (runs/ghz-bench-2.rst).
+- In sign-off's bench check (Verilator 5.046) the slave takes the master's
+  changes at a `pclk` edge at that same edge, one cycle earlier than in the
+  project's simulator; both pass every run, since the slave does not read
+  `penable`. The corrected monitor reads a copy of the bus taken while
+  `pclk` is low, which is the same in both; the bench's master still
+  drives the bus at the edges on which the slave samples it.
 - The grade meets its inputs' hold with delay cells in front of the
   register pins that miss it (664 at the top), more cells than one padding
   a port, so that port paths such as `nld_valid` into `u_node_load.ready_q`
@@ -290,13 +295,14 @@ Other targets:
 | `make bench-rates` | the ten-rays run with a probe of each partition's step rate |
 | `make bench-mutants` | plants the mutants in `tests/cases/mutants/` and requires the bench to fail on each |
 | `make mutant-equiv` | equivalence of the `reset_store_n` mutant with the RTL from reset |
-| `make signoff` | every level to GDS in the order of the releases (release 1.1's partition and top, release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO, release 1.5's 1 GHz grade of both levels), the check that releases 1.1 to 1.4 came out byte for byte, the whole sign-off runs of `svot_partition_1ghz` and `svot_cluster_1ghz`, the grade's own checks and targets, and the IR maps |
+| `make signoff` | every level to GDS in the order of the releases (release 1.1's partition and top, release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO, release 1.5's 1 GHz grade of both levels), the check that releases 1.1 to 1.4 came out byte for byte, the whole sign-off runs of both grades' newest layouts (`svot_partition-spares` and `svot_cluster-eco2` at 900 MHz, `svot_partition_1ghz` and `svot_cluster_1ghz` at 1 GHz), both grades' own checks, targets and IR maps |
 | `make signoff-earlier` | after `make signoff`: the whole sign-off runs of `svot_partition`, `svot_cluster`, `svot_cluster-eco1`, `svot_cluster-spares`, `svot_partition-spares` and `svot_cluster-eco2`, with the own checks and targets of releases 1.1 to 1.4 |
 | `make ghz-layouts` | the 1 GHz grade of both levels from release 1.4's RTL to GDS and views, in `build/ghz` (the plan, 1 GHz grade) |
 | `make checks-ghz` | the grade's own checks and targets, after its sign-off runs |
 | `make ghz-repeat` | the grade's layouts again in `build/ghz_repeat`, compared byte for byte |
-| `make bench-ghz`, `make bench-rates-ghz` | release 1.4's bench at 1.0 ns, and the ten-rays probe at 1.0 ns |
-| `make ghz-stand-in` | sign-off's coverage and mutants at 1.0 ns on the ten bench runs that pass there (`svot_cluster_1ghz-ten_runs`) |
+| `make bench-ghz`, `make bench-rates-ghz` | the grade's bench (release 1.4's with its monitor corrected) at 1.0 and 1.111 ns, and the ten-rays probe at 1.0 ns |
+| `make bench-ghz-access-error` | the `access_error` run at 0.95, 0.98, 1.0, 1.01, 1.111 and 1.2 ns |
+| `make bench-ghz-broken`, `make check-bad-monitor-ghz` | the grade's bench on release 1.3's RTL and the broken copies at 1.0 and 1.111 ns, where it must fail, and two bad monitors (`tests/cases/monitor_bad`) that must fail with their own messages at 1.0 ns |
 | `make ghz-pin-table` | the top's pin table from release 1.4's abstract, compared with the committed one |
 | `make spares` | release 1.3's spare cells on both levels' released layouts, to GDS and views (the plan, Spare cells) |
 | `make checks-spares` | the own checks and targets of release 1.3, after its sign-off runs |
@@ -314,7 +320,7 @@ Other targets:
 | `make mutant-equiv-eco2` | equivalence of the set/clear priority mutant with the patched register file |
 | `make checks-eco2` | the own checks and targets of release 1.4, after its sign-off runs |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and database, voltage tables and IR maps, limits, spare cell lists, power and bump tables of both levels of the 1 GHz grade in `build/handoff_1ghz` (doc/integration.rst) |
-| `make handoff-900` | after `make signoff-earlier`: the same set of the 900 MHz grade in `build/handoff`, from release 1.3's partition and release 1.4's top |
+| `make handoff-900` | after `make signoff` (or `make signoff-earlier`): the same set of the 900 MHz grade in `build/handoff`, from release 1.3's partition and release 1.4's top |
 
 ## Layout of the repository
 
@@ -323,14 +329,14 @@ Other targets:
 | `rtl/` | SystemVerilog of both levels, one module per file (frozen at release 1.1) |
 | `macros/` | simulation models of the SRAM macros |
 | `tb/` | the self-checking testbench of `svot_cluster` (frozen at release 1.1) |
-| `eco/` | release 1.2's RTL and bench patches, the ECO's blocks and its anchor nets; release 1.4's RTL and bench patches |
+| `eco/` | release 1.2's RTL and bench patches, the ECO's blocks and its anchor nets; release 1.4's RTL and bench patches; release 1.5's correction of the bench's APB monitor (`tb3.patch`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, inputs of the own checks |
 | `constraints/` | SDC by level and mode, the 1 GHz grade's in `*_1ghz/` |
 | `flow/` | floorplan, power grid, scan, placement and later stages, by level; release 1.2's ECO (`eco1/`), release 1.3's spare cells (`spares/`) and release 1.4's metal-only ECO with its connection list (`eco2/`); the 1 GHz grade's settings in `*/grade_1ghz.tcl` and `ghz*.mk` |
 | `tools/` | tool commands, the synthesis script, versions |
 | `scripts/` | own checks: floorplan rules, scan shift, X after reset, clock tree, flat timing, spare cells, release targets |
-| `signoff/` | sign-off configurations and locked limits; the open items stand in `tb/pending` |
+| `signoff/` | sign-off configurations and locked limits; open sign-off items would stand in `tb/pending`, which holds none |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | the specification: interface, plan, design review, integration, the ECOs |
 | `runs/` | the table of runs and a record of each run that decided something |
