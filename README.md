@@ -51,7 +51,7 @@ G5), since the locked bench had failed its `access_error` run at 1.0 ns on
 its own model of the flag. The 900 MHz grade's RTL, bench, patches,
 constraints and configurations are unchanged. `tb/pending` holds no row.
 
-Release 1.4 is commit `5b4950a`, release 1.3 is commit `975862d`,
+Release 1.5 is commit `f7c59b1`, release 1.4 is commit `5b4950a`, release 1.3 is commit `975862d`,
 release 1.2 is commit `3a84c5b`, release 1.1 is commit `d846cb6` and
 release 1.0 is commit `10f6770` (the repository holds no tag). `make
 signoff` rebuilds releases 1.1 to 1.4 and checks them byte for byte against
