@@ -21,10 +21,12 @@ help:
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     every level from RTL to GDS, then sign-off of release 1.5's levels (1 GHz)"
+	@echo "make signoff     every level from RTL to GDS, then sign-off of both grades' newest layouts"
 	@echo "make signoff-earlier  sign-off of the levels of releases 1.1 to 1.4 (900 MHz)"
 	@echo "make handoff     the 1 GHz grade to GDS, and its views for chip integration in build/handoff_1ghz"
-	@echo "make handoff-900 the 900 MHz grade's views in build/handoff, after make signoff-earlier"
+	@echo "make handoff-900 the 900 MHz grade's views in build/handoff, after make signoff"
+	@echo "make mutant-proofs  proof of the surviving ray setup mutant, with its bad inputs"
+	@echo "every target, by purpose: doc/make_targets.rst"
 
 # MODEL AND CASES
 model-test:
@@ -46,7 +48,8 @@ ci:
 # both levels. The 900 MHz layouts must come out byte for byte as released. A whole sign-off
 # run of each level of both grades' newest layouts (the 900 MHz grade's partition of release
 # 1.3 and top of release 1.4, and the 1 GHz grade's; a top's levels check reads its
-# partition's run), both grades' own checks, IR maps and targets. Each step runs even when
+# partition's run), both grades' own checks, IR maps and targets, and the proof of a
+# surviving mutant (flow/mutant_proof.mk). Each step runs even when
 # one before it failed, and the target fails if any did. make signoff-earlier runs sign-off
 # and the own checks of releases 1.1 to 1.4 on the same build, after make signoff.
 SIGNOFF_THREADS ?= 8
@@ -71,12 +74,15 @@ signoff: signoff-layouts
 	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_eco2.log; \
 	$(MAKE) -k check-rebuilt-ghz checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
 	grep -hE "^[a-z_0-9. ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_ghz.log; \
+	$(MAKE) -k -j 4 mutant-proofs > $(BUILD)/signoff_mutant_proofs.log 2>&1; status_proofs=$$?; \
+	grep -hE "^(PASS|FAIL) mutant-proof" $(BUILD)/signoff_mutant_proofs.log; \
 	echo "900 MHz partition sign-off exit $$status_svot_partition_spares, 900 MHz top sign-off exit" \
 	  "$$status_svot_cluster_eco2, 900 MHz own checks exit $$status_checks_eco2, 1 GHz partition sign-off exit" \
 	  "$$status_svot_partition_1ghz, 1 GHz top sign-off exit $$status_svot_cluster_1ghz, 1 GHz own checks exit" \
-	  "$$status_checks"; \
+	  "$$status_checks, mutant proofs exit $$status_proofs"; \
 	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks_eco2 -eq 0 \
-	  -a $$status_svot_partition_1ghz -eq 0 -a $$status_svot_cluster_1ghz -eq 0 -a $$status_checks -eq 0
+	  -a $$status_svot_partition_1ghz -eq 0 -a $$status_svot_cluster_1ghz -eq 0 -a $$status_checks -eq 0 \
+	  -a $$status_proofs -eq 0
 
 signoff-earlier: signoff-layouts
 	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \

@@ -147,7 +147,7 @@ Hand-off views
 --------------
 
 ``make handoff-900`` builds every view of both levels of the 900 MHz grade
-from a clean checkout, after ``make signoff-earlier``, and gathers them in
+from a clean checkout, after ``make signoff``, and gathers them in
 ``build/handoff/svot_cluster`` and ``build/handoff/svot_partition``, with a
 SHA-256 list of the files (``MANIFEST.sha256``); ``make handoff`` does the
 same for the 1 GHz grade after ``make signoff``, in ``build/handoff_1ghz``

@@ -85,3 +85,6 @@ Records
   1.0 ns.
 - ``release-1.5.rst``: release 1.5, the 1 GHz grade, with both grades' verdicts, the
   900 MHz grade against the 1 GHz grade and the hand-off.
+- ``release-1.5-rerun.rst``: release 1.5's release run repeated on a replaced machine.
+- ``mutant-proof-1.rst``: the proof that the surviving mutant ``result_valid_stuck_1``
+  of ray setup equals the RTL from reset behind the ray queue's credit limit.

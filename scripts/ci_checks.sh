@@ -38,6 +38,10 @@ run ghz_function bash -c "signoff run signoff/svot_partition_1ghz.toml -j 2 --on
   signoff run signoff/svot_cluster_1ghz.toml -j 2 --only lock,design,bench --out $out/signoff_cluster_1ghz && \
   make check-bad-inputs-ghz bench-ghz bench-ghz-access-error bench-ghz-broken check-bad-monitor-ghz"
 
+# The proof that sign-off's surviving ray setup mutant equals the RTL, with its two bad
+# inputs, which must end in counterexamples.
+run mutant_proofs make -j 3 mutant-proofs
+
 # FLOW
 # The top is placed with abstracts of the placed partition, so it follows the
 # partition's flow.
