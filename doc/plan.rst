@@ -1484,21 +1484,50 @@ sign-off (+28.56 ps), 8.6 ps in rounded figures, come from two places:
 The partition's own worst at sign-off, +28.6 ps, is another path:
 ``u_ray_setup.partial[2][5]`` to ``u_ray_setup.pair[1][33]``, the carry
 chain of the setup multiplier, which the flat timing reads at +23.0 ps.
-Sign-off reads the slab path 13.5 ps better again on its own extraction,
-because the two timers give some of the complex AO and OA cells different
-delays at the same input slew and load (OA332x1 C1 to Y 38.8 ps at sign-off
-against 45.2 ps in the router's timing, AO32x1 A2 to Y 36.9 ps against 41.1
-ps), and the path runs through several of them. On the 117 partition ends
-that the flat timing reads below +100 ps, sign-off reads 3.1 to 27.1 ps
-more slack, 8.7 ps on average.
+Sign-off reads the slab path 13.5 ps better again on its own extraction.
+Both timers take the same Liberty arc for each cell at the same input slew
+and load, the slowest of a pin's conditional arcs. Where one net drives two
+or more inputs of a cell, the router's timer times them as switching
+together and adds a delay, while sign-off times them one at a time from the
+tables (run timer-cells-1). The slab path has two such cells:
+
+- OA332x1 ``_21316_``, whose C1 shares its net with A1 and B1: 38.8 ps from
+  the tables with the derate, 45.2 ps with the router's addition.
+- AO32x1 ``_21309_``, whose A2 shares its net with A3: 36.9 ps against
+  41.1 ps.
+
+With the addition left out, the router's timer reads the slab path at
++41.8 ps on sign-off's extraction, and every partition end below +100 ps
+within 0.2 ps of sign-off (0.9 ps at 1 GHz).
+
+The Liberty holds a cell's other inputs static, so it has no arc for tied
+inputs that switch together. For the input states that carry the path, the
+AO32x1's A2 arcs give 35.8 to 36.9 ps, sign-off's figure being one of them.
+The OA332x1 has A2 high there, and its C1 arcs for those states give 24.5 to
+34.0 ps. The slowest arc, which both timers take, needs A2 low and can't
+occur on this path. Where B2, B3 and C2 are all low, B1 and C1 turn on
+together in series, and the Liberty gives no figure.
+
+The router's timer, and so the flat timing, is therefore the pessimistic
+side. On the 117 partition ends that the flat timing reads below +100 ps,
+sign-off reads 3.1 to 27.1 ps more slack, 8.7 ps on average, and the
+addition accounts for up to 23.6 ps of it on one end. At 1 GHz the 208 such
+ends read 2.1 to 32.3 ps more at sign-off. The partition is closed on the
+router's own timing, which the flat timing reproduces, so no margin changes
+at either grade. We keep the addition in the flat timing, because the
+AO32x1's tied inputs turn on together in one series stack. Sign-off's figure
+for such a cell may then be optimistic, since no Liberty arc covers it, and
+neither figure has been simulated at transistor level. The partition closes
+with the addition included, so both readings are covered.
 
 The flat worst lies 17.8 ps below the top's own worst only because it is a
 partition path. The top's own ends below +100 ps read between 1.5 ps more
 and 8.2 ps less in the flat timing than at sign-off (``ivl_ready`` into the
 output stage's clock gate +35.2 ps against +37.8 ps, ``nld_valid`` into
 ``u_node_load.load_active`` +39.0 ps against +47.2 ps), from the port
-reference register that the flat timing picks and from the same cell
-delays.
+reference register that the flat timing picks and from the router's
+addition at tied inputs (AO32x1 ``_18608_`` on the ``ivl_ready`` path,
+33.2 ps against 30.4 ps at sign-off).
 
 .. list-table::
    :header-rows: 1

@@ -88,3 +88,5 @@ Records
 - ``release-1.5-rerun.rst``: release 1.5's release run repeated on a replaced machine.
 - ``mutant-proof-1.rst``: the proof that the surviving mutant ``result_valid_stuck_1``
   of ray setup equals the RTL from reset behind the ray queue's credit limit.
+- ``timer-cells-1.rst``: the router's timer and sign-off on AO and OA cells whose
+  inputs share one net, traced to the Liberty tables on both grades.

@@ -45,3 +45,4 @@ ghz-bench-2,all,bench,,,,,,,,"the bench's APB monitor corrected (eco/tb3.patch: 
 release-1.5,all,sign-off,21.8,0.0,7.4,0,0,4866,27870,"make signoff SIGNOFF_FLAGS=--release from a clean clone of f7c59b1, 91 min: releases 1.1 to 1.4 rebuilt byte for byte, the grade's layouts equal to the working build and to the first candidate 9ea5de9's; SIGNOFF PASS with the release bars for svot_partition-spares (30), svot_cluster-eco2 (31), svot_partition_1ghz (29) and svot_cluster_1ghz (30) on the corrected bench; both grades' own checks pass, release 1.4's 31 and the grade's 44 targets met; make handoff (12 s) and make handoff-900 (15 s) wrote 42 files each, equal to the earlier hand-offs but the top SPEF's date line; first candidate 9ea5de9 (52 min) had failed the bars on the locked bench's access_error run alone"
 release-1.5-rerun,all,sign-off,21.8,0.0,7.4,0,0,4866,27870,"make signoff SIGNOFF_FLAGS=--release from a clean clone of f7c59b1 repeated on a replaced machine, 9,408 s with other jobs beside it: releases 1.1 to 1.4 rebuilt byte for byte; SIGNOFF PASS with the release bars for svot_partition-spares (30), svot_cluster-eco2 (31), svot_partition_1ghz (29) and svot_cluster_1ghz (30); grade targets 44 met; top lines 98.876%, branches 98.058%, mutants 29 of 30 and 18 of 20; make handoff (28 s) and make handoff-900 (38 s) wrote 42 files each, 41 equal to the first run's sums, the top SPEF's date line apart"
 mutant-proof-1,svot_partition,mutant proof,,,,,,,,"result_valid_stuck_1 of ray setup behind the ray queue's credit limit: the equivalence checker ended with no answer (exit 2, 706 s); model checking of a miter with inductive invariants from a common all-zero state, scan_mode low, clock gates as enables: scorr then PDR proved it (PDR 398 s, 557 s in all with the bad inputs beside it); without the credit limit a counterexample at frame 5, and the reachability claim one at frame 15, as required"
+timer-cells-1,all,flat timing,20.0,0.0,7.3,,,,,"release 1.5's release build, both grades: flat timing as it stands +20.0 / +20.9 ps setup SS, +7.3 ps hold FF; sign-off's 13.5 ps better reading of the slab path is the router's timer timing a cell's inputs on one net as switching together (OA332x1 C1 with A1 and B1 +6.1 ps, AO32x1 A2 with A3 +3.9 ps, on the slowest Liberty arc that both timers take); without that the router is within 0.2 ps of sign-off on the 117 partition ends below +100 ps (0.9 ps on 208 at 1 GHz); flat timing pessimistic against the Liberty, no margin or script change"
