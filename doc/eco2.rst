@@ -136,6 +136,13 @@ two NOR2xp33, two AO21x1, one OA21x2, one AO22x1, one INVx1 and one DFFHQNx1, ni
 and one in wm4, both groups of the west margin. Spare buffers of wm3 and wm4 stay free for
 hold padding.
 
+.. figure:: images/eco2_used_groups.png
+   :width: 240
+
+   The west margin of release 1.4's top from wm3 to wm4 (``runs/eco-2-2.rst``). The spares
+   that the connection list uses, the nets that it creates and the nets that it taps are
+   highlighted, each in a colour of its own, and other wires are left out.
+
 Scan hop
 --------
 

@@ -642,6 +642,13 @@ Inside the partition (spine side south):
 The macros are placed by a script that finds them by query and applies
 these rules.
 
+.. figure:: images/partition_routed.png
+
+   The routed partition, spine side south (the layout of
+   ``runs/partition-signoff-2.rst``): four node banks in two facing columns
+   around the step logic, ray-state macros along the north edge, stack
+   macros on the flanks and every pin on the south edge.
+
 All signal pins, the clock pin (centred) and the scan pins are on the
 south edge, on M5. West of the clock pin stand the scan inputs, reset,
 credit and event pins and the down-bus, and east of it the interval port,
@@ -748,8 +755,12 @@ to its column stage stays inside the column.
 
 That leaves 130 of the 425 tracks, 30.6%, for the local wiring of each
 column and for pin access. The other cuts carry fewer. The global-route
-congestion map of the spine will be recorded in ``runs/`` and has not been
-run yet.
+map of the spine below is that of ``runs/cluster-spine-3.rst``: from the
+top, M2, M4, M6, and M4 with M6 together, west on the left.
+
+.. figure:: images/spine_congestion.png
+
+   Global-route usage of the spine by layer (``runs/cluster-spine-3.rst``).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -930,6 +941,15 @@ The groups' places are listed in ``flow/spares/groups_partition.txt`` and
   Their flops hang on leaves that pass within 1 um. Tie nets stay inside
   one gcell on M1 to M3, so the spares take none of the spine's
   budgeted M4 and M6 tracks.
+
+.. figure:: images/spares_partition.png
+
+   Release 1.3's spare groups in the partition, red with flops and green
+   without, each with its 30 um circle (``runs/spares-1-2.rst``).
+
+.. figure:: images/spares_cluster.png
+
+   Release 1.3's spare groups at the top, drawn the same way.
 
 **Stage.** From each level's released routed database, the stage:
 
@@ -1430,6 +1450,12 @@ the spine at 145% of what detailed routing can fill but no overflow). The
 grade fills the hop fences' spine stretches to 75% instead of 85%, so that
 more of each hop goes to its channel part. The third top routed with no
 overflow, its tightest area at 134%.
+
+.. figure:: images/spine_congestion_1ghz.png
+
+   Global-route usage of the grade's spine on release 1.5's top, with the
+   hop fences filled to 75%: from the top, M2, M4, M6, and M4 with M6
+   together, west on the left.
 
 Critical paths at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~
