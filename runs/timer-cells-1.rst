@@ -21,7 +21,7 @@ What was run:
 - The partition alone in the router's timer, on its final extraction and on
   sign-off's, with the path reports (slew, load and input pins), the delay
   calculation of the path's arcs and every endpoint below +160 ps (a few
-  seconds a session).
+  seconds a run).
 - Scratch Python scripts, not kept: bilinear interpolation over the Liberty
   tables, and an enumeration of the 2^29 values of the 29 registers that
   feed the two cells' side inputs, with the output of ``work[8]`` rising
