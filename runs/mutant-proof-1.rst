@@ -63,8 +63,8 @@ one gate drives two register blocks, which it must refuse.
 Results
 -------
 
-Run on this commit's files with ``make -j 3 mutant-proofs``, 557 s in all (15 cores,
-other jobs beside it)::
+Run on the files of commit ``9a83c05`` with ``make -j 3 mutant-proofs``, 557 s in all
+(15 cores, other jobs beside it)::
 
    miter: i/o =  173/    1  lat = 3045  and =  33573  lev = 60
    miter: i/o =  173/    1  lat = 1593  and =  13965  lev = 54
@@ -97,7 +97,8 @@ other jobs beside it)::
      - 706 s
 
 Two earlier runs of the same miter, before its comments were shortened, proved it
-in 374 and 402 s of PDR. ``make mutant-proofs`` runs in ``make signoff`` after the own
+in 374 and 402 s of PDR, and a CI trial of ``9a83c05`` proved it in 442 s of PDR beside
+the other CI jobs (CI 10 of 10 passed in 711 s). ``make mutant-proofs`` runs in ``make signoff`` after the own
 checks and in CI, and each target fails on a counterexample, a time-out (PDR
 stops at 1,200 s) or a log without the expected line.
 

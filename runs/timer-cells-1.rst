@@ -4,8 +4,9 @@ Cell delays of the router's timer and sign-off
 On release 1.4 sign-off read the partition's slab path (``u_slab_test.work[8]``
 to ``u_slab_test.decide_leaf``) 13.5 ps better than the router's timer on the
 same extraction, because the two gave some AO and OA cells different delays.
-We traced the difference on the build of release 1.5's release run, which
-holds release 1.4's layouts (900 MHz) and release 1.5's (1 GHz). Sign-off was
+We traced the difference on the build of release 1.5's release run (commit
+``f7c59b1``, whose flat timing scripts this commit keeps), which holds release
+1.4's layouts (900 MHz) and release 1.5's (1 GHz). Sign-off was
 not run. Its figures come from its reports in that build (setup paths and
 endpoint slacks), and its SS parasitics file was read into the router's timer
 where a run says so.
