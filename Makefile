@@ -45,7 +45,8 @@ ci:
 # Every level from RTL to GDS, in the order of the releases: release 1.1's partition and
 # top, the ECO of release 1.2 on that top, release 1.3's spares on the partition and on the
 # ECO's top, release 1.4's metal-only ECO on that top, then release 1.5, the 1 GHz grade of
-# both levels. The 900 MHz layouts must come out byte for byte as released. A whole sign-off
+# both levels. The layouts of releases 1.1 to 1.5 must come out byte for byte as released
+# (flow/released_layouts*.sha256). A whole sign-off
 # run of each level of both grades' newest layouts (the 900 MHz grade's partition of release
 # 1.3 and top of release 1.4, and the 1 GHz grade's; a top's levels check reads its
 # partition's run), both grades' own checks, IR maps and targets, and the proof of a
@@ -72,7 +73,7 @@ signoff: signoff-layouts
 	$(call signoff_run,svot_partition_1ghz); $(call signoff_run,svot_cluster_1ghz); \
 	$(MAKE) -k checks-eco2 > $(BUILD)/signoff_checks_eco2.log 2>&1; status_checks_eco2=$$?; \
 	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_eco2.log; \
-	$(MAKE) -k check-rebuilt-ghz checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
+	$(MAKE) -k check-rebuilt-ghz check-rebuilt-1-5 checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
 	grep -hE "^[a-z_0-9. ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_ghz.log; \
 	$(MAKE) -k -j 4 mutant-proofs > $(BUILD)/signoff_mutant_proofs.log 2>&1; status_proofs=$$?; \
 	grep -hE "^(PASS|FAIL) mutant-proof" $(BUILD)/signoff_mutant_proofs.log; \

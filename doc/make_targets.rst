@@ -38,8 +38,8 @@ Sign-off and hand-off
    * - ``make signoff``
      - every level to GDS in the order of the releases (release 1.1's partition and top,
        release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO, release
-       1.5's 1 GHz grade of both levels), the check that releases 1.1 to 1.4 came out byte
-       for byte, the whole sign-off runs of both grades' newest layouts
+       1.5's 1 GHz grade of both levels), the check that releases 1.1 to 1.5 came out byte
+       for byte (``flow/released_layouts*.sha256``), the whole sign-off runs of both grades' newest layouts
        (``svot_partition-spares`` and ``svot_cluster-eco2`` at 900 MHz,
        ``svot_partition_1ghz`` and ``svot_cluster_1ghz`` at 1 GHz), both grades' own
        checks, targets and IR maps, and ``make mutant-proofs``
@@ -166,6 +166,18 @@ Release 1.5, the 1 GHz grade
        fail with their own messages at 1.0 ns
    * - ``make ghz-pin-table``
      - the top's pin table from release 1.4's abstract, compared with the committed one
+   * - ``make check-rebuilt-1-5``
+     - release 1.5's layouts of both levels against ``flow/released_layouts_1_5.sha256``
+   * - ``make manifest-1-5``
+     - writes that manifest from a build (run signoff-make-7 wrote it)
+   * - ``make release-figures``
+     - after ``make signoff``: figures that the release notes quote and no own check
+       prints (shift setup and utilization from the sign-off runs, the four abstracts'
+       pins and sizes, the tops' own power, release 1.3's from a power-only sign-off
+       run), in ``build/release_figures.txt``
+   * - ``make doc-pictures``
+     - after ``make signoff``: the pictures of released layouts in ``doc/images`` (the
+       list is ``doc/images/README.rst``); needs ImageMagick
 
 Surviving mutants
 -----------------

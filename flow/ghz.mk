@@ -207,7 +207,11 @@ check-targets-ghz: check-clock-tree-ghz check-flat-timing-ghz ir-maps-ghz check-
 
 # BAD INPUTS
 GHZ_BAD := tests/cases/grade_targets_bad
+GHZ_BAD_RELEASED := tests/cases/released_layouts_bad
 check-bad-inputs-ghz: check-bad-power-window-ghz
+	@$(call must_fail,bad_released_1_5,$(call released_1_5,$(GHZ_BAD_RELEASED)),FAILED)
+	@$(call must_fail,bad_release_figures,python3 scripts/release_figures.py \
+	  --figure "bad=tests/cases/release_figures_bad:setup_slack_shift_SS_ns",has no figure setup_slack_shift_SS_ns)
 	@$(call must_fail,bad_pin_table,python3 scripts/lef_pin_table.py $(GHZ_BAD)/after.lef --macro svot_cluster \
 	  --source "the bad case" > $(CHECKS_BUILD)/bad_pin_table.txt && python3 scripts/lef_pin_table.py $(GHZ_BAD)/before.lef \
 	  --macro svot_cluster --source "the bad case" | cmp - $(CHECKS_BUILD)/bad_pin_table.txt,differ)
@@ -233,6 +237,44 @@ ghz-ci: ghz-sources
 .PHONY: check-rebuilt-ghz
 check-rebuilt-ghz: check-rebuilt-eco2
 	cd $(BUILD) && sha256sum -c $(CURDIR)/flow/released_layouts_1_4.sha256 && echo "rebuilt: PASS release 1.4's 3 layouts"
+
+# Release 1.5's layouts of both levels against the manifest that make manifest-1-5 wrote
+# from the build of the make signoff run whose hand-offs equalled release 1.5's own
+# (runs/signoff-make-7.rst). The bad input (check-bad-inputs-ghz) holds other files under
+# the same names.
+GHZ_RELEASED := flow/released_layouts_1_5.sha256
+GHZ_RELEASED_FILES := $(foreach level,partition cluster,$(addprefix $(GHZ)/spares/$(level)/final.,def odb gds))
+released_1_5 = (cd $(1) && sha256sum -c $(CURDIR)/$(GHZ_RELEASED))
+.PHONY: check-rebuilt-1-5 manifest-1-5
+check-rebuilt-1-5:
+	$(call released_1_5,$(BUILD)) && echo "rebuilt: PASS release 1.5's 6 layouts" || \
+	  { echo "rebuilt: FAIL release 1.5's layouts differ from $(GHZ_RELEASED)"; exit 1; }
+
+manifest-1-5:
+	(echo "# Release 1.5's layout files of both levels, under build/. Written by make manifest-1-5 (flow/ghz.mk)"; \
+	  echo "# from a make signoff build; make check-rebuilt-1-5 checks them."; \
+	  cd $(BUILD) && sha256sum $(GHZ_RELEASED_FILES)) > $(GHZ_RELEASED).new && mv $(GHZ_RELEASED).new $(GHZ_RELEASED)
+	cat $(GHZ_RELEASED)
+
+# FIGURES OF THE RELEASE NOTES
+# Figures that the release notes give and that no own check prints, read from a make
+# signoff build: shift setup and utilization from the sign-off runs, the pins and size of
+# the four abstracts, and the tops' own power at the workload. Release 1.3's top has no
+# whole sign-off run in make signoff, so its power comes from a power-only sign-off run,
+# made anew each time.
+RELEASE_FIGURES := $(BUILD)/release_figures.txt
+POWER_1_3 := $(SIGNOFF_BUILD)/$(CLUSTER)-spares.power
+.PHONY: release-figures
+release-figures:
+	signoff run signoff/$(CLUSTER)_spares.toml -j $(SIGNOFF_THREADS) --only power --out $(POWER_1_3) \
+	  > $(POWER_1_3).log 2>&1; status=$$?; tail -1 $(POWER_1_3).log; exit $$status
+	$(call ghz_logged,python3 scripts/release_figures.py \
+	  $(foreach run,$(PART)-spares $(PART)_1ghz $(CLUSTER)-eco2 $(CLUSTER)_1ghz,\
+	    $(foreach key,setup_slack_shift_SS_ns utilisation_pct,--figure "$(run)=$(SIGNOFF_BUILD)/$(run):$(key)")) \
+	  --lef "release 1.3 partition=$(SPARES_PART_LEF)" --lef "release 1.4 top=$(ECO2_VIEWS)/$(CLUSTER).lef" \
+	  --lef "release 1.5 partition=$(GHZ_PART_LEF)" --lef "release 1.5 top=$(GHZ_TOP_VIEWS)/$(CLUSTER).lef" \
+	  --own-power "release 1.3 top=$(POWER_1_3)" --own-power "release 1.4 top=$(SIGNOFF_BUILD)/$(CLUSTER)-eco2" \
+	  --own-power "release 1.5 top=$(GHZ_SIGNOFF_TOP)",$(RELEASE_FIGURES))
 
 # HAND-OFF
 # The 900 MHz grade's hand-off rule, on release 1.5's layouts, views, runs and checks.
