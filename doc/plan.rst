@@ -644,10 +644,11 @@ these rules.
 
 .. figure:: images/partition_routed.png
 
-   The routed partition, spine side south (the layout of
-   ``runs/partition-signoff-2.rst``): four node banks in two facing columns
-   around the step logic, ray-state macros along the north edge, stack
-   macros on the flanks and every pin on the south edge.
+   The routed partition of release 1.3, the 900 MHz grade's released
+   partition with its spare cells, spine side south (drawn in run
+   signoff-make-7, ``make doc-pictures``): four node banks in two facing
+   columns around the step logic, ray-state macros along the north edge,
+   stack macros on the flanks and every pin on the south edge.
 
 All signal pins, the clock pin (centred) and the scan pins are on the
 south edge, on M5. West of the clock pin stand the scan inputs, reset,
