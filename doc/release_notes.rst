@@ -11,8 +11,8 @@ where a make target measured the figure inside that run, the target is given too
 limits are the specification's unless a release sets its own targets.
 
 ``make signoff`` on any later commit builds every level in the order of the releases,
-checks that releases 1.1 to 1.4 come out byte for byte as their hand-off manifests, and
-signs off the newest layout of each grade. ``make signoff-earlier`` then runs the six
+checks that releases 1.1 to 1.5 come out byte for byte as their manifests in ``flow/``
+(release 1.5's since run signoff-make-7), and signs off the newest layout of each grade. ``make signoff-earlier`` then runs the six
 configurations of releases 1.1 to 1.4.
 
 .. list-table::
@@ -87,8 +87,22 @@ and missed a ``STATUS`` write whose setup phase started 0.08 ns before a rising 
 ghz-bench-1). The design is unchanged by the correction. The 900 MHz grade's RTL, bench,
 patches, constraints and configurations are unchanged, and ``tb/pending`` holds no row.
 
-The grade's routed top is the picture of the README. Its spine's global-route usage is
-in the plan (1 GHz grade, Budgets at 1.000 ns).
+The grade's routed top is the picture of the README (drawn in run release-1.5, and byte
+for byte again in run signoff-make-7). Its spine's global-route usage is in the plan
+(1 GHz grade, Budgets at 1.000 ns). The top's IR maps below come from the build of run
+signoff-make-7, whose sign-off figures are those of run release-1.5.
+
+.. figure:: images/cluster_1ghz_ir_vdd.png
+
+   Release 1.5's top: static drop on VDD at TT on the workload run under the power virus,
+   each partition filled with the top's drop at its own point (run signoff-make-7, ``make
+   ir-maps-ghz``). The worst is 1.130% at ``u_partition_2``; with the partition's own
+   0.644% at FF the combined drop is 1.774%, within 2.4%.
+
+.. figure:: images/cluster_1ghz_ir_vss.png
+
+   The same on VSS: 1.171% at ``u_partition_1``, 1.842% combined with the partition's
+   0.672%.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -112,7 +126,8 @@ The figures are those of the release run unless the table names another run.
      - partition +29.3 ps (setup multiplier), top +21.8 ps (``ivl_ready`` into the
        output stage), flat +20.9 ps (slab test inside each partition); shift +5,202 /
        +284 ps
-     - release-1.5 (``make check-targets-ghz``)
+     - release-1.5 (``make check-targets-ghz``); the partition's shift figure from its
+       sign-off report in run signoff-make-7 (``make release-figures``)
    * - Hold at FF, both modes
      - met at each level and flat
      - partition +8.3 ps, top +7.4 ps, flat +7.3 ps
@@ -141,7 +156,9 @@ The figures are those of the release run unless the table names another run.
        layers; top LEF equal to release 1.4's in size, pins and pin places
      - floorplan checks pass; both LEFs equal to release 1.4's and 1.3's in size, 437
        and 288 pins and their places
-     - release-1.5 (``make check-floorplan-ghz``, ``make check-targets-ghz``)
+     - release-1.5 (``make check-floorplan-ghz``, ``make check-targets-ghz``); pin
+       counts and sizes of the four abstracts in run signoff-make-7 (``make
+       release-figures``)
    * - Throughput at 1.0 ns
      - step rate 0.98, ray rate 0.95, ten rays 0.98
      - 0.999, 0.966, 0.9932
@@ -182,7 +199,7 @@ The figures are those of the release run unless the table names another run.
      - each stage repeats exactly at its pinned threads; the GDS has no time stamps
      - 12 layout files of both levels (databases, DEFs, netlists, GDS) byte for byte,
        parasitics but for the date line
-     - release-1.5 (``make ghz-repeat``)
+     - signoff-make-7 (``make ghz-repeat`` on that run's build); ghz-layout-1 before
 
 Open items
 ~~~~~~~~~~
@@ -302,6 +319,21 @@ via masks change. The partition is release 1.3's. The frozen RTL and bench get
    cells). Release 1.4's change is metal in the west margin, shown close in the ECO 2
    note.
 
+   The picture was drawn in run release-1.4 and again, byte for byte, in run
+   signoff-make-7.
+
+.. figure:: images/cluster_ir_vdd.png
+
+   Release 1.4's top: static drop on VDD at TT on the workload run under the power virus
+   (run signoff-make-7, ``make ir-maps-eco2``; the same figures as run release-1.4). The
+   worst is 1.001% at ``u_partition_2``; with release 1.3's partition's own 0.546% at FF
+   the combined drop is 1.546%, within 2.4%.
+
+.. figure:: images/cluster_ir_vss.png
+
+   The same on VSS: 1.036% at ``u_partition_1``, 1.451% combined with the partition's
+   0.415%.
+
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
@@ -418,7 +450,9 @@ release's own target check is ``make check-targets-eco2``.
    * - Partition outline
      - near square at 54%, at most 14,580 um²
      - 120.528 x 120.960 um, 53.7% planned, 55.5% after layout, 55.8% with the spares
-     - release-1.4
+     - release-1.4; utilization: rtl-freeze (planned), partition-signoff-3 (after
+       layout) and signoff-make-7 (sign-off's utilization of release 1.3's partition,
+       ``make release-figures``)
    * - Channels and spine
      - at most 12 um
      - 11.88 um
@@ -595,7 +629,8 @@ The release's own target check is ``make check-targets-spares``.
    * - Top cell area and own power at the workload
      - release 1.1's target: below release 1.0's
      - 4,836.6 um² and 6.056 mW with the spares
-     - release-1.3
+     - release-1.3 (area); signoff-make-7 (power, from a power-only sign-off run of
+       release 1.3's top, ``make release-figures``)
    * - Power, partition (FF) / in all (TT)
      - estimate
      - 22.775 / 188.258 mW; the spares add 0.05 mW a partition and 0.05 mW at the top,
@@ -808,9 +843,12 @@ Open items
   router counts them (run cluster-clock-route-1), and a change there may still
   overflow.
 - The router reads a few endpoints far worse than sign-off (setup up to 43.2 ps, hold up
-  to 27.1 ps, on the safe side). The cause is not traced. Run timer-cells-1 later found
-  one cause on the partition's ends, the router's delay addition at a cell's inputs on
-  one net; these ends were not rechecked against it.
+  to 27.1 ps, on the safe side). Run timer-cells-2 read them again on the build of run
+  signoff-make-7 with tied inputs timed one at a time: every endpoint then agrees within
+  -0.4 to +0.6 ps (setup) and -0.2 to +2.8 ps (hold) but the 135 output ports (setup
+  -43.2 to -6.4 ps, hold -27.1 to -3.8 ps) and 194 paths through scan lockup latches
+  (-24.8 and -9.4 ps), which read the same either way. Their cause is not traced, and
+  the item stays open.
 - The functional comparison holds the partitions' scan inputs at 0
   (``signoff/svot_cluster.toml``), because the balanced chains feed three partitions'
   scan inputs from the top's flops.
@@ -914,8 +952,8 @@ Open items
   flight is the mean. The lowest partition's rate comes from a probe inside the RTL
   (``make bench-rates``), outside sign-off.
 - The locked limits plan 52,000 partition and 30,000 top cells against the requirements'
-  estimates of about 26,000 and 15,000, and the placed total is about 185,000 cells
-  against "about 223,000", from the RTL as specified. No unit was padded to reach the
+  estimates of about 26,000 and 15,000, and the placed total is 190,048 cells (run
+  release-1.0) against "about 223,000", from the RTL as specified. No unit was padded to reach the
   estimates.
 - The own checks cover scan shift, X after reset, flat timing, skew and insertion, SLVT
   share and the floorplan rules. They do not run ATPG, so no fault coverage is claimed.

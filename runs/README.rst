@@ -90,3 +90,8 @@ Records
   of ray setup equals the RTL from reset behind the ray queue's credit limit.
 - ``timer-cells-1.rst``: the router's timer and sign-off on AO and OA cells whose
   inputs share one net, traced to the Liberty tables on both grades.
+- ``signoff-make-7.rst``: ``make signoff`` with the release bars from a clean clone of
+  ``34070d1``, the mutant proof included, both hand-offs against release 1.5's,
+  release 1.5's layout manifest and the figures measured again on its build.
+- ``timer-cells-2.rst``: release 1.1's top endpoints that the router reads far worse
+  than sign-off, read again with tied inputs timed one at a time.

@@ -123,8 +123,11 @@ corners, the final netlist, the SPEF, the SDC of both modes, the routed DEF
 and the router's database, the voltage tables and IR maps of both rails and
 the locked limits, and for the top the bump table, with ``power.csv`` and
 ``power_settings.toml``. The manifest is
-``excerpts/release-1.1-handoff.txt``. The pictures in ``doc/images`` of the
-top (layout and IR maps) are those of this layout.
+``excerpts/release-1.1-handoff.txt``. The pictures of the top (layout and IR
+maps) that this record committed to ``doc/images`` were those of this layout.
+Later records replaced them: the top's IR maps there were release 1.2's from
+run release-1.2, and are now release 1.4's and 1.5's from run signoff-make-7
+(``doc/images/README.rst`` gives each picture's release and run).
 
 What the release leaves out
 ---------------------------

@@ -31,6 +31,16 @@ on a clean clone of its commit (the repository holds no tag):
   (`10f6770`): earlier 900 MHz layouts, which `make signoff` rebuilds byte for
   byte.
 
+`make signoff SIGNOFF_FLAGS=--release` last passed on commit `34070d1`, from
+a clean clone with an empty build folder, in 9,897 s on 15 cores with other
+jobs beside it ([runs/signoff-make-7.rst](runs/signoff-make-7.rst)): releases
+1.1 to 1.4 came out byte for byte, all four configurations gave SIGNOFF PASS
+with the release bars and the figures of release 1.5's run, every own check
+and `make mutant-proofs` passed, and both hand-offs equal release 1.5's but the
+top SPEF's date line. Release 1.5's layouts were written to a manifest from that
+build (`flow/released_layouts_1_5.sha256`), which `make signoff` checks from the
+next commit on; no run of `make signoff` has yet included that check.
+
 The 900 MHz figures below come from the release run of `5b4950a`
 ([runs/release-1.4.rst](runs/release-1.4.rst)), the 1 GHz figures from that
 of `f7c59b1` ([runs/release-1.5.rst](runs/release-1.5.rst)). What each release
@@ -79,6 +89,11 @@ A run is named by its record in `runs/` (run release-1.4 is
   pessimistic side, no margin changes; neither figure is simulated.
   [Plan, Critical paths at 1 GHz](doc/plan.rst);
   [runs/timer-cells-1.rst](runs/timer-cells-1.rst)
+- Router against sign-off on release 1.1's top: with tied inputs timed one
+  at a time the two agree within 0.6 ps (setup) and 2.8 ps (hold) but at the
+  135 output ports (up to 43.2 and 27.1 ps worse in the router) and 194 scan
+  lockup latch paths (24.8 and 9.4 ps), whose cause is not traced; the router
+  is the pessimistic side there. [runs/timer-cells-2.rst](runs/timer-cells-2.rst)
 - Release 1.4's bench carries the APB monitor fault of design review G5,
   latent at 1.111 ns. The 900 MHz figures stand as released.
   [Release 1.5, Open items](doc/release_notes.rst); `runs/ghz-bench-2.rst`
@@ -105,7 +120,7 @@ A run is named by its record in `runs/` (run release-1.4 is
 The sign-off command `signoff` (`signoff help`); the synthesis, layout,
 simulation and equivalence tools, whose versions and steps are in
 [tools/README.rst](tools/README.rst); OpenROAD and KLayout for pictures and
-the GDS merge; Verilator; Yosys and ABC for the mutant proof; Python 3 with
+the GDS merge; ImageMagick for `make doc-pictures`; Verilator; Yosys and ABC for the mutant proof; Python 3 with
 pytest and docutils; make, rsync and patch; and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
@@ -128,7 +143,8 @@ keeps the logs in `build/ci/`.
     make model-test       reference model tests
     make bench            every testbench run on the RTL
     make signoff          every level to GDS, sign-off of both grades' newest layouts
-                          (91 minutes on 15 cores in run release-1.5)
+                          (91 minutes on 15 cores in run release-1.5, 165 with
+                          other jobs beside it in run signoff-make-7)
     make signoff-earlier  after make signoff: sign-off of releases 1.1 to 1.4
     make handoff          the 1 GHz grade's hand-off views in build/handoff_1ghz
     make handoff-900      the 900 MHz grade's hand-off views in build/handoff
