@@ -72,7 +72,7 @@ to release 1.5's hand-off, ``make manifest-1-5`` wrote
 ``flow/released_layouts_1_5.sha256`` from this build. ``make check-rebuilt-1-5``
 passes on it. On a scratch folder with the partition's DEF changed by one
 comment line and the other five files as links to this build's, it fails on
-that file alone (``excerpts/signoff-make-7-manifest.txt``). From the next commit
+that file alone (``excerpts/signoff-make-7-manifest.txt``). From ``1403aee``
 on, ``make signoff`` runs the check after release 1.4's, and ``make
 check-bad-inputs-ghz`` runs it on a folder of placeholder files
 (``tests/cases/released_layouts_bad``), where it must fail. This run did not
@@ -81,7 +81,9 @@ include that step, since it was made on ``34070d1``.
 Figures measured again
 ----------------------
 
-On this build, after the run, with the targets of the next commit:
+On this build, after the run, with the targets of commits ``1403aee`` (``make
+release-figures``, ``make manifest-1-5``, ``make check-rebuilt-1-5``) and
+``0a5c53b`` (``make doc-pictures``):
 
 - ``make ghz-repeat`` (started once the layouts were built, beside the
   sign-off runs): ``ghz repeat: PASS, 12 files and two parasitics files the

@@ -38,8 +38,8 @@ jobs beside it ([runs/signoff-make-7.rst](runs/signoff-make-7.rst)): releases
 with the release bars and the figures of release 1.5's run, every own check
 and `make mutant-proofs` passed, and both hand-offs equal release 1.5's but the
 top SPEF's date line. Release 1.5's layouts were written to a manifest from that
-build (`flow/released_layouts_1_5.sha256`), which `make signoff` checks from the
-next commit on; no run of `make signoff` has yet included that check.
+build (`flow/released_layouts_1_5.sha256`), which `make signoff` checks from commit
+`1403aee` on; no run of `make signoff` has yet included that check.
 
 The 900 MHz figures below come from the release run of `5b4950a`
 ([runs/release-1.4.rst](runs/release-1.4.rst)), the 1 GHz figures from that
