@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=extreme",
       "+test=ten_rays",
-      "+test=access_error"
+      "+test=access_error",
+      "+test=setup_hold_backpressure"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
-# 1 GHZ BENCH
-# The grade runs release 1.4's bench with its monitor corrected (eco/tb3.patch), on the
-# patched copy that make ghz-sources writes, with the core clock at the grade's period. The
-# whole bench runs at 1.0 ns and at release 1.4's 1.111 ns, on the same RTL as release 1.4.
+# BENCH OF BOTH GRADES
+# The bench with the patches in eco/, on the patched copy that make ghz-sources writes,
+# with the core clock at the grade's period. The whole bench runs at both grades' periods,
+# 1.0 and 1.111 ns.
 GHZ_BENCH = $(GHZ_BUILD)/bench
 GHZ_BENCH_PERIODS := 1.0 1.111
 # At these periods rst_n rises in either half of pclk (runs/ghz-bench-1.rst), so the STATUS
@@ -9,7 +9,7 @@ GHZ_BENCH_PERIODS := 1.0 1.111
 GHZ_ACCESS_ERROR_PERIODS := 0.95 0.98 1.0 1.01 1.111 1.2
 GHZ_RELEASE13 = $(GHZ_BENCH)/release_1_3
 GHZ_BENCH_PLUSARGS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('designs/svot_cluster_1ghz.json'))['bench']['plusargs']))")
-GHZ_POWER_CONFIGS := signoff/svot_partition_1ghz.toml signoff/svot_cluster_1ghz.toml
+GHZ_POWER_CONFIGS = signoff/svot_partition_1ghz.toml signoff/svot_cluster_1ghz.toml
 
 # The file list names rtl/ and tb/ from the project's root; the copy takes them from its folder.
 ghz_file_list = mkdir -p $(GHZ_BENCH) && sed -E 's@^(rtl|tb)/@$(GHZ_SOURCES)/\1/@' $(GHZ_SOURCES)/tb/files.f > $(1)
@@ -23,11 +23,13 @@ ghz_bench_run = $(call bench_sim,$(1)) $$(echo $(2) | tr , ' ') +period_ns=$(or 
   check-power-window-ghz check-bad-power-window-ghz
 
 # RUNS
-# Every run at each period; a run that ends without a verdict fails. The bench's correction
-# touches tb/ alone, so the RTL is release 1.4's.
+# Every run at each period; a run that ends without a verdict fails. The bench's patches
+# touch tb/ alone.
 bench-ghz: ghz-sources
 	$(call ghz_file_list,$(GHZ_BENCH)/files.f)
-	@if grep '^+++ ' eco/tb3.patch | grep -v '^+++ b/tb/'; then echo "bench-ghz: FAIL, eco/tb3.patch touches more than tb/"; exit 1; fi
+	@for patch in eco/tb3.patch eco/tb4.patch; do \
+	  if grep '^+++ ' $$patch | grep -v '^+++ b/tb/'; then echo "bench-ghz: FAIL, $$patch touches more than tb/"; exit 1; fi; \
+	done
 	@status=0; \
 	for period in $(GHZ_BENCH_PERIODS); do \
 	  for run in $(GHZ_BENCH_PLUSARGS); do \
@@ -83,10 +85,12 @@ bench-ghz-broken: ghz-sources
 # BAD MONITORS
 # The transfer count is seen to fail: a copy of the corrected bench whose monitor takes the
 # bus at falling pclk edges again misses the STATUS write that access_error starts as rst_n
-# rises at 1.0 ns, and one that takes only writes' setup phases fails the end-of-run count.
-# Each must fail with its own message (the recipe's 'says' line).
+# rises, and one that takes only writes' setup phases fails the end-of-run count. Each must
+# fail with its own message (the recipe's 'says' line). On release 1.6's RTL that STATUS
+# write falls in one low half of pclk at 0.95, 0.98 and 1.2 ns, and not at 1.0 ns.
+GHZ_BAD_MONITOR_PERIOD_NS := 0.98
 check-bad-monitor-ghz: ghz-sources
-	python3 scripts/bench_mutants.py --simulator '$(CHECK_SIM)' --period $(GHZ_PERIOD_NS) \
+	python3 scripts/bench_mutants.py --simulator '$(CHECK_SIM)' --period $(GHZ_BAD_MONITOR_PERIOD_NS) \
 	  --files $(GHZ_SOURCES)/tb/files.f --sources $(GHZ_SOURCES) --recipes tests/cases/monitor_bad \
 	  --label "bad monitor" --out $(GHZ_BENCH)/monitor_bad
 
@@ -112,7 +116,8 @@ check-power-window-ghz: ghz-sources
 	python3 scripts/power_window.py $(GHZ_POWER_CONFIGS) --log $(GHZ_BENCH)/power_window_workload.log \
 	  --period-ns $(GHZ_PERIOD_NS)
 
-# The 900 MHz grade's window, 2,612 to 5,388 ns, runs past the end of the 1.0 ns bench's.
+# Release 1.4's window of the 900 MHz grade, 2,612 to 5,388 ns, runs past the end of the
+# 1.0 ns bench's.
 check-bad-power-window-ghz:
 	@$(call must_fail,bad_power_window,python3 scripts/power_window.py tests/cases/power_window_bad/config.toml \
 	  --log tests/cases/power_window_bad/bench.txt --period-ns $(GHZ_PERIOD_NS),ns after the bench's window)

@@ -5,19 +5,21 @@
 # (scorr over 8 frames) and proves the miter's one assertion by PDR. Each target fails on a
 # counterexample, a time-out or an unparsed log.
 PROOF_BUILD = $(BUILD)/mutant_proof
-PROOF_RECIPE := tests/cases/surviving_mutants.txt
+# Release 1.6's RTL, as make ghz-sources patches it for both grades.
+PROOF_SOURCES = $(BUILD)/ghz/src
+PROOF_RECIPE := tests/cases/surviving_mutants_1_6.txt
 PROOF_MITER := tests/cases/ray_setup_mutant_miter.sv
 PROOF_WRAPPER := tests/cases/ray_setup_bounded_queue.sv
 PROOF_PDR_S ?= 1200
-PROOF_INPUTS := $(PROOF_MITER) $(PROOF_WRAPPER) $(PROOF_RECIPE) rtl/ray_setup.sv rtl/svot_pkg.sv \
-  rtl/svot_step_pkg.sv scripts/gate_to_enable.py scripts/plant_mutant.py flow/mutant_proof.mk
+PROOF_INPUTS := $(PROOF_MITER) $(PROOF_WRAPPER) $(PROOF_RECIPE) $(BUILD)/ghz/src/patched.sha1 \
+  scripts/gate_to_enable.py scripts/plant_mutant.py flow/mutant_proof.mk
 NO_CREDIT_LIMIT := s/assign ray_valid = ray_offer \&\& (queued != COUNT_BITS'(RAY_QUEUE_DEPTH));/assign ray_valid = ray_offer;/
 
 # $(call mutant_proof,FOLDER,SED ON BOTH WRAPPERS,READ_SLANG DEFINES)
 mutant_proof = rm -rf $(1) && mkdir -p $(1)/model && \
-  python3 scripts/plant_mutant.py --recipe $(PROOF_RECIPE) --mutant result_valid_stuck_1 \
-    --out $(1)/planted rtl/ray_setup.sv > $(1)/plant.log && \
-  python3 scripts/gate_to_enable.py rtl/ray_setup.sv $(1)/model/ray_setup.sv > $(1)/model.log && \
+  (cd $(PROOF_SOURCES) && python3 $(CURDIR)/scripts/plant_mutant.py --recipe $(CURDIR)/$(PROOF_RECIPE) \
+    --mutant result_valid_stuck_1 --out $(abspath $(1))/planted rtl/ray_setup.sv) > $(1)/plant.log && \
+  python3 scripts/gate_to_enable.py $(PROOF_SOURCES)/rtl/ray_setup.sv $(1)/model/ray_setup.sv > $(1)/model.log && \
   python3 scripts/gate_to_enable.py $(1)/planted/rtl/ray_setup.sv $(1)/model/mutant.sv >> $(1)/model.log && \
   sed 's/^module ray_setup$$/module ray_setup_mutant/' $(1)/model/mutant.sv > $(1)/model/ray_setup_mutant.sv && \
   grep -q '^module ray_setup_mutant$$' $(1)/model/ray_setup_mutant.sv && \
@@ -26,7 +28,7 @@ mutant_proof = rm -rf $(1) && mkdir -p $(1)/model && \
     -e 's/^  ray_setup u_ray_setup (/  ray_setup_mutant u_ray_setup (/' $(1)/model/bounded_queue.sv \
     > $(1)/model/bounded_queue_mutant.sv && \
   grep -q '^  ray_setup_mutant u_ray_setup (' $(1)/model/bounded_queue_mutant.sv && \
-  { echo "read_slang $(3) --top ray_setup_mutant_miter rtl/svot_pkg.sv rtl/svot_step_pkg.sv \
+  { echo "read_slang $(3) --top ray_setup_mutant_miter $(PROOF_SOURCES)/rtl/svot_pkg.sv $(PROOF_SOURCES)/rtl/svot_step_pkg.sv \
       $(1)/model/ray_setup.sv $(1)/model/ray_setup_mutant.sv $(1)/model/bounded_queue.sv \
       $(1)/model/bounded_queue_mutant.sv $(PROOF_MITER)"; \
     echo "prep -top ray_setup_mutant_miter"; echo "flatten"; \
@@ -63,9 +65,9 @@ mutant-proof-setup-reach: $(PROOF_INPUTS)
 # Without the credit limit a queue overrun shows the mutant, and the REACH_CHECK claim that
 # setup_load never rises after a reset is false, so both must end in a counterexample. The
 # clock gate model must refuse a gate that drives two register blocks.
-mutant-proof-model-bad: scripts/gate_to_enable.py rtl/ray_setup.sv
+mutant-proof-model-bad: scripts/gate_to_enable.py $(BUILD)/ghz/src/patched.sha1
 	@mkdir -p $(PROOF_BUILD)/model_bad
-	@sed 's/always_ff @(posedge operand_clk)/always_ff @(posedge select_clk)/' rtl/ray_setup.sv \
+	@sed 's/always_ff @(posedge operand_clk)/always_ff @(posedge select_clk)/' $(PROOF_SOURCES)/rtl/ray_setup.sv \
 	  > $(PROOF_BUILD)/model_bad/two_blocks.sv
 	@if python3 scripts/gate_to_enable.py $(PROOF_BUILD)/model_bad/two_blocks.sv $(PROOF_BUILD)/model_bad/out.sv \
 	  > $(PROOF_BUILD)/model_bad/run.log 2>&1; then \

@@ -2,10 +2,10 @@ include = ["signoff/svot_cluster_1ghz.limits.toml", "signoff/svot_cluster_bumps.
 name = "svot_cluster_1ghz"
 design = "designs/svot_cluster_1ghz.json"
 
-# Release 1.5: the 1 GHz grade of the top, laid out anew from release 1.4's RTL on the
-# 900 MHz grade's outline, pins and grids (make ghz-cluster), on the 1 GHz partition, with its
-# spare cells. The RTL and bench are the frozen ones with release 1.4's patches (make
-# ghz-sources); files.synth is their synthesis at 1.0 ns.
+# Release 1.6: the 1 GHz grade of the top on the 900 MHz grade's outline, pins and grids
+# (make ghz-cluster), on the 1 GHz partition, with its spare cells. The RTL and bench are the
+# frozen ones with the patches in eco/ (make ghz-sources), which both grades share;
+# files.synth is their synthesis at 1.0 ns.
 [files]
 synth = "build/ghz/cluster/synth/svot_cluster.v"
 def = "build/ghz/spares/cluster/final.def"
@@ -86,8 +86,7 @@ reason = "the slave decodes in the setup phase and answers in the access phase, 
 scheme = "synchroniser"
 from = ["u_registers.request", "u_registers.acknowledge", "u_node_load.core_ready", "u_node_load.octree_valid",
   "u_node_load.load_active", "u_node_load.rays_resident"]
-gated_by = ["u_apb_reset_tree.leaf_rst_n"]
-reason = "request and acknowledge of the control handshake, and four level status bits, each into a sync_cell; the APB side's synchronizers take the APB reset of their own domain"
+reason = "request and acknowledge of the control handshake, and four level status bits, each into a sync_cell without reset, so that a transfer held through an APB reset reads the core's state"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,18 +112,17 @@ reason = "the scan_mode bypass of reset_sync, closed in functional use where sca
 scheme = "reset"
 from = ["rst_n", "presetn"]
 to = ["u_core_reset.capture_n", "u_east_port_reset.capture_n", "u_apb_reset.capture_n"]
-modes = ["func"]
-reason = "asynchronous assertion at capture_n, then two stages on the reset's own clock"
+modes = ["func", "shift"]
+reason = "asynchronous assertion at capture_n, then two stages on the reset's own clock, the APB reset's second stage (close_n) on the falling edge of pclk; in shift, where scan_en is free, the capture flops stay on the pins"
 
 # POWER
 # The workload's steady window, as the bench measures it at 1.0 ns (bench_window_start_ns
-# 2401 and bench_window_end_ns 4901, from 2400.9 to 4900.8 ns): every slot full and each
-# partition stepping every cycle. The fill before it and the drain after it would dilute
-# the power virus; make check-power-window-ghz holds the window inside the bench's.
+# 2371 and bench_window_end_ns 4871): every slot full and each partition stepping every
+# cycle. The fill before it and the drain after it would dilute the power virus; make
+# check-power-window-ghz holds the window inside the bench's.
 [power]
 # The typical corner. At the top the current is mostly the partitions' and the SRAMs',
-# nearly the same at FF, so the drop in percent of the supply is larger at TT (0.7 V):
-# 0.895% / 0.927% against 0.827% / 0.856% at FF. Each partition counts with its own
-# run's power, taken at FF.
-from_ns = 2401
-to_ns = 4900
+# nearly the same at FF, so the drop in percent of the supply is larger at TT (0.7 V).
+# Each partition counts with its own run's power, taken at FF.
+from_ns = 2371
+to_ns = 4870

@@ -2,9 +2,9 @@ include = "signoff/svot_partition_1ghz.limits.toml"
 name = "svot_partition_1ghz"
 design = "designs/svot_partition_1ghz.json"
 
-# Release 1.5: the 1 GHz grade of the partition, laid out anew from release 1.4's RTL on the
-# 900 MHz grade's outline and pins (make ghz-partition), with its spare cells. The RTL and
-# bench are the frozen ones with release 1.4's patches (make ghz-sources).
+# Release 1.6: the 1 GHz grade of the partition on the 900 MHz grade's outline and pins
+# (make ghz-partition), with its spare cells. The RTL and bench are the frozen ones with the
+# patches in eco/ (make ghz-sources), which both grades share.
 
 [files]
 synth = "build/ghz/partition/synth/svot_partition.v"
@@ -66,13 +66,12 @@ load_ff = 10
 
 # POWER
 # The workload's steady window, as the bench measures it at 1.0 ns (bench_window_start_ns
-# 2401 and bench_window_end_ns 4901, from 2400.9 to 4900.8 ns): every slot full and each
-# partition stepping every cycle. The fill before it and the drain after it would dilute
-# the power virus; make check-power-window-ghz holds the window inside the bench's.
+# 2371 and bench_window_end_ns 4871): every slot full and each partition stepping every
+# cycle. The fill before it and the drain after it would dilute the power virus; make
+# check-power-window-ghz holds the window inside the bench's.
 [power]
 # The fast corner (0.77 V) draws more current for the workload's activity than the typical
-# one and gives the larger drop (partition: 0.545% against 0.484% on VDD), so IR is
-# signed off there.
+# one and gives the larger drop, so IR is signed off there.
 corner = "FF"
-from_ns = 2401
-to_ns = 4900
+from_ns = 2371
+to_ns = 4870

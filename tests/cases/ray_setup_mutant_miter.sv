@@ -10,7 +10,8 @@ module ray_setup_mutant_miter
   input  logic                 release_valid,
   input  logic [SLOT_BITS-1:0] release_slot,
   input  logic                 decide_body,
-  input  logic                 pipeline_full
+  input  logic                 pipeline_full,
+  input  logic                 backpressure
 );
 
   localparam int BODY = $bits(ray_body_t);
@@ -36,6 +37,7 @@ module ray_setup_mutant_miter
     .release_slot  (release_slot),
     .decide_body   (decide_body),
     .pipeline_full (pipeline_full),
+    .backpressure  (backpressure),
     .issue_hold    (o_issue_hold),
     .setup_load    (o_setup_load),
     .setup_slot    (o_setup_slot),
@@ -55,6 +57,7 @@ module ray_setup_mutant_miter
     .release_slot  (release_slot),
     .decide_body   (decide_body),
     .pipeline_full (pipeline_full),
+    .backpressure  (backpressure),
     .issue_hold    (m_issue_hold),
     .setup_load    (m_setup_load),
     .setup_slot    (m_setup_slot),
