@@ -12,16 +12,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift: every scan flop takes SI, and scan_mode holds the clock gates open and passes
-# the resets straight through.
-set_case_analysis 1 [get_ports scan_en]
+# Shift: scan_mode holds the clock gates open and passes the resets straight through.
+# scan_en is left free, so that its rise and fall are both timed to the shift clocks.
 set_case_analysis 1 [get_ports scan_mode]
 
 # CROSSINGS
 # The two shift clocks stay asynchronous. No chain crosses between them, and the
-# functional crossings keep the bound of one core period without a hold check.
-set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# functional crossings, which start at registers, keep the bound of one core period
+# without a hold check. scan_en is the one port that reaches the registers of both
+# clocks; its paths are timed below.
+set_max_delay $period -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_max_delay $period -ignore_clock_latency -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]
 # Hold is left out on these crossings for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -71,8 +72,14 @@ port_budget $on_pclk {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
 port_budget $on_clk {rst_n} {}
 port_budget $on_pclk {presetn} {}
 
-# scan; chain 9 is on pclk, and scan_en and scan_mode are constant here but keep their budget
+# scan; chain 9 is on pclk, and scan_mode is constant here but keeps its budget
 port_budget $on_clk {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
   scan_in[5] scan_in[6] scan_in[7] scan_in[8]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
   scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
 port_budget $on_pclk {scan_in[9]} {scan_out[9]}
+
+# scan_en reaches the scan flops of both clocks, so it has the budget of each, and each
+# budget is timed to the registers of either clock. Between the clocks the timer takes the
+# edges as aligned, and hold is left out as on the crossings above.
+set_input_delay {*}$on_pclk -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}$on_pclk -min 0 -add_delay [get_ports scan_en]
