@@ -9,21 +9,20 @@ THREADS ?= 8
 
 -include tools/tools.mk
 -include tools/mutant_equiv.mk
-# Release 1.4's ECO builds on the spares' layouts, and the 1 GHz grade's checks compare with
-# release 1.4, so their includes come last.
--include $(filter-out flow/eco2%.mk flow/ghz%.mk,$(wildcard flow/*.mk)) $(wildcard flow/eco2*.mk) \
-  $(wildcard flow/ghz*.mk)
+# Release 1.4's ECO builds on the spares' layouts, and the grades' rules on the 1 GHz
+# grade's, so their includes come last.
+-include $(filter-out flow/eco2%.mk flow/ghz%.mk flow/grade%.mk,$(wildcard flow/*.mk)) $(wildcard flow/eco2*.mk) \
+  $(wildcard flow/ghz*.mk) $(wildcard flow/grade*.mk)
 
-.PHONY: help ci model-test cases bench lock signoff signoff-layouts signoff-earlier handoff handoff-900 handoff-files
+.PHONY: help ci model-test cases bench lock signoff signoff-layouts handoff handoff-900 handoff-files
 
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     every level from RTL to GDS, then sign-off of both grades' newest layouts"
-	@echo "make signoff-earlier  sign-off of the levels of releases 1.1 to 1.4 (900 MHz)"
-	@echo "make handoff     the 1 GHz grade to GDS, and its views for chip integration in build/handoff_1ghz"
+	@echo "make signoff     both grades from RTL to GDS, then sign-off of every level"
+	@echo "make handoff     the 1 GHz grade's views for chip integration in build/handoff_1ghz, after make signoff"
 	@echo "make handoff-900 the 900 MHz grade's views in build/handoff, after make signoff"
 	@echo "make mutant-proofs  proof of the surviving ray setup mutant, with its bad inputs"
 	@echo "every target, by purpose: doc/make_targets.rst"
@@ -42,85 +41,58 @@ ci:
 	bash scripts/ci_checks.sh
 
 # SIGN-OFF
-# Every level from RTL to GDS, in the order of the releases: release 1.1's partition and
-# top, the ECO of release 1.2 on that top, release 1.3's spares on the partition and on the
-# ECO's top, release 1.4's metal-only ECO on that top, then release 1.5, the 1 GHz grade of
-# both levels. The layouts of releases 1.1 to 1.5 must come out byte for byte as released
-# (flow/released_layouts*.sha256). A whole sign-off
-# run of each level of both grades' newest layouts (the 900 MHz grade's partition of release
-# 1.3 and top of release 1.4, and the 1 GHz grade's; a top's levels check reads its
-# partition's run), both grades' own checks, IR maps and targets, and the proof of a
-# surviving mutant (flow/mutant_proof.mk). Each step runs even when
-# one before it failed, and the target fails if any did. make signoff-earlier runs sign-off
-# and the own checks of releases 1.1 to 1.4 on the same build, after make signoff.
+# Both grades of release 1.6 from RTL to GDS, each level with its spares, then a whole
+# sign-off run of each level of both grades (a top's levels check reads its partition's
+# run), both grades' own checks, IR maps and targets, and the proof of a surviving mutant
+# (flow/mutant_proof.mk). Each step runs even when one before it failed, and the target
+# fails if any did. The layouts of releases 1.0 to 1.5 and their checks are not part of it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
   status_$(1)=$$?; tail -1 $(BUILD)/signoff_$(1).log
 
-# The top is made in a second call, because make picks the partition's routed views only
-# if they exist when it starts; otherwise the top is built on the placed abstract.
+# Each grade's top is made in a second call, because make picks the partition's routed
+# views only if they exist when it starts; otherwise the top is built on the placed abstract.
 signoff-layouts:
-	$(MAKE) macro-views partition-final
-	$(MAKE) cluster-gds cluster-spine
-	$(MAKE) eco1-sources eco1-synth eco1-gds
-	$(MAKE) spares
-	$(MAKE) eco2-sources eco2-synth eco2-gds
+	$(MAKE) macro-views ghz-sources
+	$(MAKE) g900-layouts
 	$(MAKE) ghz-layouts
 
 signoff: signoff-layouts
-	@$(call signoff_run,svot_partition_spares); $(call signoff_run,svot_cluster_eco2); \
+	@$(call signoff_run,svot_partition_900); $(call signoff_run,svot_cluster_900); \
 	$(call signoff_run,svot_partition_1ghz); $(call signoff_run,svot_cluster_1ghz); \
-	$(MAKE) -k checks-eco2 > $(BUILD)/signoff_checks_eco2.log 2>&1; status_checks_eco2=$$?; \
-	grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks_eco2.log; \
-	$(MAKE) -k check-rebuilt-ghz check-rebuilt-1-5 checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
+	$(MAKE) -k checks-g900 > $(BUILD)/signoff_checks_900.log 2>&1; status_checks_900=$$?; \
+	grep -hE "^[a-z_0-9. ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_900.log; \
+	$(MAKE) -k checks-ghz > $(BUILD)/signoff_checks_ghz.log 2>&1; status_checks=$$?; \
 	grep -hE "^[a-z_0-9. ]+: (PASS|FAIL)|^ir map: |^target .*: FAIL" $(BUILD)/signoff_checks_ghz.log; \
 	$(MAKE) -k -j 4 mutant-proofs > $(BUILD)/signoff_mutant_proofs.log 2>&1; status_proofs=$$?; \
 	grep -hE "^(PASS|FAIL) mutant-proof" $(BUILD)/signoff_mutant_proofs.log; \
-	echo "900 MHz partition sign-off exit $$status_svot_partition_spares, 900 MHz top sign-off exit" \
-	  "$$status_svot_cluster_eco2, 900 MHz own checks exit $$status_checks_eco2, 1 GHz partition sign-off exit" \
+	echo "900 MHz partition sign-off exit $$status_svot_partition_900, 900 MHz top sign-off exit" \
+	  "$$status_svot_cluster_900, 900 MHz own checks exit $$status_checks_900, 1 GHz partition sign-off exit" \
 	  "$$status_svot_partition_1ghz, 1 GHz top sign-off exit $$status_svot_cluster_1ghz, 1 GHz own checks exit" \
 	  "$$status_checks, mutant proofs exit $$status_proofs"; \
-	test $$status_svot_partition_spares -eq 0 -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks_eco2 -eq 0 \
+	test $$status_svot_partition_900 -eq 0 -a $$status_svot_cluster_900 -eq 0 -a $$status_checks_900 -eq 0 \
 	  -a $$status_svot_partition_1ghz -eq 0 -a $$status_svot_cluster_1ghz -eq 0 -a $$status_checks -eq 0 \
 	  -a $$status_proofs -eq 0
-
-signoff-earlier: signoff-layouts
-	@$(call signoff_run,svot_partition); $(call signoff_run,svot_cluster); $(call signoff_run,svot_cluster_eco1); \
-	$(call signoff_run,svot_cluster_spares); $(call signoff_run,svot_partition_spares); \
-	$(call signoff_run,svot_cluster_eco2); \
-	$(MAKE) -k checks ir-maps checks-eco1 ir-maps-eco1 checks-spares ir-maps-spares checks-eco2 \
-	  > $(BUILD)/signoff_checks.log 2>&1; \
-	status_checks=$$?; grep -hE "^[a-z_0-9 ]+: (PASS|FAIL)|^ir map: " $(BUILD)/signoff_checks.log; \
-	echo "partition sign-off exit $$status_svot_partition, release 1.1 top sign-off exit $$status_svot_cluster," \
-	  "ECO top sign-off exit $$status_svot_cluster_eco1, release 1.3 top sign-off exit $$status_svot_cluster_spares," \
-	  "release 1.3 partition sign-off exit $$status_svot_partition_spares," \
-	  "release 1.4 top sign-off exit $$status_svot_cluster_eco2, own checks exit $$status_checks"; \
-	test $$status_svot_partition -eq 0 -a $$status_svot_cluster -eq 0 -a $$status_svot_cluster_eco1 -eq 0 \
-	  -a $$status_svot_cluster_spares -eq 0 -a $$status_svot_partition_spares -eq 0 \
-	  -a $$status_svot_cluster_eco2 -eq 0 -a $$status_checks -eq 0
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics, Liberty at three corners and the constraints of
 # each mode, of both levels, with their checksums, and the list of each level's spare
-# cells. make handoff writes the newest release's set, the 1 GHz grade's of release 1.5,
-# in build/handoff_1ghz after make signoff; make handoff-900 writes the 900 MHz grade's
-# (the partition of release 1.3 and the top of release 1.4) in build/handoff after make
-# signoff (or make signoff-earlier), whose runs it reads. The SDC files are written by the timer after it has
-# read the mode's own file on the routed layout, so that they source nothing. As for
-# sign-off, the top is made in a second call.
+# cells, after make signoff, whose runs and checks they read: make handoff writes the 1 GHz
+# grade's in build/handoff_1ghz, make handoff-900 the 900 MHz grade's in build/handoff.
+# The SDC files are written by the timer after it has read the mode's own file on the
+# routed layout, so that they source nothing. As for sign-off, the top is made in a second
+# call.
 HANDOFF := $(BUILD)/handoff
 handoff:
-	$(MAKE) macro-views
+	$(MAKE) macro-views ghz-sources
 	$(MAKE) ghz-layouts
 	$(MAKE) handoff-ghz
 
 handoff-900:
-	$(MAKE) macro-views partition-final
-	$(MAKE) cluster-gds
-	$(MAKE) eco1-sources eco1-gds
-	$(MAKE) spares
-	$(MAKE) eco2-sources eco2-gds $(ECO2_VIEW_FILES) $(ECO2_CHAINS) handoff-files
+	$(MAKE) macro-views ghz-sources
+	$(MAKE) g900-layouts
+	$(MAKE) handoff-ghz $(G900_ARGS)
 
 # The routed DEF and database, the voltage tables and IR maps of the virus run, the limits,
 # the spare lists and the power and bump tables come from the last make signoff. The

@@ -18,13 +18,20 @@ GHZ_PIN_TABLE := $(CLUSTER_FLOW)/pins_release_1_4.txt
 GHZ_CLUSTER_THREADS := 8
 # A tie net of the first 1 GHz top ran 0.09 um past its row into the next gcell.
 GHZ_SPARE_TIE_MARGIN_UM := 0.1
+# Release 1.6's tops leave groups s06 and s10 no room within 12 um in the full spine
+# stretches at the scan pins of columns 1 and 2 (the 1 GHz top none for s06 anywhere from
+# x = 243 to 260 um), so the top's groups may spread over 20 um.
+GHZ_SPARE_TOP_RADIUS_UM := 20
 
-# Release 1.4's patches, then the bench's correction of release 1.5 (eco/tb3.patch: the APB
-# monitor takes the bus at rising pclk edges and counts the transfers), which changes no RTL.
-GHZ_PATCHES := $(ECO2_PATCHES) eco/tb3.patch
+# Release 1.4's patches, the bench's correction of release 1.5 (eco/tb3.patch: the APB
+# monitor takes the bus at rising pclk edges and counts the transfers), then release 1.6's
+# repairs of the RTL (eco/rtl3.patch) and the bench's runs for them (eco/tb4.patch).
+GHZ_PATCHES := $(ECO2_PATCHES) eco/tb3.patch eco/rtl3.patch eco/tb4.patch
+# The grade's design descriptions, designs/LEVEL_$(GHZ_DESIGN).json.
+GHZ_DESIGN := 1ghz
 ghz_design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
-GHZ_PART_RTL = $(call ghz_design_files,$(PART)_1ghz)
-GHZ_CLUSTER_RTL = $(call ghz_design_files,$(CLUSTER)_1ghz)
+GHZ_PART_RTL = $(call ghz_design_files,$(PART)_$(GHZ_DESIGN))
+GHZ_CLUSTER_RTL = $(call ghz_design_files,$(CLUSTER)_$(GHZ_DESIGN))
 
 # Layouts of the grade, as they are built below.
 GHZ_PART := $(GHZ_BUILD)/partition
@@ -56,7 +63,8 @@ GHZ_MAKE = $(MAKE) BUILD=$(GHZ_BUILD) PART_SDC=$(GHZ_PART_SDC) PART_SHIFT_SDC=$(
   CLUSTER_SHIFT_SDC=$(GHZ_CLUSTER_SHIFT_SDC) CLUSTER_GRADE=$(GHZ_CLUSTER_GRADE) CLUSTER_RTL="$(GHZ_CLUSTER_RTL)" \
   CLUSTER_THREADS=$(GHZ_CLUSTER_THREADS) CLUSTER_PART_SDC=$(GHZ_PART_SDC) CLUSTER_VIEWS=$(GHZ_PART_VIEWS) \
   CLUSTER_PART_GDS=$(GHZ_SPARES_PART)/final.gds SPARES_TOP_START=$(GHZ_TOP)/final \
-  SPARE_TIE_MARGIN_UM=$(GHZ_SPARE_TIE_MARGIN_UM) CLUSTER_GRADE_INPUTS=$(GHZ_PIN_TABLE)
+  SPARE_TIE_MARGIN_UM=$(GHZ_SPARE_TIE_MARGIN_UM) SPARE_TOP_SEARCH_RADIUS_UM=$(GHZ_SPARE_TOP_RADIUS_UM) \
+  CLUSTER_GRADE_INPUTS=$(GHZ_PIN_TABLE)
 
 ghz-partition: ghz-sources
 	$(GHZ_MAKE) partition-final spares-partition
@@ -98,11 +106,15 @@ GHZ_FLAT = --top svot_cluster --netlist $(GHZ_SPARES_TOP)/final.v --netlist $(GH
 ghz_logged = mkdir -p $(GHZ_CHECKS) && { $(1); } > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 0
 
 .PHONY: checks-ghz check-floorplan-ghz check-spares-cells-ghz check-scan-ghz check-clock-tree-ghz \
-  check-flat-timing-ghz check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-targets-ghz check-bad-inputs-ghz
+  check-flat-timing-ghz check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-targets-ghz check-bad-inputs-ghz \
+  check-pins-ghz
 
-checks-ghz: check-floorplan-ghz check-spares-cells-ghz check-scan-ghz check-clock-tree-ghz check-flat-timing-ghz \
-  check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-power-window-ghz bench-ghz bench-ghz-access-error \
-  bench-ghz-broken check-bad-monitor-ghz bench-rates-ghz check-bad-inputs check-bad-inputs-ghz check-targets-ghz
+# The checks of a grade's layouts, and those of the RTL and bench that both grades share.
+GHZ_LAYOUT_CHECKS := check-floorplan-ghz check-spares-cells-ghz check-scan-ghz check-clock-tree-ghz \
+  check-flat-timing-ghz check-slvt-ghz check-x-reset-ghz ir-maps-ghz check-power-window-ghz bench-rates-ghz \
+  check-pins-ghz check-targets-ghz
+checks-ghz: $(GHZ_LAYOUT_CHECKS) bench-ghz bench-ghz-access-error bench-ghz-broken check-bad-monitor-ghz \
+  check-bad-inputs check-bad-inputs-ghz
 
 # FLOORPLAN
 # The 900 MHz grade's rules, on the placed layouts.
@@ -165,7 +177,7 @@ check-slvt-ghz:
 # The grade's RTL, and the partition's netlist from synthesis at 1.0 ns.
 check-x-reset-ghz: ghz-sources
 	python3 scripts/x_after_reset.py --bench tests/x_after_reset_tb.sv --top x_after_reset_tb \
-	  --design designs/svot_cluster_1ghz.json $(CHECK_RTL_MODELS) --simulator '$(CHECK_SIM)' \
+	  --design designs/$(CLUSTER)_$(GHZ_DESIGN).json $(CHECK_RTL_MODELS) --simulator '$(CHECK_SIM)' \
 	  --out $(GHZ_CHECKS)/x_reset
 	python3 scripts/x_after_reset.py --bench tests/x_after_reset_partition_tb.sv \
 	  --top x_after_reset_partition_tb --netlist $(GHZ_PART)/synth/svot_partition.v $(CHECK_GATE_MODELS) \
@@ -192,9 +204,12 @@ GHZ_TARGET_BOUNDS = --partition-setup-margin-ps $(GHZ_PART_SETUP_MARGIN_PS) \
   --hold-cells-max $(TARGET_HOLD_CELLS_MAX) --hold-prefix hold --hold-prefix hold_port
 GHZ_TARGETS = python3 scripts/grade_targets.py $(GHZ_TARGET_BOUNDS)
 
-# The top's LEF against release 1.4's and the partition's against release 1.3's.
+# Each level's abstract against the other grade's, which must be the same.
+GHZ_OTHER := $(BUILD)/g900
+GHZ_OTHER_PART_LEF = $(GHZ_OTHER)/spares/partition/views/$(PART).lef
+GHZ_OTHER_TOP_LEF = $(GHZ_OTHER)/spares/cluster/views/$(CLUSTER).lef
 check-targets-ghz: check-clock-tree-ghz check-flat-timing-ghz ir-maps-ghz check-slvt-ghz check-scan-ghz \
-  check-spares-cells-ghz $(ECO2_VIEW_FILES)
+  check-spares-cells-ghz
 	$(call ghz_logged,$(GHZ_TARGETS) --partition-signoff $(GHZ_SIGNOFF_PART) --top-signoff $(GHZ_SIGNOFF_TOP) \
 	  --flat-timing $(GHZ_CHECKS)/flat_timing --clock-partition $(GHZ_CHECKS)/clock_partition.txt \
 	  --clock-cluster $(GHZ_CHECKS)/clock.txt --ir-combined $(GHZ_CHECKS)/ir.txt \
@@ -202,8 +217,15 @@ check-targets-ghz: check-clock-tree-ghz check-flat-timing-ghz ir-maps-ghz check-
 	  --slvt cluster=$(GHZ_CHECKS)/slvt_cluster.txt --scan-lengths $(GHZ_CHECKS)/scan_cluster/lengths.txt \
 	  --top-def $(GHZ_SPARES_TOP)/final.def --partition-def $(GHZ_SPARES_PART)/final.def \
 	  --spares partition=$(GHZ_CHECKS)/$(PART)_spares.csv --spares top=$(GHZ_CHECKS)/$(CLUSTER)_spares.csv \
-	  --lef top=$(ECO2_VIEWS)/$(CLUSTER).lef$(comma)$(GHZ_TOP_VIEWS)/$(CLUSTER).lef \
-	  --lef partition=$(SPARES_PART_LEF)$(comma)$(GHZ_PART_LEF),$(GHZ_CHECKS)/targets.txt)
+	  --lef top=$(GHZ_OTHER_TOP_LEF)$(comma)$(GHZ_TOP_VIEWS)/$(CLUSTER).lef \
+	  --lef partition=$(GHZ_OTHER_PART_LEF)$(comma)$(GHZ_PART_LEF),$(GHZ_CHECKS)/targets.txt)
+
+# PINS
+# The top's pins against the table of release 1.4's abstract that the floorplan reads.
+check-pins-ghz:
+	$(call ghz_logged,python3 scripts/lef_pin_table.py $(GHZ_TOP_VIEWS)/$(CLUSTER).lef --macro $(CLUSTER) \
+	  --source "release 1.4's svot_cluster.lef (make eco2-views)" | cmp - $(GHZ_PIN_TABLE) && \
+	  echo "pins: PASS the top's abstract has release 1.4's pins",$(GHZ_CHECKS)/pins.txt)
 
 # BAD INPUTS
 GHZ_BAD := tests/cases/grade_targets_bad
@@ -224,13 +246,23 @@ check-bad-inputs-ghz: check-bad-power-window-ghz
 	  FAIL: partition sign-off$(comma) partition setup func SS)
 
 # CI
-# The grade's partition through placement, its floorplan rules and the early sign-off of
-# the placed layout.
-.PHONY: ghz-ci
+# The grade's partition through placement, its floorplan rules, with the small bad layout
+# that they must reject, and the early sign-off of the placed layout.
+.PHONY: ghz-ci ghz-part-equiv ghz-cluster-ci
 ghz-ci: ghz-sources
 	$(GHZ_MAKE) partition-place
 	python3 scripts/check_floorplan.py --def $(GHZ_PART)/placed.def --settings $(PART_FLOW)/settings.tcl
-	signoff run signoff/$(PART)_1ghz.toml --early $(GHZ_PART)/placed.def --out $(GHZ_BUILD)/signoff_early
+	! python3 scripts/check_floorplan.py --def $(PART_BAD_DEF) --settings $(PART_FLOW)/settings.tcl \
+	  > $(GHZ_BUILD)/check_bad.log
+	signoff run signoff/$(PART)_$(GHZ_DESIGN).toml --early $(GHZ_PART)/placed.def --out $(GHZ_BUILD)/signoff_early
+
+# The placed partition's netlist against the RTL, and the top through placement on the
+# placed partition's abstract.
+ghz-part-equiv: ghz-sources
+	$(GHZ_MAKE) partition-equiv
+
+ghz-cluster-ci: ghz-sources
+	$(GHZ_MAKE) cluster-ci
 
 # EARLIER RELEASES REBUILT
 # Releases 1.1 to 1.3 as before, and release 1.4's top as its hand-off manifest lists it.
@@ -279,14 +311,15 @@ release-figures:
 # HAND-OFF
 # The 900 MHz grade's hand-off rule, on release 1.5's layouts, views, runs and checks.
 HANDOFF_GHZ := $(BUILD)/handoff_1ghz
+GHZ_LIMITS_SUFFIX := _1ghz
 .PHONY: handoff-ghz
 handoff-ghz:
 	$(MAKE) handoff-files HANDOFF=$(HANDOFF_GHZ) HANDOFF_PART=$(GHZ_SPARES_PART) HANDOFF_PART_VIEWS=$(GHZ_PART_VIEWS) \
 	  HANDOFF_TOP=$(GHZ_SPARES_TOP) HANDOFF_TOP_VIEWS=$(GHZ_TOP_VIEWS) HANDOFF_PART_RUN=$(GHZ_SIGNOFF_PART) \
 	  HANDOFF_TOP_RUN=$(GHZ_SIGNOFF_TOP) HANDOFF_IR=$(GHZ_CHECKS)/ir HANDOFF_CHECKS=$(GHZ_CHECKS) \
-	  HANDOFF_CHAINS=$(GHZ_TOP)/scan_chains_cts.txt HANDOFF_PART_CONFIG=signoff/$(PART)_1ghz.toml \
-	  HANDOFF_TOP_CONFIG=signoff/$(CLUSTER)_1ghz.toml HANDOFF_PART_SDC_DIR=constraints/$(PART)_1ghz \
-	  HANDOFF_TOP_SDC_DIR=constraints/$(CLUSTER)_1ghz HANDOFF_LIMITS_SUFFIX=_1ghz \
+	  HANDOFF_CHAINS=$(GHZ_TOP)/scan_chains_cts.txt HANDOFF_PART_CONFIG=signoff/$(PART)_$(GHZ_DESIGN).toml \
+	  HANDOFF_TOP_CONFIG=signoff/$(CLUSTER)_$(GHZ_DESIGN).toml HANDOFF_PART_SDC_DIR=$(patsubst %/,%,$(dir $(GHZ_PART_SDC))) \
+	  HANDOFF_TOP_SDC_DIR=$(patsubst %/,%,$(dir $(GHZ_CLUSTER_SDC))) HANDOFF_LIMITS_SUFFIX=$(GHZ_LIMITS_SUFFIX) \
 	  HANDOFF_VIEW_ENV="PARTITION_LEF=$(GHZ_PART_LEF) PARTITION_LIB_SLOW=$(GHZ_PART_VIEWS)/$(PART)_slow.lib \
 	  PARTITION_LIB_FAST=$(GHZ_PART_VIEWS)/$(PART)_fast.lib"
 

@@ -18,6 +18,8 @@ SPARE_TIE := TIELOx1
 SPARE_FLOPS_PER_CLOCK := 2
 SPARE_LEAF_RADIUS_UM := 15
 SPARE_SEARCH_RADIUS_UM := 12
+# The top's groups may spread further where a grade's layout asks for it.
+SPARE_TOP_SEARCH_RADIUS_UM ?= $(SPARE_SEARCH_RADIUS_UM)
 # Room between a tie net's pins and the gcell edges, for the ends of its wires; none for the
 # 900 MHz grade's released layouts.
 SPARE_TIE_MARGIN_UM ?=
@@ -110,8 +112,8 @@ $(SPARES_TOP)/plan.tcl $(SPARES_TOP)/plan.json &: $(call cluster_hashed,$(SPARES
 	mkdir -p $(@D)
 	$(SPARES_PLAN) --def $(SPARES_TOP_START).def --groups $(SPARES_FLOW)/groups_cluster.txt --clock clk --clock pclk \
 	  --leaf-margins $(@D)/leaves_func.txt --leaf-margins $(@D)/leaves_shift.txt \
-	  --designed '$(SPARES_DESIGNED_NETS)' --lef $(SPARES_PART_LEF) --tcl $(@D)/plan.tcl --json $(@D)/plan.json \
-	  > $(@D)/plan.txt
+	  --designed '$(SPARES_DESIGNED_NETS)' --lef $(SPARES_PART_LEF) --radius $(SPARE_TOP_SEARCH_RADIUS_UM) \
+	  --tcl $(@D)/plan.tcl --json $(@D)/plan.json > $(@D)/plan.txt
 
 $(SPARES_TOP)/final.odb $(SPARES_TOP)/final.def $(SPARES_TOP)/final.v $(SPARES_TOP)/final.spef &: \
   $(call cluster_hashed,$(SPARES_TOP_START).odb $(SPARES_TOP)/plan.tcl $(SPARES_STAGE_INPUTS) $(CLUSTER_SETTINGS) \

@@ -10,7 +10,7 @@ SUPPLY_LAYER = "M6"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef"]
-CHAIN_BUFFERS = re.compile(r"^(BUF|INV|HB)")
+CHAIN_BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 # SETTINGS

@@ -13,9 +13,12 @@ set port_hold_inputs {ray_valid ray_data[*] nld_valid nld_addr[*] nld_data[*] iv
 # SPINE
 # The first two tops of the grade overflowed the spine after repair by 6 and 9 tracks at
 # x = 251 um, in the spine stretch of column 1's hop fence, where about 400 slew buffers
-# drive the hop's FIFO entries (416 in a 27 um stretch). The stretch is filled to 75%, so
-# that more of the hop goes to the fence's channel part.
-set hop_spine_density 75         ;# percent
+# drive the hop's FIFO entries (416 in a 27 um stretch). The stretch was filled to 75%, so
+# that more of the hop goes to the fence's channel part. On release 1.6's RTL that top
+# routed globally without overflow but left 2,122 violations after detailed routing, most
+# at x = 241 to 249 um in that stretch, where the router found more nets than tracks; the
+# stretch is filled to 70%.
+set hop_spine_density 70         ;# percent
 
 # PINS
 # Every signal pin where release 1.4's abstract has it, so that both grades take the same
