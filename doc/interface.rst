@@ -26,7 +26,7 @@ Clocks and resets
      - Core reset, active low, asynchronous at the pin.
    * - ``pclk``
      - in
-     - APB clock, 10 ns, asynchronous to ``clk``.
+     - APB clock, 10 ns or slower, asynchronous to ``clk``.
    * - ``presetn``
      - in
      - APB reset, active low, asynchronous at the pin.
@@ -151,6 +151,9 @@ Ray, 160 bits:
    * - [111:88], [135:112], [159:136]
      - reciprocal direction ``rx``, ``ry``, ``rz``
 
+The sender keeps the ids of rays in flight distinct; the cluster does not
+check them.
+
 Node word, 64 bits, at node address ``nld_addr``:
 
 .. list-table::
@@ -165,7 +168,8 @@ Node word, 64 bits, at node address ``nld_addr``:
    * - [25:16]
      - ``child_base``: node address of the first occupied child
    * - [47:26]
-     - ``payload``: payload index of the node's first leaf
+     - ``payload``: payload index of child 0; leaf child ``c`` reports
+       ``payload + c``
    * - [62:48]
      - reserved, stored and ignored
    * - [63]
@@ -174,7 +178,8 @@ Node word, 64 bits, at node address ``nld_addr``:
 Child ``c`` has bit 0 for the upper half in x, bit 1 for y and bit 2 for
 z. The root is node 0. Every occupied child, leaf or not, owns one node
 address: child ``c`` is at ``child_base + popcount(child_mask & ((1 << c) - 1))``
-modulo 1,024. A leaf child's node word is never read.
+modulo 1,024. A leaf child's address may be any, node 0's included,
+because its word is never read.
 
 Interval, 88 bits:
 
@@ -278,9 +283,12 @@ eight partitions.
 
 - ``ray_ready`` and ``nld_ready`` are never high in the same cycle.
   ``nld_ready`` is high only while no ray is resident in the cluster.
-  Once ``nld_valid`` is seen, ``ray_ready`` falls and stays low, the
-  resident rays finish (each sends its final record), and ``nld_ready``
-  then rises.
+  Rays may still be taken at the rising edge of ``clk`` that first samples
+  ``nld_valid`` high and at the next two; ``ray_ready`` is then low and
+  stays low, the resident rays finish (each sends its final record), and
+  ``nld_ready`` then rises.
+- A ray is resident from its transfer at ``ray_*`` until its final record
+  is taken at ``ivl_*``.
 - From the first write of a load until the write with ``load_end`` has
   reached every partition, ``ray_ready`` stays low, whatever ``nld_valid``
   does between the writes. Rays accepted after that see the whole new
@@ -288,7 +296,9 @@ eight partitions.
 - Writes to one address within a load take effect in order; the last one
   stands.
 - After a core reset the octree is invalid: ``ray_ready`` stays low until
-  a complete load has been written.
+  a complete load has been written. A core reset leaves the node banks'
+  contents undefined, so the first load after it must write every node
+  that rays reach.
 - Node writes and step reads never meet at a node bank.
 
 Flow control and throughput
@@ -298,8 +308,9 @@ Flow control and throughput
   port (``ray_ready`` low).
 - A partition holds 32 rays in its slots and six more in its input queue
   and setup. With ``ivl_ready`` held low from an idle cluster, so that no
-  ray finishes, each enabled partition takes 38 rays before ``ray_ready``
-  stays low.
+  ray finishes, each enabled partition takes 38 rays, and the input
+  register and the one behind it two more, before ``ray_ready`` stays
+  low.
 - Each partition does at most one step
   a cycle and, with eight or more rays stepping, one step a cycle except
   in cycles held by interval backpressure and in the one cycle that setup
@@ -343,7 +354,8 @@ Where requests meet
      - Setup writes a new ray's state and stack row 0 in a cycle in which
        no step writes them (a leaf, final or empty step). When no such
        cycle comes as the new ray is ready, issue is held for one cycle to
-       make one, at most once every nine cycles.
+       make one, at most once every nine cycles, not counting cycles of
+       interval backpressure.
    * - APB write of ``CTRL`` while the previous one is in flight
      - ``apb_pready`` stays low until the previous one has been taken.
    * - Two rays of one partition finishing in one cycle
@@ -352,7 +364,9 @@ Where requests meet
 Registers
 ---------
 
-APB3 slave on ``pclk``, zero wait states except where noted. An access to
+APB3 slave on ``pclk``, zero wait states except where noted. A ``CTRL``
+or ``SNAPSHOT`` write refused during a core reset passes the same
+handshake and waits as an accepted one. An access to
 an address not listed completes with ``apb_pslverr`` set, reads zero and
 changes nothing but ``STATUS.access_error``, which it sets (see Access
 error flag). A write to ``STATUS`` completes without error and changes
@@ -425,7 +439,8 @@ read-only register completes without error and changes nothing.
      - ``CYCLES``
      - R
      - 0
-     - ``clk`` cycles since the core reset ended
+     - ``clk`` cycles since the internal core reset ended, six cycles
+       before ``nld_ready`` rises
    * - 0x02C
      - ``RAY_STARVED``
      - R
@@ -457,11 +472,15 @@ waits in the input register, and so does a node load behind it.
 
 A write to ``SNAPSHOT`` completes when the counts have been copied.
 ``STATUS.snapshot_busy`` reads 1 while a handshake (a ``CTRL`` write or
-a snapshot) is in flight. ``STATUS.load_active`` reads 1 while the cluster
-takes no rays because of a node load: draining for it, writing it, or
-waiting for the first load after a core reset. ``core_ready`` reads 1 once
-every partition is out of reset, and ``rays_resident`` while any ray is in
-the cluster. The
+a snapshot) is in flight. After the write completes it stays 1 for up to
+three ``pclk`` cycles while the handshake returns to zero.
+``STATUS.load_active`` reads 1 while the cluster takes no rays because of
+a node load: draining for it, writing it, or
+waiting for the first load after a core reset. ``octree_valid`` reads 1
+while rays see a complete octree: 0 after a core reset, and from the first
+write of each load until its end mark has reached every partition.
+``core_ready`` reads 1 once every partition is out of reset, and
+``rays_resident`` while any ray is in the cluster. The
 ``STATUS`` bits cross into ``pclk`` through synchronizers and may lag the
 core by three ``pclk`` cycles.
 
@@ -570,6 +589,18 @@ write waits for the previous handshake to settle.
      - Cycles that end before edge 1
      - The cycle that ends at edge 1
      - Cycles that end at edge 2 or later
+   * - ``RAYS_IN``, ``NODE_WRITES``, as ``RAY_STARVED``
+     - Cycles that end at edge 1 or earlier
+     - The cycle that ends at edge 2
+     - Cycles that end at edge 3 or later
+   * - ``INTERVALS_OUT``, as ``INTERVAL_STALLS``
+     - Cycles that end before edge 1
+     - The cycle that ends at edge 1
+     - Cycles that end at edge 2 or later
+   * - ``CYCLES``
+     - Cycles that end at edge 2 or earlier
+     - The cycle that ends at edge 3
+     - Cycles that end at edge 4 or later
 
 The request synchronizer has two stages, so the request is seen after edge
 2, or after edge 3 when its first stage misses edge 1, and the counts are
@@ -577,7 +608,14 @@ copied at the next edge (3 or 4). Each count lags its port. The ray
 port's condition is registered once before it reaches its counter, and the
 interval port's twice (at the east edge and again beside the counter), so a
 copy at edge 3 holds the ray port's cycles up to edge 1 and the interval
-port's up to the last edge before edge 1.
+port's up to the last edge before edge 1. ``STEPS``, ``RESTARTS`` and
+``RAYS_DONE`` hold the partitions' events up to N cycles before the copy
+edge: an event of a step that ends at edge e counts if e is at least N
+edges before the copy edge. The partitions' running sums reach the counter
+through the event count, the port register, one spine stage for each
+column from the partition's own to the west end, and three registers
+beside the counter, so N is 6 for partitions 0 and 4, 7 for 1 and 5, 8 for
+2 and 6 and 9 for 3 and 7.
 
 In terms of the APB transfer, a snapshot therefore includes every port
 cycle that ended by the end of the write's setup phase. It includes none
@@ -610,10 +648,12 @@ and its running counters are not reset, so a ``SNAPSHOT`` after the APB
 reset returns the totals since the last core reset. A ``CTRL`` write whose APB
 transfer had not completed when ``presetn`` fell may or may not reach the
 core. An access that starts in the first cycle after ``presetn`` rises is
-held with ``apb_pready`` low until the slave's own reset has ended (at most
-20 ``pclk`` cycles) and then completes normally; a write to ``CTRL`` or
-``SNAPSHOT`` also waits until the handshake from before the reset has
-settled.
+held with ``apb_pready`` low until the slave's own reset has ended and then
+completes normally; a write to ``CTRL`` or ``SNAPSHOT`` also waits until
+the handshake from before the reset has settled. Counted in rising edges
+of ``pclk`` after ``presetn`` rises, ``apb_pready`` rises at the 23rd edge
+at the latest, or at the 26th for such a write, whatever the length of
+the pulse.
 
 Power-up. Each reset must be held low for at least ten cycles of its
 clock, with the clock running, before it is released for the first time,

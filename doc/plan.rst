@@ -161,7 +161,9 @@ Setup writes a new ray's distances and id and its stack row 0 in a cycle
 in which no step writes them: a leaf step writes only the control slice,
 and a final or empty step writes nothing. When no such cycle comes as the
 ray is ready, setup holds issue for one cycle to make one, at most once
-every nine cycles so that no seated ray misses the nine-cycle rule. The
+every nine cycles, not counting cycles of output backpressure, so that no
+rotation of the seats takes two holds and no seated ray misses the
+nine-cycle rule. The
 ray then waits resident, in a wait queue of 32 slots, until a seat frees.
 Once all 32 slots are full no hold is needed, because the finishing step
 that frees a slot also frees the write port. The shared multiplier can
@@ -432,8 +434,11 @@ Each domain has its own ``reset_sync`` in the west margin. It captures
 the pin asynchronously, so a short pulse is seen, and synchronizes both
 the assertion and the release into its clock. The port enable falls first
 and closes ``ray_ready``, ``nld_ready`` and ``ivl_valid`` from ``clk``
-registers. The logic reset follows one cycle later and is stretched as the
-interface specification requires (section Resets).
+registers. The logic reset follows and is stretched as the interface
+specification requires (section Resets). The APB side's synchronizer takes
+its second stage on the falling edge of ``pclk``, so that its port closes
+before the setup phase of a transfer that the master starts just after a
+pulse that no rising edge saw. The first stage feeds only that stage.
 
 The core reset then reaches the top's own logic and every partition
 through a tree of four register stages to each destination, with padding
@@ -448,7 +453,9 @@ complete node load has been written.
 ``presetn`` alone resets the APB slave and the count registers. The core's
 copy of ``CTRL`` lives in ``clk`` registers that only ``rst_n`` resets,
 and it is loaded only by a completed write handshake, so an APB reset
-can't change the core's settings.
+can't change the core's settings. The synchronizers that carry the
+handshake's acknowledge and the ``STATUS`` bits into ``pclk`` have no
+reset, so a transfer held through an APB reset reads the core's state.
 
 Test
 ----
@@ -458,9 +465,10 @@ The design is full scan, with clock gates (``ICGx*`` behind
 the clock gates open and lets ``rst_n`` and ``presetn`` bypass the reset
 synchronizers. The registers of ``reset_sync``, among them the capture
 flops, which have no scan twin, and the first stage of every ``sync_cell``
-stay out of the chains (36 registers in the top), because shifting through
+stay out of the chains (37 registers in the top), because shifting through
 them would toggle the resets or sample a crossing. ``scan_en`` selects shift and gets
-its own buffer tree. It is timed in ``shift`` and held at 0 in ``func``.
+its own buffer tree. It is timed in ``shift``, from the budgets of both shift
+clocks, and held at 0 in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -925,7 +933,7 @@ The groups' places are listed in ``flow/spares/groups_partition.txt`` and
   and the stack macros (x = 19 and 100 um, y = 8, 30, 52, 74 and 92 um),
   n0 and n3 in the north corners (18, 104) and (102, 104), and n1 and n2
   on the band between the banks and the ray-state macros (30, 97) and
-  (80, 97.5). The groups at y = 8 um serve the logic beside the pins.
+  (88, 97.5). The groups at y = 8 um serve the logic beside the pins.
 - Top. Sixteen groups along the spine (y = 131.2 um) at x = 35, 75, 115,
   142.7, 180, 215, 253, 275.1, 310, 345, 376, 407.5, 440, 475, 510 and
   538 um, at most 40 um apart, five on each of the three channels
@@ -938,7 +946,9 @@ The groups' places are listed in ``flow/spares/groups_partition.txt`` and
   horizontal layer at the scan pins of columns 1 and 2 (x = 246 to
   260 um and near 376 um), so a group 28 um away would need two more
   wires across cuts with no track left. Groups s06 and s10 stand inside
-  those stretches, and their cells are reached on the vertical layers.
+  those stretches, and their cells are reached on the vertical layers. In
+  release 1.6 they find no room within 12 um there and spread along a row
+  over up to 30 um, within the top's search radius of 20 um.
   Their flops hang on leaves that pass within 1 um. Tie nets stay inside
   one gcell on M1 to M3, so the spares take none of the spine's
   budgeted M4 and M6 tracks.
