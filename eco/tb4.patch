@@ -111,7 +111,7 @@ diff -ruN a/tb/step_gap_monitor.sv b/tb/step_gap_monitor.sv
 diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
 --- a/tb/svot_cluster_tb.sv
 +++ b/tb/svot_cluster_tb.sv
-@@ -84,6 +84,33 @@
+@@ -84,6 +84,35 @@
    localparam int STALL_IDLE    = 200;
    localparam int STALL_HOLD    = 400;
  
@@ -133,9 +133,11 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
 +  // seats busy with more rays waiting while new ones arrive nine cycles apart.
 +  // The interval port is open in two cycles of each nine, about the rate at
 +  // which the partition makes records, so its merge path stays full and its
-+  // interval queue runs out of space for single cycles.
++  // interval queue runs out of space for single cycles. Partition 7 goes
++  // first, from the state after the load, which is where its window shows a
++  // broken spacing.
 +  localparam int          HOLD_TREE          = 3;
-+  localparam int          HOLD_PARTITION_LIST [2] = '{3, 7};
++  localparam int          HOLD_PARTITION_LIST [2] = '{7, 3};
 +  localparam int          HOLD_FIRST_RAYS    = 12;
 +  localparam int          HOLD_FILL_CYCLES   = 100;
 +  localparam int          HOLD_FRAMES        = 600;
@@ -145,7 +147,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
    typedef enum int {IVL_ALWAYS, IVL_RANDOM, IVL_BURSTS, IVL_HOLD} ivl_mode_t;
  
    // CLOCKS AND RESETS
-@@ -235,6 +262,7 @@
+@@ -235,6 +264,7 @@
    int          flight_max;
    int          apb_waits_max = 0;
    bit          status_load_active_unloaded = 1'b0;
@@ -153,7 +155,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
  
    // STALL COUNT STATE
    // Running counts of every clk edge, kept with the edge's time, and the
-@@ -278,6 +306,16 @@
+@@ -278,6 +308,16 @@
    int          share_records;
    int          share_seen [PARTITIONS];
  
@@ -170,7 +172,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
    // CLOCK GENERATION
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -844,6 +882,37 @@
+@@ -844,6 +884,37 @@
      presetn = 1'b1;
    endtask
  
@@ -208,7 +210,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
    // TRAFFIC HELPERS
    task automatic start_load(int tree, bit from_list, int valid_pct);
      int first;
-@@ -930,6 +999,26 @@
+@@ -930,6 +1001,26 @@
      for (int i = first; i < first + count; i++) ray_queue.push_back(i % ray_count);
    endtask
  
@@ -235,7 +237,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
    task automatic wait_cycles(int count);
      repeat (count) @(negedge clk);
    endtask
-@@ -1099,6 +1188,10 @@
+@@ -1099,6 +1190,10 @@
               ray_stop_latency_max, reset_fire_edge_max, apb_waits_max);
      $display("SUMMARY %0d snapshots bounded for the stall counts, %0d of them to the clk edge", snapshots_bounded,
               snapshots_to_the_edge);
@@ -246,7 +248,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
      $display("SUMMARY access_error set %0d times, cleared %0d times, STATUS read %0d times with it set, %0d clear",
               access_error_sets, access_error_clears, status_reads_set, status_reads_clear);
      $display("FIGURE cycles %0d", cycle);
-@@ -1972,6 +2065,214 @@
+@@ -1972,6 +2067,214 @@
      end
    endtask
  
@@ -461,7 +463,7 @@ diff -ruN a/tb/svot_cluster_tb.sv b/tb/svot_cluster_tb.sv
    // RUN SELECTION
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-@@ -1983,11 +2284,16 @@
+@@ -1983,11 +2286,16 @@
        "node_load":    test_node_load();
        "backpressure": test_backpressure();
        "core_reset":   test_core_reset();
