@@ -36,30 +36,61 @@ Sign-off and hand-off
    * - Command
      - What it does
    * - ``make signoff``
-     - every level to GDS in the order of the releases (release 1.1's partition and top,
-       release 1.2's ECO, release 1.3's spares, release 1.4's metal-only ECO, release
-       1.5's 1 GHz grade of both levels), the check that releases 1.1 to 1.5 came out byte
-       for byte (``flow/released_layouts*.sha256``), the whole sign-off runs of both grades' newest layouts
-       (``svot_partition-spares`` and ``svot_cluster-eco2`` at 900 MHz,
-       ``svot_partition_1ghz`` and ``svot_cluster_1ghz`` at 1 GHz), both grades' own
-       checks, targets and IR maps, and ``make mutant-proofs``
-   * - ``make signoff-earlier``
-     - after ``make signoff``: the whole sign-off runs of ``svot_partition``,
-       ``svot_cluster``, ``svot_cluster-eco1``, ``svot_cluster-spares``,
-       ``svot_partition-spares`` and ``svot_cluster-eco2``, with the own checks and
-       targets of releases 1.1 to 1.4
+     - both grades of release 1.6 to GDS (``make g900-layouts``, ``make ghz-layouts``),
+       the whole sign-off runs of both levels of both grades (``svot_partition-900`` and
+       ``svot_cluster-900`` at 900 MHz, ``svot_partition_1ghz`` and ``svot_cluster_1ghz``
+       at 1 GHz), both grades' own checks, targets and IR maps, and ``make
+       mutant-proofs``
    * - ``make handoff``
      - after ``make signoff``: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and
        database, voltage tables and IR maps, limits, spare cell lists, power and bump
        tables of both levels of the 1 GHz grade in ``build/handoff_1ghz`` (the
        integration notes, Hand-off views)
    * - ``make handoff-900``
-     - after ``make signoff`` (or ``make signoff-earlier``): the same set of the 900 MHz
-       grade in ``build/handoff``, from release 1.3's partition and release 1.4's top
+     - after ``make signoff``: the same set of the 900 MHz grade in ``build/handoff``
    * - ``make lock``
      - sign-off's check of the locked files
    * - ``make tool-versions``
      - the versions of the tools in use
+
+Release 1.6, both grades
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ghz-sources``
+     - copies ``rtl/`` and ``tb/`` to ``build/ghz/src`` and applies the patches in
+       ``eco/`` (release 1.2's, 1.4's and 1.6's, and the bench's), for both grades
+   * - ``make g900-layouts``, ``make ghz-layouts``
+     - the 900 MHz grade in ``build/g900`` and the 1 GHz grade in ``build/ghz``, both
+       levels with their spares and views
+   * - ``make checks-g900``, ``make checks-ghz``
+     - each grade's own checks and targets, after its sign-off runs; ``checks-ghz`` also
+       runs the checks of the shared RTL and bench
+   * - ``make bench-ghz``, ``make bench-rates-ghz``
+     - every bench run at 1.0 and 1.111 ns, and the ten-rays probe at 1.0 ns
+   * - ``make bench-ghz-access-error``
+     - the ``access_error`` run at 0.95, 0.98, 1.0, 1.01, 1.111 and 1.2 ns
+   * - ``make bench-ghz-broken``, ``make check-bad-monitor-ghz``
+     - the bench on release 1.3's RTL and the broken copies (``tests/cases/broken``) at
+       1.0 and 1.111 ns, where it must fail, and two bad monitors that must fail with their
+       own messages at 0.98 ns
+   * - ``make g900-ci``, ``make ghz-ci``
+     - CI's flow of each grade: the partition placed with its floorplan rules and early
+       sign-off; for the 900 MHz grade also its equivalence proof and the top placed
+   * - ``make ghz-repeat``
+     - the 1 GHz grade's layouts again in ``build/ghz_repeat``, compared byte for byte
+
+Earlier releases
+----------------
+
+The targets below build and check releases 1.0 to 1.5. ``make signoff`` and CI no longer
+run them; they last ran in ``make signoff`` at commit ``81f6be3``, and some of their inputs
+(the 1 GHz grade's settings and constraints, the spare groups, the mutant proof's wrapper)
+have changed since.
 
 The 900 MHz grade's layout
 --------------------------
@@ -148,22 +179,6 @@ Release 1.5, the 1 GHz grade
 
    * - Command
      - What it does
-   * - ``make ghz-layouts``
-     - the 1 GHz grade of both levels from release 1.4's RTL to GDS and views, in
-       ``build/ghz`` (the plan, 1 GHz grade)
-   * - ``make checks-ghz``
-     - the grade's own checks and targets, after its sign-off runs
-   * - ``make ghz-repeat``
-     - the grade's layouts again in ``build/ghz_repeat``, compared byte for byte
-   * - ``make bench-ghz``, ``make bench-rates-ghz``
-     - the grade's bench (release 1.4's with its monitor corrected) at 1.0 and 1.111 ns,
-       and the ten-rays probe at 1.0 ns
-   * - ``make bench-ghz-access-error``
-     - the ``access_error`` run at 0.95, 0.98, 1.0, 1.01, 1.111 and 1.2 ns
-   * - ``make bench-ghz-broken``, ``make check-bad-monitor-ghz``
-     - the grade's bench on release 1.3's RTL and the broken copies at 1.0 and 1.111 ns,
-       where it must fail, and two bad monitors (``tests/cases/monitor_bad``) that must
-       fail with their own messages at 1.0 ns
    * - ``make ghz-pin-table``
      - the top's pin table from release 1.4's abstract, compared with the committed one
    * - ``make check-rebuilt-1-5``
@@ -190,8 +205,8 @@ Surviving mutants
    * - ``make mutant-equiv``
      - equivalence of the ``reset_store_n`` mutant with the ray-state store from reset
    * - ``make mutant-proofs``
-     - the model-checking proof of the ``result_valid`` mutant of ray setup behind the
-       ray queue's credit limit, and the bad inputs that it must refuse
+     - the model-checking proof of the ``result_valid`` mutant of release 1.6's ray setup
+       behind the ray queue's credit limit, and the bad inputs that it must refuse
 
 Own checks alone
 ----------------
@@ -199,7 +214,9 @@ Own checks alone
 Each set of own checks above is made of targets that also run alone on a finished
 build. A target's name ends in its release's suffix: none for release 1.1 (release 1.3
 for the spare cells and the rebuilds), ``-eco1`` for release 1.2, ``-spares`` for
-release 1.3, ``-eco2`` for release 1.4 and ``-ghz`` for release 1.5.
+release 1.3, ``-eco2`` for release 1.4 and ``-ghz`` for release 1.6's 1 GHz grade. The
+900 MHz grade of release 1.6 runs the ``-ghz`` targets on its own build through ``make
+checks-g900`` (its arguments are ``G900_ARGS`` in ``flow/grade_900.mk``).
 
 .. list-table::
    :header-rows: 1
