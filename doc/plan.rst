@@ -935,7 +935,7 @@ The groups' places are listed in ``flow/spares/groups_partition.txt`` and
   on the band between the banks and the ray-state macros (30, 97) and
   (88, 97.5). The groups at y = 8 um serve the logic beside the pins.
 - Top. Sixteen groups along the spine (y = 131.2 um) at x = 35, 75, 115,
-  142.7, 180, 215, 253, 275.1, 310, 345, 376, 407.5, 440, 475, 510 and
+  142.7, 180, 215, 248, 275.1, 310, 345, 376, 407.5, 440, 475, 510 and
   538 um, at most 40 um apart, five on each of the three channels
   (y = 70, 100, 165, 195 and 245 um), seven on the west margin (x = 8 um,
   y = 25, 75, 105, 131.2, 160, 190 and 245 um) and three on the east
