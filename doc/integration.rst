@@ -114,23 +114,19 @@ flops, and chain 9 the ``pclk`` flops.
 
    * - Chain
      - Clock
-     - Flops
-   * - 0 to 7
+     - Flops, 900 MHz / 1 GHz
+   * - 0 to 8
      - ``clk``
-     - 5,300 to 5,313
-   * - 8
-     - ``clk``
-     - 5,431
+     - 5,310 to 5,332 / 5,310 to 5,330
    * - 9
      - ``pclk``
-     - 351
+     - 351 / 351
 
-Release 1.2's ECO added 131 flops to chain 8 (5,300 in release 1.1) and 64
-to chain 9 (286), and release 1.4's ECO one spare flop to chain 9 (350 in
-releases 1.2 and 1.3). A pattern takes 5,431 shift cycles, set by the longest
-chain. The chains hold 97 lockup latches (``scan_lockup_*``) where they
-pass from one clock leaf to another with too little hold. Each is
-transparent while its clock is low, so it adds no shift cycle. The order of
+These are release 1.6's chains. A pattern takes as many shift cycles as the
+longest chain has flops (5,332 and 5,330). The chains hold 128 and 141
+lockup latches (``scan_lockup_*``) where they pass from one clock leaf to
+another with too little hold. Each is transparent while its clock is low,
+so it adds no shift cycle. The order of
 the flops and latches in each chain is in
 ``svot_cluster/svot_cluster_scan_chains.txt`` of the hand-off.
 
@@ -150,12 +146,10 @@ Hand-off views
 from a clean checkout, after ``make signoff``, and gathers them in
 ``build/handoff/svot_cluster`` and ``build/handoff/svot_partition``, with a
 SHA-256 list of the files (``MANIFEST.sha256``); ``make handoff`` does the
-same for the 1 GHz grade after ``make signoff``, in ``build/handoff_1ghz``
-(Release 1.5, below). The 900 MHz grade's partition files are release 1.3's, from its
-layout with spare cells (``build/spares/partition``) and the sign-off run
-of ``svot_partition-spares``. The top's are release 1.4's, from the layout
-of its metal-only ECO (``build/eco2``) and the sign-off run of
-``svot_cluster-eco2``. Each Liberty corner is written in a session of its
+same for the 1 GHz grade, in ``build/handoff_1ghz``. Both sets are release
+1.6's: the 900 MHz grade's layouts of ``build/g900`` and the sign-off runs of
+``svot_partition-900`` and ``svot_cluster-900``, and the 1 GHz grade's of
+``build/ghz`` and its ``*_1ghz`` runs (Release 1.6, below). Each Liberty corner is written in a session of its
 own, from the mode's constraints without driving cells. The SDC files are
 written by the timer after it has read the mode's own constraints on the
 routed layout at SS: they source no helper, and each port budget keeps as
@@ -329,6 +323,34 @@ master, place and orientation, and the partition is release 1.3's.
   XOR2xp5, both buffers, one ``pclk`` flop and both ``clk`` flops, and wm4
   with every cell but its AO21x1. The partition's 285 are all unused.
 
+
+Release 1.6
+-----------
+
+Release 1.6 repairs three faults of the RTL in both grades and lays both out anew, on
+the same outlines, pins, bumps and grids, so either grade takes the earlier one's place.
+
+- Chip integration. The top's abstract has release 1.4's size (542.052 x 262.440 um),
+  pins and pin places, and both grades' abstracts are equal at each level. Every view of
+  both sets is new: GDS, LEF, Liberty, netlist, parasitics and the scan order. The
+  900 MHz set now also comes from a layout with the 1 GHz grade's stages, so the two
+  sets are laid out as one.
+- APB reset. A ``presetn`` pulse between two rising ``pclk`` edges now closes the APB
+  port before the next setup phase, so a transfer that the master starts right after it
+  waits for the slave's reset. The first access after ``presetn`` rises completes with
+  ``apb_pready`` at the 23rd rising ``pclk`` edge after the rise at the latest (26th for
+  a ``CTRL`` or ``SNAPSHOT`` write), and ``STATUS`` in it reads the core's state.
+- Scan. ``scan_en`` is timed in ``shift`` to the scan flops of both clocks, from the
+  4.5 ns budget of each; its paths to the other clock's flops are timed with the two
+  shift clocks' edges aligned, with more than 4.3 ns of setup to spare. The chains are
+  stitched anew: the longest holds 5,332 flops (900 MHz) and 5,330 (1 GHz), with 128 and
+  141 lockup latches; the order is in ``svot_cluster_scan_chains.txt`` of each set.
+- Power. A partition takes 22.90 mW (900 MHz) and 25.58 mW (1 GHz) at the workload (FF),
+  and the cluster 189.22 and 211.46 mW (TT). The IR drop of both levels together is
+  1.479% (VDD) and 1.637% (VSS) at worst, against 2.4%.
+- Spares. Both levels carry spare groups at the places of the plan (285 cells in the
+  partition, 613 at the top), all unused; group n2 of the partition and s06 of the top
+  stand a few um from release 1.3's places.
 
 Release 1.5, the 1 GHz grade
 ----------------------------

@@ -88,7 +88,7 @@ Earlier releases
 ----------------
 
 The targets below build and check releases 1.0 to 1.5. ``make signoff`` and CI no longer
-run them; they last ran in ``make signoff`` at commit ``81f6be3``, and some of their inputs
+run them; they were last part of ``make signoff`` at commit ``81f6be3``, and some of their inputs
 (the 1 GHz grade's settings and constraints, the spare groups, the mutant proof's wrapper)
 have changed since.
 

@@ -652,9 +652,9 @@ these rules.
 
 .. figure:: images/partition_routed.png
 
-   The routed partition of release 1.3, the 900 MHz grade's released
-   partition with its spare cells, spine side south (drawn in run
-   signoff-make-7, ``make doc-pictures``): four node banks in two facing
+   The routed partition of release 1.6's 900 MHz grade with its spare
+   cells, spine side south (drawn in run release-1.6, ``make
+   doc-pictures``): four node banks in two facing
    columns around the step logic, ray-state macros along the north edge,
    stack macros on the flanks and every pin on the south edge.
 
@@ -1460,12 +1460,18 @@ hop's FIFO entries in a 27 um stretch (release 1.4 has as many there, with
 the spine at 145% of what detailed routing can fill but no overflow). The
 grade fills the hop fences' spine stretches to 75% instead of 85%, so that
 more of each hop goes to its channel part. The third top routed with no
-overflow, its tightest area at 134%.
+overflow, its tightest area at 134%. On release 1.6's RTL the 1 GHz top
+routed globally without overflow but left 2,122 violations after detailed
+routing, most of them at x = 241 to 249 um in that stretch, where the router
+found more nets than tracks; the grade fills the stretch to 70% since. The
+900 MHz grade of release 1.6 fills it to 75% and meets its inputs' hold at
+the registers as well, after its first top's ECO reroute there left 55 slew
+misses (``runs/release-1.6-layout-1.rst``).
 
 .. figure:: images/spine_congestion_1ghz.png
 
-   Global-route usage of the grade's spine on release 1.5's top, with the
-   hop fences filled to 75%: from the top, M2, M4, M6, and M4 with M6
+   Global-route usage of the grade's spine on release 1.6's top, with the
+   hop fences filled to 70%: from the top, M2, M4, M6, and M4 with M6
    together, west on the left.
 
 Critical paths at 1 GHz

@@ -2,7 +2,8 @@ Release notes
 =============
 
 The cluster is released in two speed grades that take the same place on the chip:
-900 MHz (releases 1.0 to 1.4) and 1 GHz (release 1.5). The repository holds no tags, so
+900 MHz (releases 1.0 to 1.4 and 1.6) and 1 GHz (releases 1.5 and 1.6). The repository
+holds no tags, so
 each release is named by its commit. Every release was signed off by its release run,
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of its commit with an empty
 build folder, and ended SIGNOFF PASS with the release bars at each level. A figure's run
@@ -10,10 +11,11 @@ is named as its record in ``runs/`` (run release-1.4 is ``runs/release-1.4.rst``
 where a make target measured the figure inside that run, the target is given too. The
 limits are the specification's unless a release sets its own targets.
 
-``make signoff`` on any later commit builds every level in the order of the releases,
-checks that releases 1.1 to 1.5 come out byte for byte as their manifests in ``flow/``
-(release 1.5's since run signoff-make-7), and signs off the newest layout of each grade. ``make signoff-earlier`` then runs the six
-configurations of releases 1.1 to 1.4.
+``make signoff`` builds release 1.6's two grades from RTL and signs them off. The layouts
+of releases 1.0 to 1.5 and their checks stay in the tree but are no longer part of it.
+They run as they were at commit ``81f6be3``, where ``make signoff`` rebuilt releases 1.1 to
+1.5 byte for byte and signed off the newest layout of each grade, and ``make
+signoff-earlier`` ran the six configurations of releases 1.1 to 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,11 @@ configurations of releases 1.1 to 1.4.
      - Commit
      - Grade
      - Change
+   * - 1.6
+     - ``9d57d4c``
+     - both
+     - The APB reset's close and STATUS, the setup hold spacing, ``scan_en`` timed in
+       shift; both grades laid out anew
    * - 1.5
      - ``f7c59b1``
      - 1 GHz
@@ -47,6 +54,179 @@ configurations of releases 1.1 to 1.4.
      - ``10f6770``
      - 900 MHz
      - First release
+
+Release 1.6, both grades repaired
+---------------------------------
+
+Release 1.6 is commit ``9d57d4c``. Its release run took 81 minutes on 15 cores and
+gave SIGNOFF PASS with the release bars for ``svot_partition-900`` (29 checks),
+``svot_cluster-900`` (30, its levels check on the partition's run),
+``svot_partition_1ghz`` (29) and ``svot_cluster_1ghz`` (30). Both grades' own checks
+passed and all targets of both grades were met. ``make handoff`` and ``make handoff-900``
+then wrote 42 files each.
+
+What changed
+~~~~~~~~~~~~
+
+Three faults of the RTL, present in both grades, are repaired by ``eco/rtl3.patch``, and
+``eco/tb4.patch`` adds the bench's runs that fail before the repair and pass after it (run
+release-1.6-layout-1 and the commit messages give the cases):
+
+- A ``presetn`` pulse with no rising ``pclk`` edge in it closed the APB port one edge too
+  late, so a transfer started right after it completed ahead of the slave's reset. The
+  APB reset's synchronizer now takes its second stage on the falling edge of ``pclk``.
+- ``STATUS`` read in the first access after an APB reset gave the synchronizers' reset
+  values (0x10). The acknowledge and status synchronizers have no reset now, and the
+  access reads the core's state (0x03).
+- Interval backpressure between two setup holds broke the nine-cycle rule. The hold
+  spacing now counts only cycles without backpressure.
+
+``scan_en`` is timed in shift at the top of both grades, from the budget of each shift
+clock; it had been held at 1 there, and at 0 in ``func``, so no mode timed its tree.
+
+Both grades are laid out anew on one patched copy of the RTL. The 900 MHz grade now runs
+the 1 GHz grade's stages (``flow/grade_900.mk``) with release 1.1's partition core and
+release 1.4's pins, and takes two of that grade's measures: the ports' hold met at the
+registers, and the hop fences' spine stretch at 75%. The 1 GHz top fills that stretch to
+70%, after 2,122 violations were left in it by the detailed route. Spare group n2 of the
+partition stands at (88, 97.5), and the top's groups may spread over 20 um (s06 and s10).
+The layouts, targets and checks of releases 1.0 to 1.5 leave ``make signoff`` and CI and
+stay in the tree; they were last part of them at commit ``81f6be3``.
+
+.. figure:: images/cluster_routed.png
+
+   The routed top of release 1.6's 900 MHz grade, with the outline, pins and partition
+   places of release 1.4 (run release-1.6, ``make doc-pictures``).
+
+.. figure:: images/cluster_ir_vdd.png
+
+   Release 1.6's 900 MHz top: static drop on VDD at TT on the workload run under the power
+   virus, each partition filled with the top's drop at its own point (run release-1.6,
+   ``make ir-maps-ghz`` on the grade's build). The worst is 1.006% at ``u_partition_2``; with the partition's own 0.473% at FF the combined drop is 1.479%, within 2.4%.
+
+.. figure:: images/cluster_ir_vss.png
+
+   The same on VSS: 1.041% at ``u_partition_1``, 1.322% combined with the partition's 0.281%.
+
+.. figure:: images/cluster_1ghz_ir_vdd.png
+
+   Release 1.6's 1 GHz top on VDD: 1.123% at ``u_partition_2``, 1.625% combined with the partition's 0.502%.
+
+.. figure:: images/cluster_1ghz_ir_vss.png
+
+   The same on VSS: 1.164% at ``u_partition_1``, 1.637% combined with the partition's 0.474%.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the release run unless the table names another run. Where a
+cell gives two figures, the first is the 900 MHz grade's and the second the 1 GHz
+grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured, 900 MHz / 1 GHz
+     - Run
+   * - Sign-off with the release bars
+     - SIGNOFF PASS at both levels of both grades
+     - SIGNOFF PASS of all four configurations, record included; ``tb/pending`` empty
+     - release-1.6
+   * - Setup at SS
+     - met; closure margins 10 ps (partition) and 20 ps (top)
+     - partition +32.8 / +27.4 ps; top +173.4 / +27.8 ps (``ivl_ready`` into the
+       output stage);
+       flat +30.2 / +21.5 ps (slab test inside each partition); shift +5,180.8 / +5,208.0 ps (partition), +570.7 / +481.9 ps
+       (top)
+     - release-1.6 (``make check-targets-ghz``, ``make checks-g900``)
+   * - Hold at FF, both modes
+     - met at each level and flat
+     - partition +7.8 / +8.1 ps, top +6.7 / +7.3 ps, flat +7.0 / +7.4 ps
+     - release-1.6
+   * - ``scan_en`` in shift
+     - timed to the scan flops of both clocks, setup and hold met
+     - setup +4,547.1 / +4,617.3 ps to ``clk`` registers, +4,360.2 / +4,317.2 ps to
+       ``pclk`` registers; hold +12.9 / +25.1 ps and +120.0 / +94.4 ps
+     - release-1.6-layout-1 (a timer session on each top's sign-off layout)
+   * - Clock insertion / skew
+     - 595 ps / 100 ps over the cluster, 80 ps within a partition, 20 ps at the
+       partition pins
+     - 529.0 / 48.3 ps, 21.1 ps in a partition, 6.6 ps at its pins; 538.6 / 71.9 ps, 25.6 ps, 6.4 ps (SS)
+     - release-1.6 (``make check-clock-tree-ghz``)
+   * - Static IR drop per rail
+     - 0.8% partition (FF), 1.6% top (TT), 2.4% combined at the virus power
+     - partition 0.473% / 0.281% and 0.502% / 0.474% (VDD / VSS); top 1.006% / 1.041%
+       and 1.123% / 1.164%; combined 1.479% VDD at ``u_partition_2`` and 1.322% VSS; 1.625% VDD and 1.637% VSS at ``u_partition_1``
+     - release-1.6 (``make ir-maps-ghz``)
+   * - Power at the workload
+     - recorded
+     - a partition 22.90 / 25.58 mW (FF), all 189.22 / 211.46 mW (TT)
+     - release-1.6
+   * - SLVT share
+     - at most 32% at each level and over the cluster
+     - partition 7.7%, top 6.4%, cluster 7.5% / partition 7.9%, top 6.2%, cluster 7.7%
+     - release-1.6 (``make check-slvt-ghz``)
+   * - Floorplan and abstracts
+     - release 1.4's outline and pins, both grades' abstracts equal
+     - floorplan checks pass; the top's abstract has release 1.4's pins, and each
+       level's abstract equals the other grade's
+     - release-1.6 (``make check-pins-ghz``, ``make check-targets-ghz``)
+   * - Throughput
+     - step rate 0.98, ray rate 0.95, ten rays 0.98
+     - 0.999, 0.966, 0.9932 at both grades
+     - release-1.6
+   * - Scan
+     - longest chain at most 5,850, chains 0 to 8 within 10% of their mean, shift
+       passes; hold cells at the top at most 2,000
+     - longest chain 5,332 / 5,330 flops, chains 0 to 8 within 0.3% of their mean, 128 / 141 lockup latches, shift passes at both levels; hold cells at the top 769 / 812
+     - release-1.6 (``make check-scan-ghz``)
+   * - Spare cells
+     - 1% to 3% of cell area, 30 um reach, tie nets in one gcell
+     - both levels of both grades pass the spare check (285 and 613 cells)
+     - release-1.6 (``make check-spares-cells-ghz``)
+   * - Function
+     - equivalence, bench on the netlists, coverage and mutants at the locked bars, no
+       control output unknown after reset
+     - equivalence and the rtl check pass; all twelve bench runs pass on the RTL and on
+       the synthesized and final netlists; lines 98.879% / 98.482%, branches 97.727% /
+       97.619% (top / partition, both grades); mutants 29 of 30 and 17 of 20 at the top,
+       29 of 30 and 20 of 20 in the partition; no unknown output after reset
+     - release-1.6 (``make check-x-reset-ghz``)
+   * - The repairs
+     - each new case fails on release 1.5's RTL and passes on release 1.6's
+     - the apb_reset run fails on release 1.5's RTL (``RAY_STARVED`` read 0x1a6d in the
+       first cycle after a 0.05 ns pulse), and setup_hold_backpressure fails in
+       partition 7 at cycle 2972; both pass at 1.0 and 1.111 ns on release 1.6's RTL, with
+       every other run
+     - release-1.6-layout-1 (``make bench-ghz``)
+
+Open items
+~~~~~~~~~~
+
+- The APB reset bound of the interface specification (``apb_pready`` at the 23rd
+  rising ``pclk`` edge after ``presetn`` rises, the 26th for a handshake write) was
+  measured on the repaired RTL at 1.0 and 1.111 ns in a bench outside the repository;
+  the project's bench checks that such an access waits and then completes, not the
+  bound.
+- A pulse that ends within the capture flop's setup and clear time before a rising
+  ``pclk`` edge can still close the APB port one edge late; no clocked capture avoids
+  that window.
+- ``scan_en``'s paths to the other clock's registers are timed with the two shift
+  clocks' edges aligned. The setup there has more than 4.3 ns to spare, which the
+  tester's phase between the clocks must stay within.
+- A fourth mutant survives at the top: the new backpressure term of the step scheduler
+  with its ready count stuck at 0 brings back the unrepaired spacing. Sign-off runs the
+  RTL without assertions and its bench can't reach inside the design, so its runs can't
+  see the nine-cycle rule broken; the partitions' step-gap monitor of the project's own
+  bench fails it (``make bench-ghz-broken``, ``tests/cases/broken``).
+- The 1 GHz top reached its setup margin only when repaired to it (+27.8 ps against
+  +20 ps), and both tops' spines are full at column 1's hop, where the 1 GHz top needed
+  the stretch at 70% and the spare groups s06 and s10 spread over up to 30 um.
+- The mutant proof reads release 1.6's ray setup with its new input free; release 1.5's
+  equivalence target for the same mutant (``make mutant-equiv-setup``) reads the frozen
+  RTL and the changed wrapper, and is not run.
 
 Release 1.5, the 1 GHz grade
 ----------------------------
@@ -87,22 +267,11 @@ and missed a ``STATUS`` write whose setup phase started 0.08 ns before a rising 
 ghz-bench-1). The design is unchanged by the correction. The 900 MHz grade's RTL, bench,
 patches, constraints and configurations are unchanged, and ``tb/pending`` holds no row.
 
-The grade's routed top is the picture of the README (drawn in run release-1.5, and byte
-for byte again in run signoff-make-7). Its spine's global-route usage is in the plan
-(1 GHz grade, Budgets at 1.000 ns). The top's IR maps below come from the build of run
-signoff-make-7, whose sign-off figures are those of run release-1.5.
-
-.. figure:: images/cluster_1ghz_ir_vdd.png
-
-   Release 1.5's top: static drop on VDD at TT on the workload run under the power virus,
-   each partition filled with the top's drop at its own point (run signoff-make-7, ``make
-   ir-maps-ghz``). The worst is 1.130% at ``u_partition_2``; with the partition's own
-   0.644% at FF the combined drop is 1.774%, within 2.4%.
-
-.. figure:: images/cluster_1ghz_ir_vss.png
-
-   The same on VSS: 1.171% at ``u_partition_1``, 1.842% combined with the partition's
-   0.672%.
+The grade's routed top was the picture of the README until release 1.6, and its IR maps
+were in this section (the top's worst drop 1.130% on VDD at ``u_partition_2``, 1.774%
+combined with the partition's 0.644%; on VSS 1.171% at ``u_partition_1``, 1.842%
+combined). Release 1.6's pictures replace them in ``doc/images``; the repository's
+history holds release 1.5's.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -309,30 +478,11 @@ fill and decap included, keeps its master, place and orientation, so only the me
 via masks change. The partition is release 1.3's. The frozen RTL and bench get
 ``eco/rtl2.patch`` and ``eco/tb2.patch`` after release 1.2's patches.
 
-.. figure:: images/cluster_routed.png
-
-   The routed top of release 1.4: the eight partitions in two rows, the top logic in the
-   spine between them and in the channels, inputs on the west edge and interval outputs
-   on the east edge. Release 1.2's ECO cells sit in the west margin north of the
-   register block, and its east event runs along the partitions' north edge. Release
-   1.3's spare cell groups are too small to see here (their map is in the plan, Spare
-   cells). Release 1.4's change is metal in the west margin, shown close in the ECO 2
-   note.
-
-   The picture was drawn in run release-1.4 and again, byte for byte, in run
-   signoff-make-7.
-
-.. figure:: images/cluster_ir_vdd.png
-
-   Release 1.4's top: static drop on VDD at TT on the workload run under the power virus
-   (run signoff-make-7, ``make ir-maps-eco2``; the same figures as run release-1.4). The
-   worst is 1.001% at ``u_partition_2``; with release 1.3's partition's own 0.546% at FF
-   the combined drop is 1.546%, within 2.4%.
-
-.. figure:: images/cluster_ir_vss.png
-
-   The same on VSS: 1.036% at ``u_partition_1``, 1.451% combined with the partition's
-   0.415%.
+The pictures of release 1.4's routed top and of its IR maps stood here until release 1.6,
+whose pictures replace them in ``doc/images`` (the repository's history holds release
+1.4's). The top's worst drop was 1.001% on VDD at ``u_partition_2``, 1.546% combined with
+release 1.3's partition's 0.546%, and 1.036% on VSS at ``u_partition_1``, 1.451% combined
+(runs release-1.4 and signoff-make-7).
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~

@@ -95,3 +95,8 @@ Records
   release 1.5's layout manifest and the figures measured again on its build.
 - ``timer-cells-2.rst``: release 1.1's top endpoints that the router reads far worse
   than sign-off, read again with tied inputs timed one at a time.
+- ``release-1.6-layout-1.rst``: both grades laid out anew on release 1.6's repaired RTL,
+  with each try of the tops, the spare groups moved or spread, and ``scan_en``'s shift
+  timing.
+- ``release-1.6.rst``: release 1.6's release run, both grades' verdicts and figures, the
+  own checks and the hand-offs.

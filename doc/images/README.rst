@@ -17,33 +17,30 @@ drawn again since, and the repository's history holds the earlier picture.
      - Run
    * - ``cluster_1ghz_routed.png``
      - the routed top of the 1 GHz grade (README)
-     - 1.5
-     - signoff-make-7, ``make doc-pictures``; byte for byte the picture of run
-       release-1.5
+     - 1.6
+     - release-1.6, ``make doc-pictures``
    * - ``cluster_1ghz_ir_vdd.png``, ``cluster_1ghz_ir_vss.png``
      - the top's static drop on VDD and VSS at TT on the workload run under the power
-       virus, 1 GHz grade (release notes, release 1.5)
-     - 1.5
-     - signoff-make-7, ``make doc-pictures``
+       virus, 1 GHz grade (release notes, release 1.6)
+     - 1.6
+     - release-1.6, ``make doc-pictures``
    * - ``cluster_routed.png``
-     - the routed top of the 900 MHz grade (release notes, release 1.4)
-     - 1.4
-     - signoff-make-7, ``make doc-pictures``; byte for byte the picture of run
-       release-1.4
+     - the routed top of the 900 MHz grade (release notes, release 1.6)
+     - 1.6
+     - release-1.6, ``make doc-pictures``
    * - ``cluster_ir_vdd.png``, ``cluster_ir_vss.png``
-     - the top's static drop on VDD and VSS, 900 MHz grade (release notes, release 1.4)
-     - 1.4
-     - signoff-make-7, ``make doc-pictures``
+     - the top's static drop on VDD and VSS, 900 MHz grade (release notes, release 1.6)
+     - 1.6
+     - release-1.6, ``make doc-pictures``
    * - ``partition_routed.png``
      - the routed partition of the 900 MHz grade with its spare cells (plan, Partition
        floorplan)
-     - 1.3
-     - signoff-make-7, ``make doc-pictures``
+     - 1.6
+     - release-1.6, ``make doc-pictures``
    * - ``spine_congestion_1ghz.png``
      - global-route usage of the 1 GHz top's spine (plan, 1 GHz grade)
-     - 1.5
-     - signoff-make-7, ``make doc-pictures``; byte for byte the picture of run
-       release-1.5
+     - 1.6
+     - release-1.6, ``make doc-pictures``
    * - ``partition_ir_vdd.png``, ``partition_ir_vss.png``
      - the partition's static drop on VDD and VSS at FF (records of the partition's
        sign-off)

@@ -11,100 +11,90 @@ take the same place on the chip.
 
 ![Routed top, 1 GHz grade](doc/images/cluster_1ghz_routed.png)
 
-The routed top of release 1.5, the 1 GHz grade: the partitions in two rows,
-the top logic in the spine and the channels, rays, node load and APB on the
-west edge, intervals on the east edge. The 900 MHz grade's top has the same
+The routed top of release 1.6's 1 GHz grade: the partitions in two rows, the
+top logic in the spine and the channels, rays, node load and APB on the west
+edge, intervals on the east edge. The 900 MHz grade's top has the same
 outline, pins and partition places.
 
 ## Status
 
-Both grades are signed off. Each release gave SIGNOFF PASS with the release
-bars at every level in its release run, `make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of its commit (the repository holds no tag):
+Both grades are signed off in release 1.6, commit `9d57d4c`: `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of it, with an empty build folder,
+gave SIGNOFF PASS with the release bars for all four configurations, every
+own check and target passed, and the mutant proof held
+([runs/release-1.6.rst](runs/release-1.6.rst)). Release 1.6 repairs three
+faults of the RTL (the APB port's close after a short `presetn` pulse,
+`STATUS` after an APB reset, and the setup hold spacing under interval
+backpressure) and times `scan_en` in shift at the top, and lays out both
+grades anew on the repaired RTL
+([runs/release-1.6-layout-1.rst](runs/release-1.6-layout-1.rst)).
 
-- Release 1.5, commit `f7c59b1`: the 1 GHz grade of both levels, laid out
-  anew from release 1.4's RTL. Its run also passed the 900 MHz grade's newest
-  layouts again.
-- Release 1.4, commit `5b4950a`: the 900 MHz grade's newest layouts, release
-  1.3's partition and a metal-only ECO of the top (`STATUS.access_error`).
-- Releases 1.3 (`975862d`), 1.2 (`3a84c5b`), 1.1 (`d846cb6`) and 1.0
-  (`10f6770`): earlier 900 MHz layouts, which `make signoff` rebuilds byte for
-  byte.
-
-`make signoff SIGNOFF_FLAGS=--release` last passed on commit `34070d1`, from
-a clean clone with an empty build folder, in 9,897 s on 15 cores with other
-jobs beside it ([runs/signoff-make-7.rst](runs/signoff-make-7.rst)): releases
-1.1 to 1.4 came out byte for byte, all four configurations gave SIGNOFF PASS
-with the release bars and the figures of release 1.5's run, every own check
-and `make mutant-proofs` passed, and both hand-offs equal release 1.5's but the
-top SPEF's date line. Release 1.5's layouts were written to a manifest from that
-build (`flow/released_layouts_1_5.sha256`), which `make signoff` checks from commit
-`1403aee` on; no run of `make signoff` has yet included that check.
-
-The 900 MHz figures below come from the release run of `5b4950a`
-([runs/release-1.4.rst](runs/release-1.4.rst)), the 1 GHz figures from that
-of `f7c59b1` ([runs/release-1.5.rst](runs/release-1.5.rst)). What each release
-changed, its own targets and every figure with its run are in the
-[release notes](doc/release_notes.rst).
+`make signoff` builds and signs off release 1.6 alone. The layouts, targets
+and checks of releases 1.0 to 1.5 stay in the tree for reference but are no
+longer part of `make signoff` or CI. They run as they were at commit
+`81f6be3`, the last with them in `make signoff`; run signoff-make-7, on
+`34070d1`, rebuilt releases 1.1 to 1.4 byte for byte. The figures below come from the release run
+of `9d57d4c`. What each release changed and every figure with its run are
+in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-A run is named by its record in `runs/` (run release-1.4 is
-[runs/release-1.4.rst](runs/release-1.4.rst)).
+A run is named by its record in `runs/` (run release-1.6 is
+[runs/release-1.6.rst](runs/release-1.6.rst)).
 
-| Specification's target | 900 MHz (release 1.4) | 1 GHz (release 1.5) | Run |
+| Specification's target | 900 MHz | 1 GHz | Run |
 |---|---|---|---|
-| Sign-off, every level | SIGNOFF PASS, 30 and 31 checks | SIGNOFF PASS, 29 and 30 checks | release-1.4, release-1.5 |
-| Setup at SS, 5% OCV, 33 ps uncertainty: partition / top / flat | +28.6 / +37.8 / +20.0 ps at 1.111 ns | +29.3 / +21.8 / +20.9 ps at 1.000 ns | release-1.4, release-1.5 |
-| Hold at FF, 8 ps uncertainty, both modes: partition / top / flat | +8.0 / +7.3 / +7.3 ps | +8.3 / +7.4 / +7.3 ps | release-1.4, release-1.5 |
-| APB and scan shift 100 MHz, asynchronous | met in `func` and `shift` | met in `func` and `shift` | release-1.4, release-1.5 |
-| Port delays: rays 390 ps, node load 500 ps, APB 4.5 ns, intervals 555 ps | met | met | release-1.4, release-1.5 |
-| Clock insertion 595 ps / skew 100 ps, 80 ps in a partition | 537.1 / 58.7 / 34.8 ps | 525.3 / 45.9 / 34.1 ps | release-1.4, release-1.5 |
-| Full scan and clock gating | 10 chains, longest 5,431 flops, shift passes | 10 chains, longest 5,331 flops, shift passes | release-1.4, release-1.5 |
-| Top about 2:1, channels at most 12 um, partitions near square at 54% | 542.052 x 262.440 um (2.07:1), 11.88 um, 120.528 x 120.960 um at 53.7% | the same outlines | release-1.4, release-1.5 |
-| Pins west in, east out; M1-M6, top M7, M8/M9 power | met | met | release-1.4, release-1.5 |
-| SLVT at most 32%: partition / cluster | 7.0% / 6.9% | 8.1% / 8.0% | release-1.4, release-1.5 |
-| Static IR drop 3% at 1.25 times the virus power (2.4% at it), worst rail | 1.546% VDD at `u_partition_2` | 1.842% VSS at `u_partition_1` | release-1.4, release-1.5 |
-| Power at the workload, partition (FF) / all (TT), estimates | 22.78 / 188.26 mW | 25.74 / 212.72 mW | release-1.4, release-1.5 |
-| Step rate, slots full / ten rays in flight, at least 0.98 | 0.999 / 0.9932 | 0.999 / 0.9932 | release-1.4, release-1.5 |
-| Ray rate into an empty cluster, at least 0.95 | 0.966 | 0.966 | release-1.4, release-1.5 |
-| Next step of a ray within 9 cycles | assertion live in every bench run | the same | release-1.4, release-1.5 |
-| Cells placed: partition about 26,000, top about 15,000, about 223,000 in all (estimates) | 20,473 / 27,715 / 191,499 | 20,782 / 27,870 / 194,126 | release-1.4, release-1.5 |
-| SRAM macros: 96 | 96 | 96 | release-1.4, release-1.5 |
-| Sign-off's bar, lines / branches 90%: partition; top | 98.5 / 97.6%; 98.9 / 98.0% | 98.482 / 97.619%; 98.876 / 98.058% | release-1.0, eco-1-2; release-1.5 |
-| Sign-off's bar, mutants 85% all / 70% control: partition; top | 29 of 30 / 20 of 20; 29 of 30 / 18 of 20 | the same | release-1.4, release-1.5 |
+| Sign-off, every level | SIGNOFF PASS, 29 and 30 checks | SIGNOFF PASS, 29 and 30 checks | release-1.6 |
+| Setup at SS, 5% OCV, 33 ps uncertainty: partition / top / flat | +32.8 / +173.4 / +30.2 ps at 1.111 ns | +27.4 / +27.8 / +21.5 ps at 1.000 ns | release-1.6 |
+| Hold at FF, 8 ps uncertainty, both modes: partition / top / flat | +7.8 / +6.7 / +7.0 ps | +8.1 / +7.3 / +7.4 ps | release-1.6 |
+| APB and scan shift 100 MHz, asynchronous | met in `func` and `shift`; `scan_en` +4,360 ps setup, +12.9 ps hold | met; `scan_en` +4,317 ps, +25.1 ps | release-1.6, release-1.6-layout-1 |
+| Port delays: rays 390 ps, node load 500 ps, APB 4.5 ns, intervals 555 ps | met | met | release-1.6 |
+| Clock insertion 595 ps / skew 100 ps, 80 ps in a partition | 529.0 / 48.3 / 21.1 ps | 538.6 / 71.9 / 25.6 ps | release-1.6 |
+| Full scan and clock gating | 10 chains, longest 5,332 flops, shift passes | 10 chains, longest 5,330 flops, shift passes | release-1.6 |
+| Top about 2:1, channels at most 12 um, partitions near square at 54% | 542.052 x 262.440 um (2.07:1), 11.88 um, 120.528 x 120.960 um at 54.2% | the same outlines | release-1.6 |
+| Pins west in, east out; M1-M6, top M7, M8/M9 power | met, the top's pins as release 1.4's | met, the same pins | release-1.6 |
+| SLVT at most 32%: partition / cluster | 7.7% / 7.5% | 7.9% / 7.7% | release-1.6 |
+| Static IR drop 3% at 1.25 times the virus power (2.4% at it), worst rail | 1.479% VDD at `u_partition_2` | 1.637% VSS at `u_partition_1` | release-1.6 |
+| Power at the workload, partition (FF) / all (TT), estimates | 22.90 / 189.22 mW | 25.58 / 211.46 mW | release-1.6 |
+| Step rate, slots full / ten rays in flight, at least 0.98 | 0.999 / 0.9932 | 0.999 / 0.9932 | release-1.6 |
+| Ray rate into an empty cluster, at least 0.95 | 0.966 | 0.966 | release-1.6 |
+| Next step of a ray within 9 cycles | a monitor in every partition in every bench run of the make targets, the RTL assertion in sign-off's | the same | release-1.6 |
+| Cells placed: partition about 26,000, top about 15,000, about 223,000 in all (estimates) | 20,437 / 27,683 / 191,179 | 20,870 / 27,824 / 194,784 | release-1.6 |
+| SRAM macros: 96 | 96 | 96 | release-1.6 |
+| Sign-off's bar, lines / branches 90%: partition; top | 98.482 / 97.619%; 98.879 / 97.727% | the same | release-1.6 |
+| Sign-off's bar, mutants 85% all / 70% control: partition; top | 29 of 30 / 20 of 20; 29 of 30 / 17 of 20 | the same | release-1.6 |
 
 ## Open items
 
-- Surviving mutants: `result_valid` stuck at 1 (ray setup) is proved equal
-  to the RTL from reset behind the ray queue's credit limit by model checking
-  (`make mutant-proofs`, [runs/mutant-proof-1.rst](runs/mutant-proof-1.rst)),
-  from a common zero state with `scan_mode` low and gates as enables; the
-  partition-level step is argued. `reset_store_n` stuck at 1 is proved on the
-  store unit only, and bit 26 of the counter read mux is not proved.
-  Sign-off's figures stand. [Release 1.5, Surviving mutants](doc/release_notes.rst)
+- Surviving mutants at the top: `result_valid` stuck at 1 (ray setup) is
+  proved equal to the RTL from reset behind the ray queue's credit limit by
+  model checking (`make mutant-proofs`), within the limits the release notes
+  give; `reset_store_n` stuck at 1 is proved on the store unit only; bit 26
+  of the counter read mux is not proved; the new backpressure term with its
+  ready count stuck at 0 is invisible to sign-off's bench, which can't
+  reach inside the design, and the project's bench fails it with its
+  partition monitor (`make bench-ghz-broken`).
+  [Release 1.6, Open items](doc/release_notes.rst)
+- The APB reset bound of the interface specification (23 or 26 `pclk`
+  edges) was measured outside the repository; the bench checks that the
+  access waits and completes, not the bound. A pulse ending within the
+  capture flop's setup and clear window can still close the port one edge
+  late. [Release 1.6, Open items](doc/release_notes.rst)
+- `scan_en`'s paths to the other shift clock's registers are timed with
+  the clocks' edges aligned, with over 4.3 ns of setup to spare.
+  [Release 1.6, Open items](doc/release_notes.rst)
+- The 1 GHz top reached its setup margin only when repaired to it
+  (+27.8 ps against +20 ps). The spine is full at column 1's hop and the
+  scan pins of columns 1 and 2: the 1 GHz top fills that stretch to 70%,
+  and spare groups s06 and s10 spread over up to 30 um there.
+  [runs/release-1.6-layout-1.rst](runs/release-1.6-layout-1.rst)
 - AO/OA cell delays, traced: the router's timer adds delay where one net
-  drives several inputs of a cell (OA332x1 C1, 45.2 against 38.8 ps), and
-  sign-off reads the Liberty's slowest arc alone. The flat timing is the
-  pessimistic side, no margin changes; neither figure is simulated.
-  [Plan, Critical paths at 1 GHz](doc/plan.rst);
-  [runs/timer-cells-1.rst](runs/timer-cells-1.rst)
-- Router against sign-off on release 1.1's top: with tied inputs timed one
-  at a time the two agree within 0.6 ps (setup) and 2.8 ps (hold) but at the
-  135 output ports (up to 43.2 and 27.1 ps worse in the router) and 194 scan
-  lockup latch paths (24.8 and 9.4 ps), whose cause is not traced; the router
-  is the pessimistic side there. [runs/timer-cells-2.rst](runs/timer-cells-2.rst)
-- Release 1.4's bench carries the APB monitor fault of design review G5,
-  latent at 1.111 ns. The 900 MHz figures stand as released.
-  [Release 1.5, Open items](doc/release_notes.rst); `runs/ghz-bench-2.rst`
-- The 1 GHz top reached its setup margin only when repaired to it. Its
-  `ivl_ready` paths and the inputs' hold cells set its worst paths.
-  [Release 1.5, Open items](doc/release_notes.rst); `runs/ghz-layout-1.rst`
-- The spine is near capacity at column 1's hop (1 GHz) and full at the scan
-  pins of columns 1 and 2. [Plan, 1 GHz grade](doc/plan.rst);
-  [Release 1.1, Open items](doc/release_notes.rst)
-- After release 1.4, 1,026 top cells lie beyond 30 um of a complete unused
-  spare group. [Release 1.4, Open items](doc/release_notes.rst)
+  drives several inputs of a cell, and sign-off reads the Liberty's slowest
+  arc alone; the flat timing is the pessimistic side. On release 1.1's top
+  the router reads 135 output ports and 194 scan lockup latch paths worse
+  than sign-off, cause not traced.
+  [runs/timer-cells-1.rst](runs/timer-cells-1.rst),
+  [runs/timer-cells-2.rst](runs/timer-cells-2.rst)
 - The bench does not drive `presetn` low during a refused APB transfer,
   and the stall counters' upper bits are covered by equivalence only.
   [Releases 1.4 and 1.2, Open items](doc/release_notes.rst)
@@ -141,11 +131,9 @@ keeps the logs in `build/ci/`.
 
     make help             short list of targets
     make model-test       reference model tests
-    make bench            every testbench run on the RTL
-    make signoff          every level to GDS, sign-off of both grades' newest layouts
-                          (91 minutes on 15 cores in run release-1.5, 165 with
-                          other jobs beside it in run signoff-make-7)
-    make signoff-earlier  after make signoff: sign-off of releases 1.1 to 1.4
+    make bench-ghz        every testbench run on the RTL, at both grades' periods
+    make signoff          both grades to GDS and sign-off of every level
+                          (81 minutes on 15 cores in run release-1.6)
     make handoff          the 1 GHz grade's hand-off views in build/handoff_1ghz
     make handoff-900      the 900 MHz grade's hand-off views in build/handoff
 
@@ -158,14 +146,14 @@ Every target, by purpose, is in [doc/make_targets.rst](doc/make_targets.rst).
 | `rtl/` | SystemVerilog of both levels, one module per file (frozen at release 1.1) |
 | `macros/` | simulation models of the SRAM macros |
 | `tb/` | the self-checking testbench of `svot_cluster` (frozen at release 1.1) |
-| `eco/` | RTL and bench patches of releases 1.2 and 1.4, release 1.2's ECO blocks and anchor nets, release 1.5's bench correction (`tb3.patch`) |
+| `eco/` | RTL and bench patches of releases 1.2, 1.4 and 1.6 (`rtl3.patch`, `tb4.patch`), release 1.5's bench correction (`tb3.patch`), release 1.2's ECO blocks and anchor nets |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, inputs of the own checks |
 | `constraints/` | SDC by level and mode, the 1 GHz grade's in `*_1ghz/` |
-| `flow/` | floorplan, power grid, scan, placement and later stages by level; `eco1/`, `spares/` and `eco2/` for releases 1.2 to 1.4; the 1 GHz grade's `*/grade_1ghz.tcl` and `ghz*.mk` |
+| `flow/` | floorplan, power grid, scan, placement and later stages by level; `spares/`; the grades' settings (`*/grade_900.tcl`, `*/grade_1ghz.tcl`) and rules (`ghz*.mk`, `grade_900.mk`); `eco1/` and `eco2/` of releases 1.2 and 1.4 |
 | `tools/` | tool commands, the synthesis script, versions |
 | `scripts/` | own checks: floorplan rules, scan shift, X after reset, clock tree, flat timing, spare cells, release targets |
-| `signoff/` | sign-off configurations and locked limits; `tb/pending` holds no open row |
+| `signoff/` | sign-off configurations (release 1.6's are `*_900.toml` and `*_1ghz.toml`) and locked limits; `tb/pending` holds no open row |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration](doc/integration.rst), ECOs [1](doc/eco1.rst) and [2](doc/eco2.rst), [release notes](doc/release_notes.rst) |
 | `runs/` | the table of runs and a record of each run that decided something |
