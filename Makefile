@@ -20,7 +20,7 @@ help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make model-test  reference model tests"
 	@echo "make cases       regenerate tests/cases from the model"
-	@echo "make bench       every testbench run on the RTL"
+	@echo "make bench-ghz   every testbench run on release 1.6's RTL, at 1.0 and 1.111 ns"
 	@echo "make signoff     both grades from RTL to GDS, then sign-off of every level"
 	@echo "make handoff     the 1 GHz grade's views for chip integration in build/handoff_1ghz, after make signoff"
 	@echo "make handoff-900 the 900 MHz grade's views in build/handoff, after make signoff"

@@ -20,9 +20,10 @@ Tests
    * - ``make cases``
      - regenerates ``tests/cases/`` from the model
    * - ``make bench``
-     - every testbench run on the RTL in the simulator
+     - every run of the frozen bench on the frozen RTL (release 1.1) in the simulator;
+       release 1.6's bench runs with ``make bench-ghz``
    * - ``make bench-rates``
-     - the ten-rays run with a probe of each partition's step rate
+     - the ten-rays run with a probe of each partition's step rate, on the frozen RTL
    * - ``make bench-mutants``
      - plants the mutants in ``tests/cases/mutants/`` and requires the bench to fail on
        each
