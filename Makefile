@@ -46,8 +46,10 @@ ci:
 # run), both grades' own checks, IR maps and targets, and the proof of a surviving mutant
 # (flow/mutant_proof.mk). Each step runs even when one before it failed, and the target
 # fails if any did. The layouts of releases 1.0 to 1.5 and their checks are not part of it.
+# The sign-off runs take the release bars (--release), since the grades' targets require
+# SIGNOFF PASS with them; a run without them fails those targets.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1; \
   status_$(1)=$$?; tail -1 $(BUILD)/signoff_$(1).log
 

@@ -40,8 +40,10 @@ Sign-off and hand-off
      - both grades of release 1.6 to GDS (``make g900-layouts``, ``make ghz-layouts``),
        the whole sign-off runs of both levels of both grades (``svot_partition-900`` and
        ``svot_cluster-900`` at 900 MHz, ``svot_partition_1ghz`` and ``svot_cluster_1ghz``
-       at 1 GHz), both grades' own checks, targets and IR maps, and ``make
-       mutant-proofs``
+       at 1 GHz) with the release bars (``SIGNOFF_FLAGS`` defaults to ``--release``, which
+       the grades' sign-off targets require), both grades' own checks, targets and IR
+       maps, and ``make mutant-proofs``; each bad input that an own check must reject
+       prints a PASS line that quotes the check's FAIL line
    * - ``make handoff``
      - after ``make signoff``: GDS, LEF, Liberty, netlist, SPEF, SDC, routed DEF and
        database, voltage tables and IR maps, limits, spare cell lists, power and bump

@@ -141,10 +141,14 @@ ir-maps:
 # BAD INPUTS
 comma := ,
 # Each script must fail on its bad input, and for the reason given. The spare cell case holds
-# a handful of cells, so its spare share fails as well.
+# a handful of cells, so its spare share fails as well. The line printed says PASS when the
+# script rejected its bad input for that reason, and quotes the script's own last line.
 must_fail = mkdir -p $(CHECKS_BUILD) && if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
-  echo "$(1): the bad input passed"; exit 1; fi; tail -1 $(CHECKS_BUILD)/$(1).log; \
-  grep -q "$(3)" $(CHECKS_BUILD)/$(1).log || { echo "$(1): failed for another reason"; exit 1; }
+  echo "$(1): FAIL, the bad input passed ($(CHECKS_BUILD)/$(1).log)"; exit 1; fi; \
+  if grep -q "$(3)" $(CHECKS_BUILD)/$(1).log; then \
+    echo "$(1): PASS, bad input rejected as it must be; the check said: $$(tail -1 $(CHECKS_BUILD)/$(1).log)"; \
+  else echo "$(1): FAIL, the bad input was rejected for another reason than \"$(3)\":" \
+    "$$(tail -1 $(CHECKS_BUILD)/$(1).log)"; exit 1; fi
 
 check-bad-inputs:
 	@$(call must_fail,bad_scan_shift,python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_bad/scan_small.v \

@@ -29,7 +29,10 @@ backpressure) and times `scan_en` in shift at the top, and lays out both
 grades anew on the repaired RTL
 ([runs/release-1.6-layout-1.rst](runs/release-1.6-layout-1.rst)).
 
-`make signoff` builds and signs off release 1.6 alone. The layouts, targets
+`make signoff` builds and signs off release 1.6 alone, with the release
+bars (`SIGNOFF_FLAGS` is `--release` unless set otherwise): the grades'
+targets require SIGNOFF PASS with those bars, so a run without them fails
+its own checks. The layouts, targets
 and checks of releases 1.0 to 1.5 stay in the tree for reference but are no
 longer part of `make signoff` or CI. They run as they were at commit
 `81f6be3`, the last with them in `make signoff`; run signoff-make-7, on
