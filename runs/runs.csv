@@ -50,3 +50,4 @@ signoff-make-7,all,sign-off,21.8,0.0,7.4,0,0,4866,27870,"make signoff SIGNOFF_FL
 timer-cells-2,svot_cluster,timing correlation,38.8,0.0,7.3,,,,,"release 1.1's top on the build of signoff-make-7: with tied inputs timed one at a time the router reads every endpoint but two groups within -0.4/+0.6 ps of sign-off in setup and -0.2/+2.8 ps in hold (-11.0 and -8.3 ps with them together); the 135 output ports (setup -43.2 to -6.4 ps, hold -27.1 to -3.8 ps) and 194 paths through scan lockup latches (-24.8 and -9.4 ps) read the same either way; cause not traced, item kept open"
 release-1.6-layout-1,svot_cluster,detailed route,26.0,0.0,7.1,0,0,4760,26598,"both grades anew on the repaired RTL (eco/rtl3.patch): the 1 GHz top's first detailed route left 2,122 violations in column 1's hop stretch of the spine (more nets than tracks at x = 241 to 249 um), filled to 70% for the second try (router +26.0 ps after the ECO, DRC 0); the 900 MHz top with the hop stretch at 75% and port hold at the registers routed at +168.7 ps; spare groups n2 (partition) and s06 moved, s06 and s10 spread over up to 30 um; scan_en timed in shift at both tops"
 release-1.6,all,sign-off,27.8,0.0,6.7,0,0,4852,27824,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 9d57d4c, 4,886 s: SIGNOFF PASS with the release bars for svot_partition-900 (29), svot_cluster-900 (30), svot_partition_1ghz (29) and svot_cluster_1ghz (30); own checks and 44 targets of each grade pass; mutant proofs pass; make handoff and make handoff-900 42 files each; figures of the 1 GHz top (900 MHz top +173.4 ps setup)"
+signoff-make-8,all,sign-off,27.8,0.0,6.7,0,0,,,"make signoff as it stands, clean clone with the lock beside it: on 8460132 exit 2 in 9,962 s, SIGNOFF PASS without the release bars at all four configurations and both grades' targets partition sign-off and top sign-off failed for it; on 71f32fc (SIGNOFF_FLAGS defaults to --release) on the same build exit 0 in 7,518 s, SIGNOFF PASS with the release bars (29, 30, 29, 30), 44 targets of each grade met, mutant proofs pass; figures as release-1.6"

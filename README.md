@@ -32,7 +32,11 @@ grades anew on the repaired RTL
 `make signoff` builds and signs off release 1.6 alone, with the release
 bars (`SIGNOFF_FLAGS` is `--release` unless set otherwise): the grades'
 targets require SIGNOFF PASS with those bars, so a run without them fails
-its own checks. The layouts, targets
+its own checks. Run signoff-make-8 ran `make signoff` at `71f32fc`
+in a clean clone whose build folder held the layouts that `make signoff` of
+`8460132` had built there (up to date, not built anew): exit 0, SIGNOFF PASS
+with the release bars for all four configurations and all targets met
+([runs/signoff-make-8.rst](runs/signoff-make-8.rst)). The layouts, targets
 and checks of releases 1.0 to 1.5 stay in the tree for reference but are no
 longer part of `make signoff` or CI. They run as they were at commit
 `81f6be3`, the last with them in `make signoff`; run signoff-make-7, on
@@ -135,7 +139,7 @@ keeps the logs in `build/ci/`.
     make help             short list of targets
     make model-test       reference model tests
     make bench-ghz        every testbench run on the RTL, at both grades' periods
-    make signoff          both grades to GDS and sign-off of every level
+    make signoff          both grades to GDS and sign-off of every level, release bars
                           (81 minutes on 15 cores in run release-1.6)
     make handoff          the 1 GHz grade's hand-off views in build/handoff_1ghz
     make handoff-900      the 900 MHz grade's hand-off views in build/handoff
